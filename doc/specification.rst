@@ -1,0 +1,212 @@
+Lislethread-RBS specification
+=============================
+
+Lislethread-RBS is the clock-stop readback scanner of the emulator module controller. Each time the emulation clock stops, it takes the configuration-frame words that the module's FPGAs read back on 32 lanes, keeps the probed words of 32 such steps, and turns them into records of 32 samples of one signal each. It writes the records to the LPDDR5X-8533 trace memory, whose DFI clock of 1,066 MHz is its core clock. It is built on ASAP7 as a top (``rbs_top``) with four copies of a slice partition (``rbs_slice``) and one pack partition (``rbs_pack``). Ports, registers and packets are in the interface document beside this one.
+
+Normal operation
+----------------
+
+You load the tables over the configuration stream, set ``LANE_EN`` in each slice and ``RUN`` in the pack, and let the emulator run. For every step the following happens.
+
+1. The emulator raises ``step_stop``.
+2. The frame walker in the pack sees it through a synchronizer, reads the 256 frame list entries and delivers each lane its eight entries.
+3. Each enabled lane raises ``lane_ready``, takes the frames of its list, checks each frame's CRC and writes the kept words into its slice's SRAMs.
+4. When every enabled lane has finished, the walker logs any error, swaps halves if the step was the 32nd of the half, and raises ``step_done``.
+5. The emulator lowers ``step_stop``, may advance the emulation clock, and the walker lowers ``step_done``.
+
+After each 32nd step the slices drain the filled half. Each slice emits two records a cycle, the pack drops the records that the probe masks don't keep, gives the others their signal IDs, collects 16 records of one aligned ID window into a 512-bit beat and writes it to the trace memory.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.938 ns
+     - 10.0 ns
+     - all logic but the step side of ``rbs_step_sync``
+   * - ``step_clk``
+     - ``step_clk``
+     - 4.0 ns
+     - 10.0 ns
+     - ``step_stop``, ``step_done`` and their synchronizers
+
+The two clocks are asynchronous. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both clock ports carry the 100 MHz shift clock and ``scan_en`` is 1. ``scan_mode`` holds every clock gate open, so the gated registers shift and capture. The only crossings are the handshake bits and the two resets, each through a two-flop synchronizer (``rbs_sync``).
+
+Step handshake
+--------------
+
+The handshake has four phases: ``step_stop`` rises, ``step_done`` rises, ``step_stop`` falls, ``step_done`` falls. The emulator starts the next step only after it has seen ``step_done`` low. ``rbs_step_sync`` registers ``step_stop`` in the step domain and passes it to the core domain through a synchronizer. The walker's done bit goes back through a synchronizer into the step domain and leaves on ``step_done``. Neither the step-side copy of ``step_stop`` nor that synchronizer takes a reset, so that a step reset cannot complete a handshake that the emulator never saw.
+
+With ``RUN`` at 0 the walker answers every step at once, with no capture, and counts nothing. After a core reset ``RUN`` is 0, so a step that was in progress is answered and lost.
+
+Frames and lanes
+----------------
+
+A lane carries 32-bit words. A frame is ``FRAME_LAST + 1`` words (``FRAME_WORDS``, 2 to 256), of which the last is the CRC of the others. The CRC is CRC-32 of IEEE 802.3, as ``zlib.crc32`` computes it, over the frame's other words, each sent least significant byte first. A lane's readback for a step is the frames that its list names, in list order, with no gap.
+
+A lane is in one of five states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``lane_ready``
+     - Done
+     - Leaves when
+   * - disabled
+     - high, every word discarded
+     - 1
+     - ``LANE_EN`` is set; it goes to idle
+   * - idle
+     - low
+     - 1
+     - ``cap_start``; it goes to load
+   * - load
+     - low
+     - 0
+     - its eighth entry has arrived; it goes to active, or to finished if entry 0 is not valid
+   * - active
+     - high, then low for three cycles after each word
+     - 0
+     - the CRC word of its last frame has arrived and its rows are written; it goes to finished
+   * - finished
+     - high, every word discarded with ``OVERRUN``
+     - 1
+     - ``cap_end``; it goes to idle
+
+``cap_end`` takes every enabled lane to idle. Clearing ``LANE_EN`` takes a lane to disabled at once. A lane enabled during a step stays idle, reports done, and takes part from the next step.
+
+In the active state a lane counts the frame ``f`` and the word ``w`` within it. When the current list entry is valid and names ``(f, w)``, the word is kept and the lane moves to the next entry. The ``k``-th kept word (``k`` from 0 to 7) goes to word ``k mod 2`` of pair ``k / 2``. A pair is written as one 64-bit row, the even word in bits 31:0, when its second word is kept, or when the lane finishes with only its first word kept (the odd word is then 0). At the CRC word, the lane compares the CRC and sets its ``CRC_ERR`` bit and ``fill_crc_err`` on a mismatch. The kept words are written whatever the CRC.
+
+Step timeout
+~~~~~~~~~~~~
+
+``TIMEOUT`` counts core cycles from the walker's start of the step. If it is not 0 and it expires before every lane is done, the walker sends ``cap_abort``. Every enabled lane that is not done then has its ``LANE_EN`` bit cleared and its ``FAILED`` bit set, and goes to disabled, where it discards all further words. The walker logs each stopped lane and completes the step. Configuration enables the lane again between steps, once its FPGA has stopped sending. A lane that slipped a word therefore costs one step, and a late frame is never stored as the next step's data. Rows that a stopped lane did not write keep their earlier contents, and the error log names the half, step and lane, so that you can discard those samples.
+
+Error log
+~~~~~~~~~
+
+At the end of each step the walker writes one entry for each lane with a CRC error in the step, then one for each lane stopped by the timeout, in lane order. The log holds 16 entries. While it is full the walker waits, with ``step_done`` low, until a read of ``ERRLOG`` makes room.
+
+Fill and half swap
+------------------
+
+Each slice has eight 256x64 SRAMs. SRAMs 0 to 3 form half 0 and SRAMs 4 to 7 half 1. SRAM ``k`` of a half holds the slice's lanes ``2k`` and ``2k + 1``, and a row's address is ``{step[4:0], lane[0], pair[1:0]}``. The two lanes of one SRAM each write at most one row in eight cycles, so ``rbs_fill_ctl`` serves them in turn with no loss.
+
+The walker counts the steps stored in the filling half. When a step completes, the count advances, and when it reaches 32 the walker swaps. It waits until every slice and the pack have finished the earlier drain, then makes the filled half the draining one, gives it to the slices with ``cap_drain`` and ``cap_drain_steps`` of 32, resets the count, advances the half sequence number and only then raises ``step_done``.
+
+Writing 1 to ``FLUSH`` asks for the same swap on a partly filled half. The walker performs it between steps, once the earlier drain has finished, with ``cap_drain_steps`` equal to the stored count. In the records of that half, the samples of steps from the count to 31 are 0. ``DRAIN_STEPS`` gives the count of the half drained last.
+
+Drain and corner-turn
+---------------------
+
+A block is one word pair of one lane over the 32 steps. The drain reads one row a cycle, the 32 rows of a block in step order, and the 32 blocks of a half in the order lane 0 pair 0, lane 0 pair 1, up to lane 7 pair 3. The corner-turn holds two 32x32 register arrays, one for each word of the row. In each block period an array shifts the new block in, one row a cycle, and the previous block out, one column a cycle, along the same direction, and the direction turns at every block. Each flop then takes its value from one of two neighbours. An array emits one record a cycle, so the slice emits a record pair a cycle on ``rec``, with bits in the order 0 to 31 and the tag ``{lane, pair, bit}`` of the block. The last block leaves during a 33rd block period with no SRAM read, and ``rec_last`` marks its last pair. ``fill_drain_busy`` falls after that pair has been sent.
+
+With ``rec_ready`` high, a half's 1,024 record pairs leave in 1,024 consecutive cycles. A low ``rec_ready`` stops the arrays and, through a four-row queue, the SRAM reads.
+
+Records, IDs and trace beats
+----------------------------
+
+The pack has one compaction lane for each slice. For the block of slice ``s``, lane ``l`` and pair ``p``, the global lane is ``L = 8s + l``, and the entries are ``E`` (mapping entry ``8L + 2p``) and ``O`` (``8L + 2p + 1``). The record of bit ``b`` of the even word is kept when bit ``b`` of ``E.mask`` is 1, and that of the odd word when bit ``b`` of ``O.mask`` is 1. Kept records count in emission order, the even record before the odd one in each pair. A kept record's signal ID is ``E.base`` plus the number of records of its block kept before it, modulo 8,192.
+
+A beat holds the records of one aligned window of 16 IDs, the window being ``ID[12:4]`` and the slot ``ID[3:0]``. A compaction lane takes its kept records in order and keeps one open beat. A record of another window closes the open beat and opens a new one. A record of the open beat's window sets its slot and strobe, and replaces the record already there, if any. After ``rec_last`` the open beat closes. A closed beat goes to the beat FIFO with the address ``{TRACE_BASE, half sequence number, window}`` and with 0 in every slot whose strobe is 0. Configuration numbers the block bases of a slice contiguously in drain order, so every beat is full but the first and last of a slice's half when its first base is not a multiple of 16.
+
+The beat FIFO holds 64 beats in two 64x256 SRAMs that share addresses, bits 255:0 in SRAM 0 and 511:256 in SRAM 1. SRAM 0 is written in even cycles and read in odd ones, SRAM 1 the reverse, so the FIFO takes a beat every two cycles and gives one every two cycles, 256 bits a cycle each way. That equals four slices at 64 bits a cycle. The compaction lanes write in turn. The address and strobe of each beat wait in a 64-entry queue of flops beside the SRAMs. ``trace_*`` leaves from a register.
+
+Pass-through
+------------
+
+``rbs_host_pipe`` carries ``host_in`` to ``host_out`` through two ``rbs_skid`` stages, each a two-entry skid buffer with a registered ready, in the north and south channels. A beat accepted at one edge can leave two edges later, and the pipe takes one beat a cycle. Beats leave in order. A core reset discards what the pipe holds.
+
+Configuration port
+------------------
+
+``rbs_cfg_port`` decodes packets into register bus accesses, one at a time, in packet order, and answers each packet as the interface document states. Frame list and mapping accesses can wait for a free SRAM cycle, so an access takes from 2 to about 300 cycles.
+
+Resets
+------
+
+Each level registers ``core_rst_n`` through a two-flop synchronizer and one more flop, so its core reset asserts and releases on ``core_clk`` edges, three edges after the port changes. The step domain registers ``step_rst_n`` alike on ``step_clk``. While a level's reset is asserted, every ready and valid output of the domain is 0, every clock gate of the domain is open, and every control register takes its reset value. Data registers take no reset. A port therefore accepts or offers nothing from the first edge of its reset to the first edge after it, and outputs change only after a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles with both clocks running
+     - Clears every core register of control, the register contents and the walker's done bit. Lanes become disabled and discard words. The beat FIFO, the record pipeline and the pass-through are emptied. ``step_done`` falls within four ``step_clk`` cycles, and a step in progress is answered once the reset ends, as for ``RUN`` at 0. SRAM contents stay.
+   * - ``step_rst_n``
+     - 4 ``step_clk`` cycles
+     - Holds ``step_done`` low. The step-side copy of ``step_stop`` and the done synchronizer keep running, so after the reset ``step_done`` again shows the walker's done bit. The core side is not disturbed.
+
+The length of ``core_rst_n`` covers the three-edge synchronizer at every level, one cycle for every control register, and the four ``step_clk`` cycles that the step side needs to see the walker's done bit fall. The length of ``step_rst_n`` covers its three-edge synchronizer and one cycle of ``step_done`` low.
+
+Partitions and floorplan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Planned cells
+     - Signal layers
+     - First outline
+   * - ``rbs_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 21,000
+     - M1 to M6
+     - 194 x 70 um
+   * - ``rbs_pack``
+     - ``u_pack``
+     - 19,000
+     - M1 to M5
+     - 194 x 64 um
+   * - ``rbs_top``
+     -
+     - 10,000 of its own
+     - M1 to M7
+     - 210 x 416 um
+
+The partitions are strips across the die's width, from north to south slice 0, slice 1, the pack, slice 2 and slice 3. Slices 2 and 3 are mirrored about the x axis, so that every slice's record pins face the pack and its lane pins stay on the west edge. Top channels of at most 12 um run between and around the strips. The north channel holds the first pass-through stage, the configuration port and the clock and reset entry, and the south channel the second pass-through stage and the scan ports. The west and east channels hold the port buffers of the lanes and the trace writes.
+
+In a slice the eight SRAMs (16.72 x 42 um each) stand in one row along the edge away from the pack, in back-to-back pairs that share one pin channel. The lane receivers sit at the west end and the corner-turn below the middle of the SRAM row, next to the record pins. In the pack the two beat FIFO SRAMs (33.25 x 46.8 um) stand side by side at the east end beside the trace pins, each with a band of about 17 um for the buses that pass it, and the mapping and frame list SRAMs sit near the record pins.
+
+Utilization is placed standard-cell area, taps included, over the core area less the macros and their halos: 48% in a slice and 52% in the pack. The outline is fixed at RTL freeze from the measured cell area.
+
+The core clock enters at the north edge and runs down a trunk on the die's centre line to the pack's level, then branches north and south with equal buffers and wire to each partition's clock pin. The static drop limit of 3% is shared as 2% for the top and 1% for each partition.
+
+Sizes and margins
+-----------------
+
+A slice's half is 4 SRAMs of 256 rows, which is 32 steps of 8 lanes of 4 pairs. A half drains in 32 block periods of 32 cycles plus one period for the last block, and its records leave in 1,024 cycles, which is the locked goal. At full probe a slice gives 64 records a block and 2,048 a half, or 128 beats, and four slices give 512 beats a half. The FIFO takes one every two cycles, which is 1,024 cycles, so the pack keeps pace with no stall when the bases of each slice start on a window.
+
+Signal IDs of a half span 8,192, which holds four slices of 2,048 records. The trace address holds 12 bits of ``TRACE_BASE``, the 7-bit half sequence number and the 9-bit window.
+
+.. list-table:: Timing budget at 0.938 ns
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Lane pin to the slice's first register
+     - 938 - 420 - 28 = 490 ps, less 5% OCV
+   * - Pass-through pin to stage 1, stage 2 to pin
+     - 938 - 470 - 28 = 440 ps, less OCV
+   * - Trace register to pin
+     - 938 - 330 - 28 = 580 ps, less OCV
+   * - Partition register to partition register
+     - 30% (281 ps) inside each partition and 40% (375 ps) on the top
+   * - SRAM clock to read data
+     - 218 ps, 240 ps with the 10% derate
+
+Every SRAM input has a 50 ps hold check at every corner. Revision A0 repairs hold with at least 10 ps over its own 5 ps uncertainty, which leaves revision B1, at 10 ps, the 4 to 6 ps by which flat timing reads hold worse than a partition alone. A0 repairs data nets to a transition well below 85 ps, so that B1's limit touches few of them.
