@@ -1,7 +1,7 @@
 Lislethread-RBS interface
 =========================
 
-This page gives what you see at the ports of ``rbs_top`` and of its partitions, the registers and tables, and the configuration packets. The behaviour behind them is in the specification. Every valid/ready bus transfers a word in a cycle in which both valid and ready are high at the rising edge of ``core_clk``. A valid, once raised, stays high with its data unchanged until the transfer.
+This page gives what you see at the ports of ``rbs_top`` and of its partitions, the registers and tables, and the configuration packets. The behaviour behind them is in the specification. Every valid/ready bus transfers a word in a cycle in which both valid and ready are high at the rising edge of ``core_clk``. A valid, once raised, stays high with its data unchanged until the transfer, unless a reset withdraws it.
 
 Top ports
 ---------
@@ -170,7 +170,7 @@ A packet on ``cfg_in`` starts with a header word. Addresses count 32-bit registe
      - ``addr``
      - address of the first word
 
-A write packet carries ``count + 1`` data words after its header. A read packet is the header alone. The port answers every packet with one response header on ``cfg_out``, which repeats ``op``, ``tag`` and ``count`` in bits 31:16 and carries the status in bits 15:0. A read response is followed by ``count + 1`` data words. The port sends the response header of a write after the last write has been acknowledged by its target, so a read packet that follows a write sees the written values.
+A write packet carries ``count + 1`` data words after its header. The address wraps from ``0xffff`` to ``0x0000``. A read packet is the header alone. The port answers every packet with one response header on ``cfg_out``, which repeats ``op``, ``tag`` and ``count`` in bits 31:16 and carries the status in bits 15:0. A read response is followed by ``count + 1`` data words. The port sends the response header of a write after the last write has been acknowledged by its target, so a read packet that follows a write sees the written values.
 
 .. list-table:: Response status
    :header-rows: 1
@@ -248,7 +248,7 @@ Pack registers
      - ``STATUS``
      - RO
      - 0
-     - bits 4:0 steps stored in the filling half; bit 8 filling half; bits 22:16 half sequence number of the filling half; bit 24 drain in progress; bit 25 flush pending; bits 31:27 error log entries (0 to 16)
+     - bits 5:0 steps stored in the filling half (0 to 32); bit 8 filling half; bits 22:16 half sequence number of the filling half; bit 24 drain in progress, from the swap until the half's last beat has left on ``trace``; bit 25 flush pending; bit 26 step in progress, from the walker's start of a step to its ``cap_end``; bits 31:27 error log entries (0 to 16)
    * - ``0x1003``
      - ``ERRLOG``
      - RO
@@ -312,7 +312,7 @@ Pack registers
      - ``word``
      - word of that frame to keep
 
-Along a lane's list, ``frame`` never decreases and, within one frame, ``word`` increases. The lane expects ``frame + 1`` frames of the last valid entry, or none when entry 0 is not valid. A list that breaks the order still completes the step, and an entry that the lane has passed is not captured.
+Along a lane's list, ``frame`` never decreases and, within one frame, ``word`` increases. The lane expects ``frame + 1`` frames of the last valid entry, or none when entry 0 is not valid. A list that breaks the order still completes the step, but an entry that the lane has passed is not captured, and nor is any entry after it.
 
 .. list-table:: Mapping table entry (64 bits)
    :header-rows: 1
@@ -346,7 +346,7 @@ Offsets from ``0x2000 + 0x100 s``.
      - ``LANE_EN``
      - RW
      - 0
-     - bits 7:0, lane enables; a step timeout clears the bit of every lane that had not finished
+     - bits 7:0, lane enables; a step timeout clears the bit of every lane that had not finished; a set bit takes effect at the next ``cap_end``
    * - ``0x01``
      - ``FRAME_LAST``
      - RW
@@ -377,6 +377,21 @@ Offsets from ``0x2000 + 0x100 s``.
      - RO
      - 0
      - bit 0, the slice is draining
+   * - ``0x07``
+     - ``DISCARD``
+     - W1C
+     - 0
+     - bits 7:0, a word was discarded while the lane was disabled
+   * - ``0x08``
+     - ``LANE_EN_SET``
+     - WO
+     -
+     - writing 1 sets that bit of ``LANE_EN``; reads 0
+   * - ``0x09``
+     - ``LANE_EN_CLR``
+     - WO
+     -
+     - writing 1 clears that bit of ``LANE_EN``; reads 0
 
 Requests that meet
 ------------------
@@ -397,7 +412,13 @@ Requests that meet
    * - A W1C write and a new event on the same bit in the same cycle
      - The event wins and the bit stays 1.
    * - An ``ERRLOG`` read and a new entry in the same cycle
-     - Both happen; the read returns the oldest entry, and the new entry goes to the end.
+     - Both happen; the read returns the oldest entry, and the new entry goes to the end. With the log empty the read returns 0 and the new entry stays.
+   * - A step timeout and a lane's last word within a few cycles of each other
+     - Either outcome is free: the lane is finished, or it is stopped with ``FAILED`` and a log entry.
+   * - ``RUN`` changed during a step
+     - The step goes on as it began; the new value applies from the next ``step_stop`` rise.
+   * - A ``LANE_EN`` write that reads the register first
+     - A timeout can clear a bit between the read and the write, and the write would set it again. Use ``LANE_EN_SET`` and ``LANE_EN_CLR``.
    * - ``trace_ready`` low across a half swap
      - The beat FIFO fills, the compaction lanes and then the slices' drains stall, and the walker withholds ``step_done`` at the next swap until every slice and the pack have finished the earlier drain. No beat is lost or reordered within a slice.
    * - A step that arrives while a drain is unfinished
@@ -407,7 +428,7 @@ Requests that meet
    * - ``FLUSH`` with no step stored in the filling half
      - Nothing happens, and the request clears.
    * - A ``TRACE_BASE`` write during a drain
-     - Beats that leave the FIFO after the write carry the new value. Write it while no drain is in progress.
+     - Beats that leave the FIFO after the write carry the new value. Write it while ``STATUS`` bit 24 is 0.
 
 Beats of one slice leave on ``trace`` in the order in which its compaction lane finished them. The interleaving of beats from different slices is free.
 

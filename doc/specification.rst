@@ -50,7 +50,7 @@ With ``RUN`` at 0 the walker answers every step at once, with no capture, and co
 Frames and lanes
 ----------------
 
-A lane carries 32-bit words. A frame is ``FRAME_LAST + 1`` words (``FRAME_WORDS``, 2 to 256), of which the last is the CRC of the others. The CRC is CRC-32 of IEEE 802.3, as ``zlib.crc32`` computes it, over the frame's other words, each sent least significant byte first. A lane's readback for a step is the frames that its list names, in list order, with no gap.
+A lane carries 32-bit words. A frame is ``FRAME_LAST + 1`` words (``FRAME_WORDS``, 2 to 256), of which the last is the CRC of the others. A ``FRAME_LAST`` of 0 gives frames of one word, which must be 0, the CRC of no data. Write ``FRAME_LAST`` only between steps, since a lane in a step may use either value. The CRC is CRC-32 of IEEE 802.3, as ``zlib.crc32`` computes it, over the frame's other words, each sent least significant byte first. A lane's readback for a step is the frames that its list names, in list order, with no gap.
 
 A lane is in one of five states.
 
@@ -62,9 +62,9 @@ A lane is in one of five states.
      - Done
      - Leaves when
    * - disabled
-     - high, every word discarded
+     - high, every word discarded with ``DISCARD``
      - 1
-     - ``LANE_EN`` is set; it goes to idle
+     - ``cap_end`` arrives with its ``LANE_EN`` bit set; it goes to idle
    * - idle
      - low
      - 1
@@ -82,14 +82,14 @@ A lane is in one of five states.
      - 1
      - ``cap_end``; it goes to idle
 
-``cap_end`` takes every enabled lane to idle. Clearing ``LANE_EN`` takes a lane to disabled at once. A lane enabled during a step stays idle, reports done, and takes part from the next step.
+``cap_end`` takes every lane whose ``LANE_EN`` bit is set to idle. Clearing ``LANE_EN`` takes a lane to disabled at once. Setting it takes effect only at the next ``cap_end``, so the lane keeps discarding until then and takes part from the first step that starts after it. Words that its FPGA still had to send for an earlier step are then discarded, and ``DISCARD`` shows whether any came. ``cap_end`` is sent at the end of every step, with ``RUN`` at 0 too.
 
-In the active state a lane counts the frame ``f`` and the word ``w`` within it. When the current list entry is valid and names ``(f, w)``, the word is kept and the lane moves to the next entry. The ``k``-th kept word (``k`` from 0 to 7) goes to word ``k mod 2`` of pair ``k / 2``. A pair is written as one 64-bit row, the even word in bits 31:0, when its second word is kept, or when the lane finishes with only its first word kept (the odd word is then 0). At the CRC word, the lane compares the CRC and sets its ``CRC_ERR`` bit and ``fill_crc_err`` on a mismatch. The kept words are written whatever the CRC.
+In the active state a lane counts the frame ``f`` and the word ``w`` within it. When the current list entry is valid and names ``(f, w)``, the word is kept and the lane moves to the next entry. The lane compares only the current entry, so an entry that it passes without a match (a word beyond ``FRAME_LAST``, or one out of order) is never kept, and neither is any entry after it. The ``k``-th kept word (``k`` from 0 to 7) goes to word ``k mod 2`` of pair ``k / 2``. A pair is written as one 64-bit row, the even word in bits 31:0, when its second word is kept, or when the lane finishes with only its first word kept (the odd word is then 0). At the CRC word, the lane compares the CRC and sets its ``CRC_ERR`` bit and ``fill_crc_err`` on a mismatch. The kept words are written whatever the CRC.
 
 Step timeout
 ~~~~~~~~~~~~
 
-``TIMEOUT`` counts core cycles from the walker's start of the step. If it is not 0 and it expires before every lane is done, the walker sends ``cap_abort``. Every enabled lane that is not done then has its ``LANE_EN`` bit cleared and its ``FAILED`` bit set, and goes to disabled, where it discards all further words. The walker logs each stopped lane and completes the step. Configuration enables the lane again between steps, once its FPGA has stopped sending. A lane that slipped a word therefore costs one step, and a late frame is never stored as the next step's data. Rows that a stopped lane did not write keep their earlier contents, and the error log names the half, step and lane, so that you can discard those samples.
+``TIMEOUT`` counts core cycles from the walker's start of the step. If it is not 0 and it expires before every lane is done, the walker sends ``cap_abort``. Every enabled lane that is not done then has its ``LANE_EN`` bit cleared and its ``FAILED`` bit set, and goes to disabled, where it discards all further words. The walker logs each stopped lane and completes the step. Configuration enables the lane again, and it takes part from the first step that starts after the next ``cap_end``, as above. A late frame is therefore never stored as a later step's data. A lane that finishes within the few cycles around the expiry may end either way, and ``FAILED`` and the log tell which. Rows that a lane did not write in a step (a stopped or disabled lane, pairs beyond a short list) keep their earlier contents, which are unknown after power-up. The error log names the half, step and lane of a timeout, so that you can discard those samples.
 
 Error log
 ~~~~~~~~~
@@ -99,9 +99,9 @@ At the end of each step the walker writes one entry for each lane with a CRC err
 Fill and half swap
 ------------------
 
-Each slice has eight 256x64 SRAMs. SRAMs 0 to 3 form half 0 and SRAMs 4 to 7 half 1. SRAM ``k`` of a half holds the slice's lanes ``2k`` and ``2k + 1``, and a row's address is ``{step[4:0], lane[0], pair[1:0]}``. The two lanes of one SRAM each write at most one row in eight cycles, so ``rbs_fill_ctl`` serves them in turn with no loss.
+Each slice has eight 256x64 SRAMs. SRAMs 0 to 3 form half 0 and SRAMs 4 to 7 half 1. SRAM ``k`` of a half holds the slice's lanes ``2k`` and ``2k + 1``, and a row's address is ``{step[4:0], lane[0], pair[1:0]}``. The two lanes of one SRAM each write at most one row in four cycles, so ``rbs_fill_ctl`` serves them in turn with no loss.
 
-The walker counts the steps stored in the filling half. When a step completes, the count advances, and when it reaches 32 the walker swaps. It waits until every slice and the pack have finished the earlier drain, then makes the filled half the draining one, gives it to the slices with ``cap_drain`` and ``cap_drain_steps`` of 32, resets the count, advances the half sequence number and only then raises ``step_done``.
+``RUN`` is sampled when the walker sees ``step_stop`` rise, so a change during a step applies from the next one. The walker counts the steps stored in the filling half. When a step completes, the count advances, and when it reaches 32 the walker swaps. It waits until every slice and the pack have finished the earlier drain, then makes the filled half the draining one, gives it to the slices with ``cap_drain`` and ``cap_drain_steps`` of 32, resets the count, advances the half sequence number and only then raises ``step_done``.
 
 Writing 1 to ``FLUSH`` asks for the same swap on a partly filled half. The walker performs it between steps, once the earlier drain has finished, with ``cap_drain_steps`` equal to the stored count. In the records of that half, the samples of steps from the count to 31 are 0. ``DRAIN_STEPS`` gives the count of the half drained last.
 
@@ -117,14 +117,14 @@ Records, IDs and trace beats
 
 The pack has one compaction lane for each slice. For the block of slice ``s``, lane ``l`` and pair ``p``, the global lane is ``L = 8s + l``, and the entries are ``E`` (mapping entry ``8L + 2p``) and ``O`` (``8L + 2p + 1``). The record of bit ``b`` of the even word is kept when bit ``b`` of ``E.mask`` is 1, and that of the odd word when bit ``b`` of ``O.mask`` is 1. Kept records count in emission order, the even record before the odd one in each pair. A kept record's signal ID is ``E.base`` plus the number of records of its block kept before it, modulo 8,192.
 
-A beat holds the records of one aligned window of 16 IDs, the window being ``ID[12:4]`` and the slot ``ID[3:0]``. A compaction lane takes its kept records in order and keeps one open beat. A record of another window closes the open beat and opens a new one. A record of the open beat's window sets its slot and strobe, and replaces the record already there, if any. After ``rec_last`` the open beat closes. A closed beat goes to the beat FIFO with the address ``{TRACE_BASE, half sequence number, window}`` and with 0 in every slot whose strobe is 0. Configuration numbers the block bases of a slice contiguously in drain order, so every beat is full but the first and last of a slice's half when its first base is not a multiple of 16.
+A beat holds the records of one aligned window of 16 IDs, the window being ``ID[12:4]`` and the slot ``ID[3:0]``. A compaction lane takes its kept records in order and keeps one open beat. A record of another window closes the open beat and opens a new one. A record of the open beat's window sets its slot and strobe, and replaces the record already there, if any. After ``rec_last`` the open beat closes. A closed beat goes to the beat FIFO with 0 in every slot whose strobe is 0. Its address is ``{TRACE_BASE, half sequence number, window}``, where the sequence number is that of the half being drained, the number that its error log entries carry, and ``TRACE_BASE`` is the value when the beat leaves the FIFO. Configuration numbers the block bases of a slice contiguously in drain order, so every beat is full but the first and last of a slice's half when its first base is not a multiple of 16.
 
 The beat FIFO holds 64 beats in two 64x256 SRAMs that share addresses, bits 255:0 in SRAM 0 and 511:256 in SRAM 1. SRAM 0 is written in even cycles and read in odd ones, SRAM 1 the reverse, so the FIFO takes a beat every two cycles and gives one every two cycles, 256 bits a cycle each way. That equals four slices at 64 bits a cycle. The compaction lanes write in turn. The address and strobe of each beat wait in a 64-entry queue of flops beside the SRAMs. ``trace_*`` leaves from a register.
 
 Pass-through
 ------------
 
-``rbs_host_pipe`` carries ``host_in`` to ``host_out`` through two ``rbs_skid`` stages, each a two-entry skid buffer with a registered ready, in the north and south channels. A beat accepted at one edge can leave two edges later, and the pipe takes one beat a cycle. Beats leave in order. A core reset discards what the pipe holds.
+``rbs_host_pipe`` carries ``host_in`` to ``host_out`` through two ``rbs_skid`` stages, each a two-entry skid buffer with a registered ready, in the north and south channels. A beat accepted at one edge can leave two edges later, and the pipe takes one beat a cycle. Beats leave in order. A core reset discards the up to four beats that the pipe holds, so apply ``core_rst_n`` only while the host link is idle or is reset too.
 
 Configuration port
 ------------------
@@ -134,7 +134,9 @@ Configuration port
 Resets
 ------
 
-Each level registers ``core_rst_n`` through a two-flop synchronizer and one more flop, so its core reset asserts and releases on ``core_clk`` edges, three edges after the port changes. The step domain registers ``step_rst_n`` alike on ``step_clk``. While a level's reset is asserted, every ready and valid output of the domain is 0, every clock gate of the domain is open, and every control register takes its reset value. Data registers take no reset. A port therefore accepts or offers nothing from the first edge of its reset to the first edge after it, and outputs change only after a clock edge.
+Each level registers ``core_rst_n`` through a two-flop synchronizer and one more flop, so its core reset asserts and releases on ``core_clk`` edges, three edges after the port changes. The step domain registers ``step_rst_n`` alike on ``step_clk``. While a level's reset is asserted, every ready and valid output of the domain is 0, every clock gate of the domain is open, and every control register takes its reset value. Data registers take no reset. Outputs change only after a clock edge.
+
+Count the edges of the clock from the first after the reset port falls, which is edge 1. A transfer can still happen at edge 3. From edge 4 on, and up to and including edge 3 after the port rises, no port transfers anything, and a valid is withdrawn without a transfer. A transfer can happen again from edge 4 after the rise. In silicon each of these edges can come one later, since the synchronizer can resolve either way. A table write that is in flight when a core reset begins may or may not be done.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +193,9 @@ Sizes and margins
 
 A slice's half is 4 SRAMs of 256 rows, which is 32 steps of 8 lanes of 4 pairs. A half drains in 32 block periods of 32 cycles plus one period for the last block, and its records leave in 1,024 cycles, which is the locked goal. At full probe a slice gives 64 records a block and 2,048 a half, or 128 beats, and four slices give 512 beats a half. The FIFO takes one every two cycles, which is 1,024 cycles, so the pack keeps pace with no stall when the bases of each slice start on a window.
 
-Signal IDs of a half span 8,192, which holds four slices of 2,048 records. The trace address holds 12 bits of ``TRACE_BASE``, the 7-bit half sequence number and the 9-bit window.
+Signal IDs of a half span 8,192, which holds four slices of 2,048 records. With a slice's first base not a multiple of 16, the slice gives 129 beats a half, the FIFO's slots then add up to more than 1,024 cycles, and the drain takes up to eight cycles longer.
+
+The bench measures the drain at the trace port, since it sees only ports. ``drain_cycles`` is the number of cycles from the transfer of the first beat of a half to that of its last beat, plus one, in the sustained workload (every bit probed, each slice's first base a multiple of 16, ``trace_ready`` high). The FIFO is then saturated, so a stall anywhere upstream lengthens it. The trace address holds 12 bits of ``TRACE_BASE``, the 7-bit half sequence number and the 9-bit window.
 
 .. list-table:: Timing budget at 0.938 ns
    :header-rows: 1
@@ -209,4 +213,4 @@ Signal IDs of a half span 8,192, which holds four slices of 2,048 records. The t
    * - SRAM clock to read data
      - 218 ps, 240 ps with the 10% derate
 
-Every SRAM input has a 50 ps hold check at every corner. Revision A0 repairs hold with at least 10 ps over its own 5 ps uncertainty, which leaves revision B1, at 10 ps, the 4 to 6 ps by which flat timing reads hold worse than a partition alone. A0 repairs data nets to a transition well below 85 ps, so that B1's limit touches few of them.
+Every SRAM input has a 50 ps hold check at every corner. Revision A0 repairs hold with at least 12 ps over its own 5 ps uncertainty. Revision B1's uncertainty of 10 ps then takes 5 ps of it, flat timing across a partition's edge reads hold 4 to 6 ps worse than the partition alone, and 1 ps remains. A0 repairs data nets to a transition well below 85 ps, so that B1's limit touches few of them.

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. No requirement was eased. The second table holds the cases of a second reading of the plan, and the third the review of the specification itself.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - Each cycle a slice emits bit b of words 2p and 2p+1. With an ID of word base plus rank within the word, the two records fall in windows 32 apart, and a full-probe half takes 2,048 cycles or more.
+     - serious
+     - A kept record's ID is the block base, from the even word's entry, plus the number of records of the block kept before it, even before odd. Bases are numbered contiguously in drain order.
+     - bench ``workload`` (``drain_cycles``), bench ``sparse`` (every address and strobe against the model)
+   * - ``core_rst_n`` falls just after an edge while ``host_in_valid`` and ``host_in_ready`` are high. A registered ready stays high to the next edge, the host retires a beat, and the resetting stage loses it. Other readys and valids alike.
+     - serious
+     - Every ready and valid output, ``step_done`` included, is gated by its domain's synchronized reset.
+     - bench ``resets`` (no transfer while in reset, an access in the first cycle after it)
+   * - A lane that sends 129 words for two 64-word frames leaves one word over, which becomes word 0 of the next step, so every later step fails its CRC. A lane that sends 127 is never done and ``step_done`` never rises.
+     - serious
+     - A finished or disabled lane holds ``lane_ready`` high and discards words with ``OVERRUN``. A configured step timeout stops the lanes that have not finished and completes the step.
+     - bench ``errors``
+   * - The walker raises done, then ``step_rst_n`` is asserted before ``step_done`` reaches the port. If the step side's copy of ``step_stop`` resets to 0, the walker takes it as the release and goes idle while the emulator waits.
+     - serious
+     - The step side's copy of ``step_stop`` and the done synchronizer take no reset. Only ``step_done`` is held low.
+     - bench ``resets`` (a step reset in each phase and each cycle of the crossing)
+   * - At 16 samples a signal gives two records a half under one ID, and the second overwrites the first.
+     - serious
+     - At 16 samples the drain would read steps 0 to 15 first and the window would hold one array per 16-step group. ``RECORD_SAMPLES`` is kept at 32, so this case does not arise, and 16 was not built.
+     - bench at 32 samples; the README records that 16 was not built
+   * - The pack outline of 170 x 56 um cannot hold its SRAMs and the buses that pass the 64x256 macros on M5.
+     - serious
+     - The pack is 194 x 64 um with a band of about 17 um beside each FIFO macro, and the die 210 x 416 um.
+     - placement and global route of the pack (overflow in the FIFO bands), measured utilization
+   * - Every SRAM input has a 50 ps hold check. With A0 repaired to its own 5 ps, revision B1 must touch a quarter to a third of the pack's 644 SRAM inputs, 2 to 3% of its cells.
+     - serious
+     - A0 repairs hold in both modes with at least 10 ps of margin over its uncertainty and leaves whitespace along the SRAM pin edges.
+     - count of the cells that B1 would add or resize at each level, under 2%
+   * - A beat needs 512 data bits, a strobe and an address, and the macros hold 512.
+     - minor
+     - A 64-entry queue of flops beside the FIFO holds each beat's window, half sequence number and strobe.
+     - pack size at synthesis, bench ``sparse``
+   * - The last block of a half never leaves the corner-turn, so the drain never finishes.
+     - minor
+     - A 33rd block period with no SRAM read, and the drain is done after its last record.
+     - bench ``workload`` (completion at every swap)
+   * - From an unknown start, a register behind a closed clock gate never takes its reset.
+     - minor
+     - Each gate's enable is forced on while its domain is in reset.
+     - four-state reset simulation, gate-level runs from random starts
+   * - In ``shift`` the hop from a step flop into a core flop needs up to 250 ps of hold delay that a clock-to-clock false path would hide.
+     - minor
+     - The step flops stand at the head of a pack chain with a ``DLLx1`` lockup latch, and the crossing exceptions name the synchronizer pins.
+     - scan shift simulation, shift-mode hold at FF
+   * - The kit's models of two SRAMs OR each write into the stored word.
+     - minor
+     - The project has its own model of all three macros.
+     - bench ``config`` (a table entry rewritten and read back)
+   * - The top's M7 cannot join the pack's vertical M5 straps.
+     - minor
+     - Horizontal M6 straps over the pack in the top grid.
+     - the top's grid and IR checks
+   * - A clock trunk tapped in order down the die gives slice 3 about 120 ps more latency than slice 0 at SS.
+     - minor
+     - A trunk to the pack's level, then balanced branches north and south.
+     - skew and insertion script at every corner, flat timing
+   * - The die heights added to 408 um against 410.
+     - minor
+     - Corrected to 416 um.
+     - floorplan check in CI
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - Lane 5 pauses after frame B of three until the step timeout. In the next step its FPGA sends the late frame C first, so the lane takes C, A and B of two steps as one readback with good CRCs, and stores wrong samples with no error. A core reset in mid-step leaves words behind alike.
+     - serious
+     - A timeout clears the lane's ``LANE_EN`` bit and sets ``FAILED``, and the disabled lane discards every word until configuration enables it again between steps. A core reset clears every ``LANE_EN`` bit.
+     - bench ``errors`` (late words discarded, the re-enabled lane's next step correct), bench ``resets``
+   * - ``core_rst_n`` falls 100 ps before an edge while ``trace_valid`` is 1. An asynchronously asserted gate drops the valid inside the receiver's setup window, and a clock gate's forced enable can make a runt pulse.
+     - serious
+     - The reset is synchronized on assertion as well as release, through two flops and one register at each level, and that registered reset gates the outputs, forces the clock gates and resets the logic. The minimum reset lengths cover it.
+     - bench ``resets`` (outputs change only after an edge, the stated three-edge latency)
+   * - The emulator stops after 40 steps. Steps 32 to 39 stay in the filling half, since only a full half swaps, and a core reset loses them.
+     - serious
+     - A ``FLUSH`` command swaps and drains a partly filled half between steps. Samples of the steps not stored read 0, and ``DRAIN_STEPS`` gives the count.
+     - bench ``flush``
+   * - Lane 3 times out in step 70, whose row still holds the words of step 6, and the drain emits them as good samples. Software that reads the error bit later cannot tell which sample is bad. A CRC error alike.
+     - serious
+     - An error log of 16 entries records the kind, half sequence number, step and lane of every CRC error and timeout, and the walker withholds ``step_done`` while it is full.
+     - bench ``errors`` (log contents, a full log holding ``step_done``)
+
+Review of the specification
+---------------------------
+
+The specification changed the plan in several places, so it was reviewed in the same way before the RTL was finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - A disabled lane is enabled in the middle of step N. It goes idle with ``lane_ready`` low, its FPGA holds the second frame of step N, and in step N+1 the lane takes that frame as its first, with a good CRC. The offset can last from step to step, and nothing at the ports tells the host when enabling is safe. A core reset leaves the same state.
+     - serious
+     - Setting a ``LANE_EN`` bit takes effect at the next ``cap_end``, so the lane discards through the rest of the step. ``DISCARD`` flags words discarded while disabled, and ``STATUS`` bit 26 shows a step in progress.
+     - bench ``errors`` (re-enabled lane), bench ``resets``
+   * - ``drain_cycles`` is defined nowhere, and with a slice's first base at 8 the FIFO needs 516 slots, so a trace-port figure is 1,031.
+     - minor
+     - The figure is defined at the trace port in the sustained workload with bases on window boundaries, and the longer drain for unaligned bases is stated.
+     - bench ``workload``
+   * - The lane stops at an entry that can never match, or skips it. The two readings give different trace data.
+     - minor
+     - The lane compares only the current entry, and nothing after an entry that it passes is kept.
+     - bench ``sparse``
+   * - ``FRAME_LAST`` of 0 and a ``FRAME_LAST`` write during a step have no stated outcome.
+     - minor
+     - One-word frames whose word must be 0, and writes between steps only.
+     - bench ``errors``
+   * - A timeout that expires beside a lane's last word, ``RUN`` changed during a step, an ``ERRLOG`` read of an empty log beside a new entry, and a table write caught by a reset have no stated outcome.
+     - minor
+     - Each outcome, or that it is free, is in the table of requests that meet and in the reset section.
+     - bench ``errors``, ``config`` and ``resets``
+   * - The step count in ``STATUS`` cannot show 32 while a swap waits.
+     - minor
+     - The field is bits 5:0.
+     - bench ``backpressure``
+   * - A ``TRACE_BASE`` write with beats queued can be read two ways, and the scope of ``STATUS`` bit 24 is not stated.
+     - minor
+     - The value when the beat leaves the FIFO applies, and bit 24 stays 1 until the half's last beat has left.
+     - bench ``config``
+   * - The half sequence number in a trace address could be the drained half's or the filling half's.
+     - minor
+     - It is the drained half's, the number that its error log entries carry.
+     - bench ``workload``
+   * - A packet whose addresses pass ``0xffff`` has no stated outcome.
+     - minor
+     - Addresses wrap to ``0x0000``.
+     - bench ``config``
+   * - The reset's edges are not numbered, a reset withdraws valids against the valid rule, and the pass-through silently loses up to four beats.
+     - minor
+     - The edges are numbered in the reset section, the valid rule has the reset exception, and the pass-through's loss is stated with the rule to reset it only while the host link is idle.
+     - bench ``resets``
+   * - A read-modify-write of ``LANE_EN`` can enable again a lane that a timeout has just stopped.
+     - minor
+     - ``LANE_EN_SET`` and ``LANE_EN_CLR``.
+     - bench ``config``
+   * - A lane can write a row every four cycles, not eight, and a hold margin of 10 ps leaves revision B1 short by up to 1 ps in flat timing.
+     - minor
+     - Both figures are corrected, and A0 repairs hold with 12 ps of margin.
+     - hold at FF in flat timing, the B1 count
