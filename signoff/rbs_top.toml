@@ -1,0 +1,65 @@
+# Top level sign-off
+include = "signoff/rbs_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rbs_top/synth.v"
+def = "build/rbs_top/final.def"
+gds = "build/rbs_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rbs_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rbs_top.shift.sdc"]
+
+# SRAMs inside the partitions
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# Hardened partitions
+[[macro]]
+name = "rbs_slice"
+lef = "build/rbs_slice/views/rbs_slice.lef"
+gds = "build/rbs_slice/final.gds"
+lib = { slow = "build/rbs_slice/views/rbs_slice_SS.lib", typical = "build/rbs_slice/views/rbs_slice_TT.lib", fast = "build/rbs_slice/views/rbs_slice_FF.lib" }
+
+[[macro]]
+name = "rbs_pack"
+lef = "build/rbs_pack/views/rbs_pack.lef"
+gds = "build/rbs_pack/final.gds"
+lib = { slow = "build/rbs_pack/views/rbs_pack_SS.lib", typical = "build/rbs_pack/views/rbs_pack_TT.lib", fast = "build/rbs_pack/views/rbs_pack_FF.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan flops and chains are added in the layout flow, after synthesis, and the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["*u_core_rst_sync*first_stage*"]
+modes = ["func"]
+reason = "the top's own two-flop synchronizer of the core reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "step_rst_n"]
+to = ["u_slice*.core_rst_n", "u_pack.core_rst_n", "u_pack.step_rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes both resets behind its own pins, which its own run checks as a reset crossing"
