@@ -57,11 +57,14 @@ set_output_delay {*}$core_arrival -max $core_port_delay $capture_outputs
 set_output_delay {*}$core_arrival -min 0 $capture_outputs
 
 # Trace writes
+# The trace pins face the die's east edge, so they take the top port's 330 ps and 50 ps for the
+# top's port buffer and channel wire, not the 70% of a path between partitions.
+set trace_port_delay 380
 set trace_inputs [get_ports trace_ready]
 set trace_outputs [get_ports {trace_valid trace_addr[*] trace_strb[*] trace_data[*]}]
-set_input_delay {*}$core_arrival -max $core_port_delay $trace_inputs
+set_input_delay {*}$core_arrival -max $trace_port_delay $trace_inputs
 set_input_delay {*}$core_arrival -min 0 $trace_inputs
-set_output_delay {*}$core_arrival -max $core_port_delay $trace_outputs
+set_output_delay {*}$core_arrival -max $trace_port_delay $trace_outputs
 set_output_delay {*}$core_arrival -min 0 $trace_outputs
 
 # Register bus

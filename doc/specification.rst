@@ -207,7 +207,7 @@ The bench measures the drain at the trace port, since it sees only ports. ``drai
    * - Pass-through pin to stage 1, stage 2 to pin
      - 938 - 470 - 28 = 440 ps, less OCV
    * - Trace register to pin
-     - 938 - 330 - 28 = 580 ps, less OCV
+     - 938 - 330 - 28 = 580 ps, less OCV, of which 50 ps for the top's port buffer and channel and the rest inside the pack, whose trace pins face the east edge
    * - Partition register to partition register
      - 30% (281 ps) inside each partition and 40% (375 ps) on the top
    * - SRAM clock to read data

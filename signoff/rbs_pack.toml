@@ -31,6 +31,14 @@ model = ["models/fakeram7_64x256.sv"]
 
 # Port budgets
 # Each port path keeps 30% of its clock's period inside the pack, and the rest is left to the top.
+# The trace pins face the die's east edge and take the top port's budget and 50 ps for the channel.
+[[timing.port]]
+name = ["trace_*"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0, 70]
