@@ -1,0 +1,200 @@
+# Lislethread-RBS build
+
+LEVEL ?= rbs_slice
+PARTITIONS := rbs_slice rbs_pack
+LEVELS := $(PARTITIONS) rbs_top
+
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+OUT := $(BUILD)/$(LEVEL)
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+include tools/tools.mk
+include flow/$(LEVEL)/config.mk
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+# sources, package first
+RTL_FILES ?= $(ROOT)/rtl/rbs_pkg.sv $(filter-out %/rbs_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+FUNC_SDC ?= $(ROOT)/constraints/$(LEVEL).func.sdc
+SHIFT_SDC ?= $(ROOT)/constraints/$(LEVEL).shift.sdc
+SDC_HELPER_DIR := /opt/signoff
+SYNTH_LIB_FILES = $(CELL_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# stage folders
+SYNTH_DIR := $(OUT)/synth
+RESULTS := $(OUT)/results
+REPORTS := $(OUT)/reports
+LOGS := $(OUT)/logs
+
+# the stock flow, run on the router with the level's settings and folders
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk $(ROUTER_FLOW_VARS) \
+  WORK_HOME=$(OUT) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) LOG_DIR=$(LOGS) OBJECTS_DIR=$(OUT)/objects \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC_FILE=$(FUNC_SDC) VERILOG_FILES=$(SYNTH_DIR)/$(LEVEL).v
+
+# run stock stages, keeping their output in one log
+define orfs_stages
+	@$(ORFS) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; echo "$(LEVEL): see $(LOGS)/$(1).log" >&2; false; }
+endef
+
+# run a script of our own in the stock flow's setting
+define orfs_script
+	@$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null 2>&1 || { \
+	  tail -n 20 $(LOGS)/$(2).log; echo "$(LEVEL): see $(LOGS)/$(2).log" >&2; false; }
+endef
+
+# placed timing of one mode, from its constraints
+define timing_report
+	@test -f $(2) || { echo "$(LEVEL): no constraints for $(1) at $(2), so it is not timed" >&2; false; }
+	@echo "$(LEVEL): placed timing in $(1)"
+	$(call orfs_script,timing_report,3_7_timing_$(1),TIMING_MODE=$(1) TIMING_SDC=$(2))
+	@cat $(REPORTS)/3_place_timing_$(1).summary
+
+endef
+
+# Each stage keeps a record of the hashes of its inputs and settings. The record is
+# rewritten only when they change, so a stage reruns on new content, not on new dates.
+SETTINGS = $(filter-out LEVEL=% MODES=%,$(MAKEOVERRIDES))
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SETTINGS) $(1)' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL): inputs of $(basename $(@F)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# stop early where the constraints are missing
+$(ROOT)/constraints/%.sdc:
+	@echo "$(LEVEL): the constraints $@ are missing" >&2
+	@false
+
+# synthesis
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_LIB_FILES) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
+  $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk
+
+$(OUT)/synth.inputs: $(SYNTH_INPUTS) FORCE
+	$(call record_inputs,$(LEVEL) $(THREADS) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES))
+
+$(SYNTH_DIR)/$(LEVEL).v: $(OUT)/synth.inputs
+	@echo "$(LEVEL): synthesis"
+	@rm -rf $(SYNTH_DIR)
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	@SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_LIBS='$(SYNTH_LIB_FILES)' \
+	  SYNTH_DONT_USE='$(DONT_USE_CELLS)' SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES)' SYNTH_RTL='$(RTL_FILES)' \
+	  $(SYNTH_CMD) > $(LOGS)/1_1_synth.log 2>&1 || { tail -n 30 $(LOGS)/1_1_synth.log; false; }
+	@$(call SYNTH_LOG_SUMMARY,$(LOGS)/1_1_synth.log)
+	@cat $(SYNTH_DIR)/cells.txt
+	@cp $(SYNTH_DIR)/$(LEVEL).v $(OUT)/synth.v
+
+# floorplan: outline, pins, scan flops, macros, taps and power grid
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(LEVEL).v $(FUNC_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
+  $(wildcard $(ROOT)/flow/$(LEVEL)/*.tcl) $(addprefix $(ROOT)/flow/scripts/,pin_util.tcl macro_util.tcl \
+  scan_swap.tcl tapcell.tcl pin_channels.tcl pdn.tcl) $(ROOT)/tools/tools.mk
+
+$(OUT)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
+	$(call record_inputs,$(DONT_USE_CELLS))
+
+$(RESULTS)/2_floorplan.odb: $(OUT)/floorplan.inputs
+	@echo "$(LEVEL): floorplan"
+	@rm -rf $(RESULTS)
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	@cp $(SYNTH_DIR)/$(LEVEL).v $(RESULTS)/1_2_yosys.v
+	@cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(call orfs_stages,2_floorplan,do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+	@grep -h -E '^(pins|macros|scan):' $(LOGS)/2_1_floorplan.log $(LOGS)/2_2_floorplan_macro.log \
+	  $(LOGS)/2_3_floorplan_tapcell.log
+
+# placement, timing-driven, through detailed placement, with the placed timing of func
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
+  $(addprefix $(ROOT)/flow/scripts/,place_export.tcl timing_report.tcl) $(ROOT)/tools/tools.mk
+
+$(OUT)/place.inputs: $(PLACE_INPUTS) FORCE
+	$(call record_inputs,$(DONT_USE_CELLS))
+
+$(RESULTS)/3_place.odb: $(OUT)/place.inputs
+	@echo "$(LEVEL): placement"
+	@rm -f $(RESULTS)/3_*
+	$(call orfs_stages,3_place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call orfs_script,place_export,3_6_export)
+	$(call timing_report,func,$(FUNC_SDC))
+
+$(RESULTS)/3_place.def $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
+
+# placed timing, one report for each mode
+MODES ?= func shift
+.PHONY: timing
+timing: $(RESULTS)/3_place.odb
+	$(foreach mode,$(MODES),$(call timing_report,$(mode),$(if $(filter func,$(mode)),$(FUNC_SDC),$(SHIFT_SDC))))
+
+# global route of the placed design, for its congestion
+.PHONY: congestion
+congestion: $(RESULTS)/3_place.odb
+	@echo "$(LEVEL): congestion"
+	$(call orfs_script,congestion_report,3_8_congestion)
+	@cat $(REPORTS)/3_place_congestion.summary
+
+# checks of the placed design against its constraints, macros and supplies
+.PHONY: flow-checks
+flow-checks: $(RESULTS)/3_place.odb
+	@echo "$(LEVEL): flow checks"
+	@$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=3_9_flow_checks \
+	  TIMING_SDC=$(FUNC_SDC) > /dev/null 2>&1; status=$$?; \
+	  grep '^check:' $(LOGS)/3_9_flow_checks.log || tail -n 20 $(LOGS)/3_9_flow_checks.log; exit $$status
+
+# the placed design and the flow's settings against the floorplan and scan targets
+FLOORPLAN_CHECK = python3 $(ROOT)/scripts/check_floorplan.py \
+  --config $(ROOT)/flow/$(1)/config.mk --targets $(ROOT)/flow/$(1)/targets.toml \
+  --limits $(ROOT)/signoff/$(1).limits.toml --lef $(CELL_LEF_FILES) $(ADDITIONAL_LEFS)
+
+.PHONY: floorplan-check
+floorplan-check: $(RESULTS)/3_place.def
+	@$(call FLOORPLAN_CHECK,$(LEVEL)) --def $(RESULTS)/3_place.def
+
+# The check must also be seen to fail: this placed slice breaks several targets.
+.PHONY: floorplan-check-fails
+floorplan-check-fails:
+	@if $(call FLOORPLAN_CHECK,rbs_slice) --def $(ROOT)/tests/cases/check_floorplan/bad_slice.def; then \
+	  echo "floorplan check: passed a design that breaks its targets" >&2; false; \
+	else \
+	  echo "floorplan check: failed on the bad design, as it must"; \
+	fi
+
+# the placed netlist against the RTL, in functional mode
+.PHONY: equivalence
+equivalence: $(RESULTS)/3_place.v
+	@echo "$(LEVEL): equivalence of the placed netlist"
+	@EQUIV_WORK=$(OUT)/equivalence EQUIV_TOP=$(LEVEL) EQUIV_RTL='$(RTL_FILES)' EQUIV_NETLIST=$(RESULTS)/3_place.v \
+	  EQUIV_LIBS='$(SYNTH_LIB_FILES)' EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_CLOCKS='$(CLOCK_PORTS)' \
+	  EQUIV_CONSTANTS='scan_en=0' EQUIV_THREADS=$(THREADS) $(EQUIV_CMD)
+
+# stage targets
+.PHONY: synth floorplan place
+synth: $(SYNTH_DIR)/$(LEVEL).v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+# every level synthesized, every partition placed
+.PHONY: all
+all:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level synth || exit 1; done
+	@for level in $(PARTITIONS); do $(MAKE) --no-print-directory LEVEL=$$level place || exit 1; done
+
+# the flow's part of the landing checks: the slice through placement, then its checks
+.PHONY: ci-flow ci
+ci-flow:
+	@$(MAKE) --no-print-directory LEVEL=rbs_slice place flow-checks floorplan-check floorplan-check-fails equivalence
+ci: ci-flow
+
+.PHONY: clean
+clean:
+	rm -rf $(OUT)

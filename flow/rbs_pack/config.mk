@@ -1,0 +1,31 @@
+# Pack partition
+
+export DESIGN_NAME = rbs_pack
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+export CLOCK_PORTS = core_clk step_clk
+
+# outline
+export DIE_AREA = 0 0 194 95
+export CORE_AREA = 0.54 0.54 193.46 94.46
+
+# SRAMs
+# Rows stop 1 um short of every SRAM edge, and the cells along a pin edge fill at
+# most half the area, so that the hold buffers of the SRAM inputs fit there later.
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export SRAM_CHANNEL_WIDTH = 10
+export SRAM_CHANNEL_DENSITY = 50
+export TRACE_COLUMN_WIDTH = 12
+export MAP_TO_FIFO_DISTANCE = 40
+export FRAME_LIST_FROM_WEST = 22
+
+# power grid
+export PDN_TOP_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# routing
+export MAX_ROUTING_LAYER = M5
