@@ -27,36 +27,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "step_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "step_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "step_rst_n", "active": "low", "sync": false}
+    {
+      "port": "step_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rbs_tb",
-    "files": ["model/rbs_model_pkg.sv", "tb/rbs_tb_pkg.sv", "tb/rbs_tb.sv"],
+    "files": [
+      "model/rbs_model_pkg.sv",
+      "tb/rbs_tb_pkg.sv",
+      "tb/rbs_tb_if.sv",
+      "tb/rbs_tb_agents_pkg.sv",
+      "tb/rbs_tb_env_pkg.sv",
+      "tb/rbs_tb_tests_pkg.sv",
+      "tb/rbs_tb_reset_tests_pkg.sv",
+      "tb/rbs_tb_monitor.sv",
+      "tb/rbs_tb.sv"
+    ],
     "inc": [],
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
       "+test=sparse",
+      "+test=sparse +seed=2",
       "+test=errors",
       "+test=config",
       "+test=passthrough",
       "+test=flush",
-      "+test=resets"
+      "+test=resets",
+      "+test=step_resets",
+      "+test=random_resets +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rbs_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_64x256", "rbs_slice", "rbs_pack"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "rbs_slice",
+    "rbs_pack"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rbs_top/config.mk",
-    "sdc": ["constraints/rbs_top.func.sdc"]
+    "sdc": [
+      "constraints/rbs_top.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_drain_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_drain_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

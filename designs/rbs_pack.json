@@ -17,12 +17,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "step_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "step_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "step_rst_n", "active": "low", "sync": false}
+    {
+      "port": "step_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rbs_tb",
@@ -39,6 +55,12 @@
       "rtl/rbs_top.sv",
       "model/rbs_model_pkg.sv",
       "tb/rbs_tb_pkg.sv",
+      "tb/rbs_tb_if.sv",
+      "tb/rbs_tb_agents_pkg.sv",
+      "tb/rbs_tb_env_pkg.sv",
+      "tb/rbs_tb_tests_pkg.sv",
+      "tb/rbs_tb_reset_tests_pkg.sv",
+      "tb/rbs_tb_monitor.sv",
       "tb/rbs_tb.sv"
     ],
     "inc": [],
@@ -47,21 +69,33 @@
       "+test=workload",
       "+test=backpressure",
       "+test=sparse",
+      "+test=sparse +seed=2",
       "+test=errors",
       "+test=config",
       "+test=passthrough",
       "+test=flush",
-      "+test=resets"
+      "+test=resets",
+      "+test=step_resets",
+      "+test=random_resets +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rbs_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rbs_pack/config.mk",
-    "sdc": ["constraints/rbs_pack.func.sdc"]
+    "sdc": [
+      "constraints/rbs_pack.func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -15,9 +15,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.938, "target_ns": 0.938}
+    {
+      "port": "core_clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rbs_tb",
     "files": [
@@ -35,6 +43,12 @@
       "rtl/rbs_top.sv",
       "model/rbs_model_pkg.sv",
       "tb/rbs_tb_pkg.sv",
+      "tb/rbs_tb_if.sv",
+      "tb/rbs_tb_agents_pkg.sv",
+      "tb/rbs_tb_env_pkg.sv",
+      "tb/rbs_tb_tests_pkg.sv",
+      "tb/rbs_tb_reset_tests_pkg.sv",
+      "tb/rbs_tb_monitor.sv",
       "tb/rbs_tb.sv"
     ],
     "inc": [],
@@ -43,21 +57,31 @@
       "+test=workload",
       "+test=backpressure",
       "+test=sparse",
+      "+test=sparse +seed=2",
       "+test=errors",
       "+test=config",
       "+test=passthrough",
       "+test=flush",
-      "+test=resets"
+      "+test=resets",
+      "+test=step_resets",
+      "+test=random_resets +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rbs_model_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rbs_slice/config.mk",
-    "sdc": ["constraints/rbs_slice.func.sdc"]
+    "sdc": [
+      "constraints/rbs_slice.func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
