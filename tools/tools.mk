@@ -25,3 +25,6 @@ EQUIV_CMD = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(TOOLS_DIR)equivalenc
 
 # simulation of the testbench, compiled and run at once
 SIM_CMD = $(SIM_EXE) sim
+
+# pictures of a layout, from its DEF, in a session without a display
+IMAGE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
