@@ -24,7 +24,8 @@ RTL_FILES ?= $(ROOT)/rtl/rbs_pkg.sv $(filter-out %/rbs_pkg.sv,$(sort $(wildcard 
 FUNC_SDC ?= $(ROOT)/constraints/$(LEVEL).func.sdc
 SHIFT_SDC ?= $(ROOT)/constraints/$(LEVEL).shift.sdc
 SDC_HELPER_DIR := /opt/signoff
-SYNTH_LIB_FILES = $(CELL_LIB_FILES) $(ADDITIONAL_LIBS)
+# Synthesis keeps the partitions as boxes, so it reads none of their views.
+SYNTH_LIB_FILES = $(CELL_LIB_FILES) $(filter-out $(PARTITION_LIBS),$(ADDITIONAL_LIBS))
 
 # stage folders
 SYNTH_DIR := $(OUT)/synth
@@ -94,10 +95,26 @@ $(SYNTH_DIR)/$(LEVEL).v: $(OUT)/synth.inputs
 	@cat $(SYNTH_DIR)/cells.txt
 	@cp $(SYNTH_DIR)/$(LEVEL).v $(OUT)/synth.v
 
+# partition views at the top
+# The top is placed on the views of the partitions, which their own runs bring up to date.
+VIEW_CORNERS := SS TT FF
+
+ifeq ($(filter $(LEVEL),$(PARTITIONS)),)
+define partition_views
+$(BUILD)/$(1)/views/$(1).lef: FORCE
+	@$$(MAKE) --no-print-directory LEVEL=$(1) views
+
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(partition)/views/$(partition)_$(corner).lib))
+endif
+
 # floorplan: outline, pins, scan flops, macros, taps and power grid
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(LEVEL).v $(FUNC_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
   $(wildcard $(ROOT)/flow/$(LEVEL)/*.tcl) $(addprefix $(ROOT)/flow/scripts/,pin_util.tcl macro_util.tcl \
-  scan_swap.tcl tapcell.tcl pin_channels.tcl pdn.tcl) $(ROOT)/tools/tools.mk
+  scan_swap.tcl tapcell.tcl pin_channels.tcl pdn.tcl) $(ROOT)/tools/tools.mk $(PARTITION_VIEWS)
 
 $(OUT)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS))
@@ -120,7 +137,8 @@ PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(
 $(OUT)/place.inputs: $(PLACE_INPUTS) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS))
 
-$(RESULTS)/3_place.odb: $(OUT)/place.inputs
+# A new floorplan clears the placed results, so it also calls for a new placement.
+$(RESULTS)/3_place.odb: $(OUT)/place.inputs $(RESULTS)/2_floorplan.odb
 	@echo "$(LEVEL): placement"
 	@rm -f $(RESULTS)/3_*
 	$(call orfs_stages,3_place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
@@ -129,6 +147,32 @@ $(RESULTS)/3_place.odb: $(OUT)/place.inputs
 	$(call timing_report,func,$(FUNC_SDC))
 
 $(RESULTS)/3_place.def $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
+
+# partition views: the abstract and a timing view for each corner, each corner in a
+# session of its own, from constraints without the input drivers
+VIEWS_DIR := $(OUT)/views
+platform_corner = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))
+VIEWS_INPUTS = $(RESULTS)/3_place.odb $(FUNC_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
+  $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/tools/tools.mk
+
+define view_corner
+	$(call orfs_script,write_views,3_10_views_$(1),CORNER=$(call platform_corner,$(1)) VIEWS_CORNER=$(1) \
+	  VIEWS_SDC=$(VIEWS_DIR)/$(LEVEL).views.sdc VIEWS_DIR=$(VIEWS_DIR))
+
+endef
+
+$(OUT)/views.inputs: $(VIEWS_INPUTS) FORCE
+	$(call record_inputs,$(DONT_USE_CELLS) $(VIEW_CORNERS))
+
+$(VIEWS_DIR)/$(LEVEL).lef: $(OUT)/views.inputs
+	@echo "$(LEVEL): views at $(VIEW_CORNERS)"
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)
+	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/$(LEVEL).views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call view_corner,$(corner)))
+	@ls $(VIEWS_DIR)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib): $(VIEWS_DIR)/$(LEVEL).lef
 
 # placed timing, one report for each mode
 MODES ?= func shift
@@ -142,6 +186,19 @@ congestion: $(RESULTS)/3_place.odb
 	@echo "$(LEVEL): congestion"
 	$(call orfs_script,congestion_report,3_8_congestion)
 	@cat $(REPORTS)/3_place_congestion.summary
+
+# picture of the placed design
+PLACED_IMAGE := $(OUT)/$(patsubst rbs_%,%,$(LEVEL))_placed.png
+
+$(PLACED_IMAGE): $(RESULTS)/3_place.def $(ROOT)/flow/scripts/place_image.tcl
+	@echo "$(LEVEL): picture of the placed design"
+	@IMAGE_LEFS='$(CELL_LEF_FILES) $(ADDITIONAL_LEFS)' IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$@ \
+	  $(IMAGE_CMD) $(ROOT)/flow/scripts/place_image.tcl > $(LOGS)/3_11_image.log 2>&1 || { \
+	  tail -n 20 $(LOGS)/3_11_image.log; false; }
+	@tail -n 1 $(LOGS)/3_11_image.log
+
+.PHONY: place-image
+place-image: $(PLACED_IMAGE)
 
 # checks of the placed design against its constraints, macros and supplies
 .PHONY: flow-checks
@@ -178,10 +235,11 @@ equivalence: $(RESULTS)/3_place.v
 	  EQUIV_CONSTANTS='scan_en=0' EQUIV_THREADS=$(THREADS) $(EQUIV_CMD)
 
 # stage targets
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place views
 synth: $(SYNTH_DIR)/$(LEVEL).v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+views: $(VIEWS_DIR)/$(LEVEL).lef
 
 # every level synthesized, every partition placed
 .PHONY: all

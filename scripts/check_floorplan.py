@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed partition."""
+"""Floorplan and scan check of a placed level."""
 
 import argparse
 import fnmatch
@@ -146,6 +146,39 @@ def union_area(boxes):
     return area
 
 
+def hold_room(check, room, design, masters, macros, cells, box, halos, core):
+    """Free area for hold buffers in the channel along each SRAM pin edge."""
+    buffer_area = masters[room["buffer"]]["size"][0] * masters[room["buffer"]]["size"][1]
+    short = []
+    channels = {}
+    for name in macros:
+        master = masters[design["components"][name]["master"]]
+        inputs = sum(1 for pin in master["pins"].values() if pin["direction"] == "INPUT" and pin["use"] == "SIGNAL")
+        left, bottom, right, top = box(name)
+        mirrored = design["components"][name]["orientation"] in ("FN", "S")
+        if mirrored:
+            region = (right, bottom, min(core[2], right + room["depth_um"]), top)
+        else:
+            region = (max(core[0], left - room["depth_um"]), bottom, left, top)
+        # a pin edge that faces another macro shares the channel up to it
+        for other in macros:
+            if other == name:
+                continue
+            overlap = intersect(region, box(other))
+            if box_area(overlap) > 0:
+                region = (overlap[2], region[1], region[2], region[3]) if not mirrored else (region[0], region[1], overlap[0], region[3])
+        key = tuple(round(value, 3) for value in region)
+        channels.setdefault(key, []).append((name, inputs))
+    for region, users in channels.items():
+        placeable = box_area(region) - union_area([intersect(region, halo) for halo in halos.values()])
+        used = sum(box_area(intersect(box(name), region)) for name in cells)
+        needed = sum(inputs for _, inputs in users) * room["buffers_per_input"] * buffer_area
+        if placeable - used < needed:
+            short.append("%s: %.0f um2 free, %.0f um2 needed" % (users[0][0], placeable - used, needed))
+    check.report("hold buffer room", not short and bool(channels),
+                 "%d pin channels, %d short%s" % (len(channels), len(short), (": " + short[0]) if short else ""))
+
+
 class Check:
     def __init__(self):
         self.results = []
@@ -201,24 +234,47 @@ def main():
     check.report("outline", abs(die_width - want_width) < 0.01,
                  "%.2f x %.2f um, width %.2f um wanted" % (die_width, die_height, want_width))
 
-    # utilization over the core less the macros and their halos
+    # core from the rows
     if not design["rows"]:
-        check.report("utilization", False, "the design has no rows")
+        check.report("rows", False, "the design has no rows")
         return finish(check)
     row_height = min(size(name)[1] for name in cells)
     core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[0] + row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + row_height)
-    blocked = union_area([intersect(halo, core) for halo in halos.values()]) if macros else 0.0
-    free = box_area(core) - blocked
-    cell_area = sum(size(name)[0] * size(name)[1] for name in cells)
-    utilization = cell_area / free
-    wanted = targets["utilization"]["max"]
-    core_width = core[2] - core[0]
-    outline_height = (cell_area / wanted + blocked) / core_width + (die_height - (core[3] - core[1]))
-    check.report("utilization", utilization <= wanted,
-                 "%.1f%% of %.0f um2 (%.0f um2 of cells, taps included), at most %.0f%%; %.0f %% fill needs an "
-                 "outline of %.1f x %.1f um" % (100 * utilization, free, cell_area, 100 * wanted, 100 * wanted,
-                                               die_width, outline_height))
+
+    # utilization over the core less the macros and their halos
+    if "utilization" in targets:
+        blocked = union_area([intersect(halo, core) for halo in halos.values()]) if macros else 0.0
+        free = box_area(core) - blocked
+        cell_area = sum(size(name)[0] * size(name)[1] for name in cells)
+        utilization = cell_area / free
+        wanted = targets["utilization"]["max"]
+        core_width = core[2] - core[0]
+        outline_height = (cell_area / wanted + blocked) / core_width + (die_height - (core[3] - core[1]))
+        check.report("utilization", utilization <= wanted,
+                     "%.1f%% of %.0f um2 (%.0f um2 of cells, taps included), at most %.0f%%; %.0f %% fill needs an "
+                     "outline of %.1f x %.1f um" % (100 * utilization, free, cell_area, 100 * wanted, 100 * wanted,
+                                                   die_width, outline_height))
+
+    # channels beside and between the strips of a top
+    if "channels" in targets:
+        rule = targets["channels"]
+        missing_strips = [name for name in rule["strips"] if name not in macros]
+        if missing_strips:
+            check.report("strips", False, "no placed partition %s" % ", ".join(missing_strips))
+            return finish(check)
+        strips = [box(name) for name in rule["strips"]]
+        ordered = all(upper[1] >= lower[3] for upper, lower in zip(strips, strips[1:]))
+        check.report("strip order", ordered, "north to south: %s" % ", ".join(rule["strips"]))
+        widths = [("north", die[3] - strips[0][3])]
+        widths += [("%s to %s" % (upper, lower), box(upper)[1] - box(lower)[3])
+                   for upper, lower in zip(rule["strips"], rule["strips"][1:])]
+        widths += [("south", strips[-1][1] - die[1]),
+                   ("west", min(strip[0] for strip in strips) - die[0]),
+                   ("east", die[2] - max(strip[2] for strip in strips))]
+        for name, width in widths:
+            check.report("channel width", 0 < width <= rule["max_um"],
+                         "%s %.3f um, at most %.1f" % (name, width, rule["max_um"]))
 
     # keep-outs: no cell in a macro's halo
     intruders = [name for name in cells if any(box_area(intersect(box(name), halo)) > 1e-6 for halo in halos.values())]
@@ -227,36 +283,8 @@ def main():
                                                                  (", such as " + intruders[0]) if intruders else ""))
 
     # room for hold buffers along each SRAM pin edge
-    room = targets["hold_room"]
-    buffer_area = masters[room["buffer"]]["size"][0] * masters[room["buffer"]]["size"][1]
-    short = []
-    channels = {}
-    for name in macros:
-        master = masters[design["components"][name]["master"]]
-        inputs = sum(1 for pin in master["pins"].values() if pin["direction"] == "INPUT" and pin["use"] == "SIGNAL")
-        left, bottom, right, top = box(name)
-        mirrored = design["components"][name]["orientation"] in ("FN", "S")
-        if mirrored:
-            region = (right, bottom, min(core[2], right + room["depth_um"]), top)
-        else:
-            region = (max(core[0], left - room["depth_um"]), bottom, left, top)
-        # a pin edge that faces another macro shares the channel up to it
-        for other in macros:
-            if other == name:
-                continue
-            overlap = intersect(region, box(other))
-            if box_area(overlap) > 0:
-                region = (overlap[2], region[1], region[2], region[3]) if not mirrored else (region[0], region[1], overlap[0], region[3])
-        key = tuple(round(value, 3) for value in region)
-        channels.setdefault(key, []).append((name, inputs))
-    for region, users in channels.items():
-        placeable = box_area(region) - union_area([intersect(region, halo) for halo in halos.values()])
-        used = sum(box_area(intersect(box(name), region)) for name in cells)
-        needed = sum(inputs for _, inputs in users) * room["buffers_per_input"] * buffer_area
-        if placeable - used < needed:
-            short.append("%s: %.0f um2 free, %.0f um2 needed" % (users[0][0], placeable - used, needed))
-    check.report("hold buffer room", not short and bool(channels),
-                 "%d pin channels, %d short%s" % (len(channels), len(short), (": " + short[0]) if short else ""))
+    if "hold_room" in targets:
+        hold_room(check, targets["hold_room"], design, masters, macros, cells, box, halos, core)
 
     # pin sides
     tolerance = 0.5
@@ -275,15 +303,18 @@ def main():
 
     # pin order along an edge
     for rule in targets["pins"].get("order", []):
+        low, high = rule.get("bits", [0, float("inf")])
         found = [(int(re.search(r"\[(\d+)\]", name).group(1)), pin) for name, pin in design["pins"].items()
                  if matches(name, rule["ports"]) and pin["x"] is not None]
+        found = [item for item in found if low <= item[0] <= high]
         found.sort(key=lambda item: item[0])
         axis = "y" if rule["first"] in ("north", "south") else "x"
         falling = rule["first"] in ("north", "east")
         positions = [pin[axis] for _, pin in found]
         ordered = all((a > b) if falling else (a < b) for a, b in zip(positions, positions[1:]))
+        first_bit = found[0][0] if found else low
         check.report("pin order", ordered and len(found) > 1,
-                     "%d pins %s, bit 0 at the %s end" % (len(found), rule["ports"], rule["first"]))
+                     "%d pins %s, bit %d at the %s end" % (len(found), rule["ports"], first_bit, rule["first"]))
 
     # pins near the middle of their edge
     for rule in targets["pins"].get("centre", []):
@@ -359,12 +390,18 @@ def main():
     rank = {layer: index for index, layer in enumerate(layers)}
     check.report("router top layer", settings.get("MAX_ROUTING_LAYER") == top,
                  "MAX_ROUTING_LAYER %s, %s locked" % (settings.get("MAX_ROUTING_LAYER"), top))
+    # A top may carry its grid above the signal layers.
+    grid_wanted = targets.get("routing", {}).get("grid_top_layer", top)
     grid_top = max(design["special_layers"], key=lambda layer: rank.get(layer, -1)) if design["special_layers"] else None
-    check.report("grid top layer", grid_top == top and settings.get("PDN_TOP_LAYER") == top,
-                 "grid ends on %s (PDN_TOP_LAYER %s), %s wanted" % (grid_top, settings.get("PDN_TOP_LAYER"), top))
-    pin_layers = {pin["layer"] for pin in design["pins"].values() if pin["layer"]}
+    check.report("grid top layer", grid_top == grid_wanted and settings.get("PDN_TOP_LAYER") == grid_wanted,
+                 "grid ends on %s (PDN_TOP_LAYER %s), %s wanted" % (grid_top, settings.get("PDN_TOP_LAYER"), grid_wanted))
+    # Supply pins belong to the grid, so they are held to its top layer.
+    pin_layers = {pin["layer"] for pin in design["pins"].values() if pin["layer"] and not pin["special"]}
+    supply_layers = {pin["layer"] for pin in design["pins"].values() if pin["layer"] and pin["special"]}
     high = [layer for layer in pin_layers if rank.get(layer, 99) > rank[top]]
-    check.report("pin layers", not high, "pins on %s, none above %s" % (", ".join(sorted(pin_layers)), top))
+    high += [layer for layer in supply_layers if rank.get(layer, 99) > rank.get(grid_wanted, -1)]
+    check.report("pin layers", not high, "signal pins on %s, none above %s; supply pins on %s, none above %s" % (
+        ", ".join(sorted(pin_layers)), top, ", ".join(sorted(supply_layers)) or "no layer", grid_wanted))
 
     return finish(check)
 

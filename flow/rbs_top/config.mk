@@ -9,5 +9,51 @@ export CLOCK_PORTS = core_clk step_clk
 # The partitions are hardened apart, so synthesis of the top keeps them as boxes.
 export SYNTH_BLACKBOXES = rbs_slice rbs_pack
 
+# partition views
+# Each partition is placed here from its abstract and its slow timing view.
+PARTITION_BUILD = $(abspath $(FLOW_DIR)/../build)
+export PARTITION_LEFS = $(foreach partition,rbs_slice rbs_pack,$(PARTITION_BUILD)/$(partition)/views/$(partition).lef)
+export PARTITION_LIBS = $(foreach partition,rbs_slice rbs_pack,$(PARTITION_BUILD)/$(partition)/views/$(partition)_SS.lib)
+export ADDITIONAL_LEFS = $(PARTITION_LEFS)
+export ADDITIONAL_LIBS = $(PARTITION_LIBS)
+
+# outline
+# The die is the partition strips with channels beside and between them. Each strip
+# is moved onto the pin tracks, which can take up to one track from a channel, so the
+# die is 0.3 um shorter than the strips and six full channels.
+export SIDE_CHANNEL = 8
+export STRIP_CHANNEL = 12
+partition_outline = $(wordlist 3,4,$(shell grep '^export DIE_AREA' $(FLOW_DIR)/$(1)/config.mk | cut -d= -f2))
+SLICE_OUTLINE := $(call partition_outline,rbs_slice)
+PACK_OUTLINE := $(call partition_outline,rbs_pack)
+DIE_SIZE := $(shell echo $(SLICE_OUTLINE) $(PACK_OUTLINE) $(SIDE_CHANNEL) $(STRIP_CHANNEL) | \
+  awk '{ printf "%.2f %.2f", $$1 + 2 * $$5, 4 * $$2 + $$4 + 6 * $$6 - 0.3 }')
+export DIE_AREA := 0 0 $(DIE_SIZE)
+export CORE_AREA := $(shell echo $(DIE_SIZE) | awk '{ printf "0.54 0.54 %.2f %.2f", $$1 - 0.54, $$2 - 0.54 }')
+
+# strips, north to south, with the slices south of the pack mirrored about the x axis
+export STRIP_ORDER = u_slice0 u_slice1 u_pack u_slice2 u_slice3
+export MIRRORED_STRIPS = u_slice2 u_slice3
+
+# Rows stop 1 um short of every strip, which keeps the top's cells off the partition pins.
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# floorplan
+# The partition pins are not SRAM pin edges, so no channel gets a density limit. The
+# pass-through stages, the configuration port and the reset entry get regions in the
+# north and south channels instead.
+export POST_TAPCELL_TCL = $(FLOW_DIR)/rbs_top/channel_regions.tcl
+export PASS_THROUGH_IN_CELLS = u_host_pipe.u_stage1.*
+export PASS_THROUGH_OUT_CELLS = u_host_pipe.u_stage2.*
+export CONFIGURATION_CELLS = u_cfg_port.* u_core_rst_sync.*
+export PDN_TCL = $(FLOW_DIR)/rbs_top/pdn.tcl
+
+# power grid
+export PDN_TOP_LAYER = M9
+
+# placement
+export PLACE_DENSITY = 0.50
+
 # routing
 export MAX_ROUTING_LAYER = M7

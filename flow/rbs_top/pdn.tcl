@@ -1,0 +1,34 @@
+# Top power grid
+
+# connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M9 straps are the supply pins of the die.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# add the channel rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_connect -grid core -layers {M1 M2}
+
+# Add the mesh above the partitions. The vias from M6 to M7 and from M8 to M9 get a
+# wider cut pitch, because the default arrays break the cut spacing of the PDK.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The slices end in M6 straps, which M7 crosses.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells rbs_slice
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+# The pack ends in M5 straps, so M6 straps over it join them to M7.
+define_pdn_grid -name pack -voltage_domains CORE -macro -cells rbs_pack
+add_pdn_stripe -grid pack -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid pack -layers {M5 M6}
+add_pdn_connect -grid pack -layers {M6 M7} -cut_pitch 0.078
