@@ -3,6 +3,7 @@
   "files": [
     "rtl/rbs_pkg.sv",
     "rtl/rbs_sync.sv",
+    "rtl/rbs_clock_gate.sv",
     "rtl/rbs_skid.sv",
     "rtl/rbs_sram_256x64.sv",
     "rtl/rbs_sram_256x32.sv",
@@ -43,7 +44,6 @@
   "bench": {
     "top": "rbs_tb",
     "files": [
-      "rtl/rbs_clock_gate.sv",
       "rtl/rbs_lane_rx.sv",
       "rtl/rbs_fill_ctl.sv",
       "rtl/rbs_drain_ctl.sv",
@@ -68,6 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
+      "+test=stalls",
       "+test=sparse",
       "+test=sparse +seed=2",
       "+test=errors",

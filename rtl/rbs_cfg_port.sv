@@ -4,6 +4,7 @@ module rbs_cfg_port
 (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  scan_mode,
 
   input  logic                                  cfg_in_valid,
   output logic                                  cfg_in_ready,
@@ -44,6 +45,7 @@ module rbs_cfg_port
   logic                      out_valid;
   logic                      out_valid_next;
   logic                      out_free;
+  logic                      response_ready;
   logic [31:0]               out_data;
   logic                      load_header;
   logic                      load_word;
@@ -77,13 +79,26 @@ module rbs_cfg_port
 
   // gate the handshakes
   assign cfg_in_ready = in_ready & ~rst;
-  assign cfg_out_valid = out_valid & ~rst;
-  assign cfg_out_data = out_data;
+
+  // A skid stage drives the response port, so that cfg_out_ready reaches only its flags.
+  rbs_skid #(
+    .WIDTH(32)
+  ) u_out_skid (
+    .clk(clk),
+    .rst(rst),
+    .test_enable(scan_mode),
+    .in_valid(out_valid),
+    .in_ready(response_ready),
+    .in_data(out_data),
+    .out_valid(cfg_out_valid),
+    .out_ready(cfg_out_ready),
+    .out_data(cfg_out_data)
+  );
 
   assign accept = cfg_in_valid & cfg_in_ready;
   assign take_header = accept && state == IDLE;
   assign take_data = accept && state == DATA;
-  assign out_free = ~out_valid | cfg_out_ready;
+  assign out_free = ~out_valid | response_ready;
 
   // check the packet range
   assign reading = op == OP_READ;
@@ -184,7 +199,7 @@ module rbs_cfg_port
     if (rst) begin
       in_ready <= 1'b1;
     end else begin
-      in_ready <= (state == IDLE || state == DATA) && !accept && !(out_valid && !cfg_out_ready);
+      in_ready <= (state == IDLE || state == DATA) && !accept && !(out_valid && !response_ready);
     end
   end
 
@@ -259,7 +274,7 @@ module rbs_cfg_port
   assign load_header = state == HEADER;
   assign load_word = word_done && reading;
 
-  assign out_valid_next = load_header || load_word || (out_valid && !cfg_out_ready);
+  assign out_valid_next = load_header || load_word || (out_valid && !response_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -5,6 +5,7 @@ module rbs_compaction_lane
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        port_rst,
+  input  logic                        scan_mode,
   input  logic                        rec_valid,
   output logic                        rec_ready,
   input  logic [2*RECORD_SAMPLES-1:0] rec_data,
@@ -93,6 +94,7 @@ module rbs_compaction_lane
   ) u_rec_skid (
     .clk(clk),
     .rst(port_rst),
+    .test_enable(scan_mode),
     .in_valid(rec_valid),
     .in_ready(rec_ready),
     .in_data({rec_last, rec_tag, rec_data}),

@@ -3,6 +3,7 @@ module rbs_host_pipe (
   input  logic                           clk,
   input  logic                           rst,
   input  logic                           south_rst,
+  input  logic                           scan_mode,
   input  logic                           in_valid,
   output logic                           in_ready,
   input  logic [rbs_pkg::BEAT_WIDTH-1:0] in_data,
@@ -21,6 +22,7 @@ module rbs_host_pipe (
   ) u_stage1 (
     .clk(clk),
     .rst(rst),
+    .test_enable(scan_mode),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),
@@ -36,6 +38,7 @@ module rbs_host_pipe (
   ) u_stage2 (
     .clk(clk),
     .rst(south_rst),
+    .test_enable(scan_mode),
     .in_valid(middle_valid),
     .in_ready(middle_ready),
     .in_data(middle_data),

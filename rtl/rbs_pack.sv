@@ -99,9 +99,9 @@ module rbs_pack
   output logic                        reg_ack,
   output logic [REG_DATA_WIDTH-1:0]   reg_rdata,
   // Scan flops and chains are added after synthesis.
+  input  logic                        scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                        scan_en,
-  input  logic                        scan_mode,
   input  logic [SCAN_CHAINS-1:0]      scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0]      scan_out
@@ -362,6 +362,7 @@ module rbs_pack
     .clk(core_clk),
     .rst(rst),
     .port_rst(port_rst),
+    .scan_mode(scan_mode),
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),
     .rec_data(rec_data),

@@ -4,6 +4,7 @@ module rbs_skid #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -17,6 +18,8 @@ module rbs_skid #(
   logic [WIDTH-1:0] spare_data;
   logic             take;
   logic             advance;
+  logic             main_clk;
+  logic             spare_clk;
 
   // Gate both handshake outputs with the reset, so that no transfer happens in a reset cycle.
   assign in_ready = ~spare_valid & ~rst;
@@ -34,10 +37,17 @@ module rbs_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
+  // The data registers are clock gated, so that out_ready and in_valid reach two gate enables
+  // and two flags instead of the enable of every data bit.
+  rbs_clock_gate u_gate_main (
+    .clk(clk),
+    .enable(advance | rst),
+    .test_enable(test_enable),
+    .gated_clk(main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    out_data <= spare_valid ? spare_data : in_data;
   end
 
   // spare entry holds the word taken while the output stalls
@@ -51,10 +61,15 @@ module rbs_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && !advance) begin
-      spare_data <= in_data;
-    end
+  rbs_clock_gate u_gate_spare (
+    .clk(clk),
+    .enable((take & ~advance) | rst),
+    .test_enable(test_enable),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
 endmodule

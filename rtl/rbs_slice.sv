@@ -251,6 +251,7 @@ module rbs_slice
   rbs_skid #(.WIDTH(ROW_WIDTH + 10 + 1)) u_rec_skid (
     .clk(core_clk),
     .rst(rst),
+    .test_enable(scan_mode),
     .in_valid(turn_valid),
     .in_ready(turn_ready),
     .in_data({turn_last, turn_tag, turn_data}),

@@ -108,6 +108,7 @@ module rbs_top
     .clk(core_clk),
     .rst(north_rst),
     .south_rst(south_rst),
+    .scan_mode(scan_mode),
     .in_valid(host_in_valid),
     .in_ready(host_in_ready),
     .in_data(host_in_data),
@@ -120,6 +121,7 @@ module rbs_top
   rbs_cfg_port u_cfg_port (
     .clk(core_clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .cfg_in_valid(cfg_in_valid),
     .cfg_in_ready(cfg_in_ready),
     .cfg_in_data(cfg_in_data),

@@ -59,11 +59,6 @@ what = "unread_input"
 names = ["reg_addr[12]", "reg_addr[13]", "reg_addr[14]", "reg_addr[15]"]
 reason = "the pack decodes only bits 11:0 of the register address"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the pack has no clock gate, so the test mode input is not read inside it"
-
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
