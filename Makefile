@@ -251,8 +251,10 @@ all:
 .PHONY: ci-flow ci
 ci-flow:
 	@$(MAKE) --no-print-directory LEVEL=rbs_slice place flow-checks floorplan-check floorplan-check-fails equivalence
-ci: ci-flow
+ci: ci-flow ci-early ci-signoff
 
 .PHONY: clean
 clean:
 	rm -rf $(OUT)
+
+include ci.mk

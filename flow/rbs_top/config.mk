@@ -44,10 +44,12 @@ export MACRO_ROWS_HALO_Y = 1
 # pass-through stages, the configuration port and the reset entry get regions in the
 # north and south channels instead.
 export POST_TAPCELL_TCL = $(FLOW_DIR)/rbs_top/channel_regions.tcl
-export PASS_THROUGH_IN_CELLS = u_host_pipe.u_stage1.*
-export PASS_THROUGH_OUT_CELLS = u_host_pipe.u_stage2.*
+export PASS_THROUGH_IN_CELLS = u_host_pipe.u_stage1.* north_rst*
+export PASS_THROUGH_OUT_CELLS = u_host_pipe.u_stage2.* south_rst*
 export CONFIGURATION_CELLS = u_cfg_port.* u_core_rst_sync.*
 export PDN_TCL = $(FLOW_DIR)/rbs_top/pdn.tcl
+# The nets between channels get repeaters in the channels that they cross.
+export POST_PDN_TCL = $(FLOW_DIR)/rbs_top/repeaters.tcl
 
 # power grid
 export PDN_TOP_LAYER = M9

@@ -1,0 +1,32 @@
+# Landing checks
+
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_THREADS := 8
+
+# design rules, bench and mutants of every level
+.PHONY: ci-signoff
+ci-signoff:
+	@for level in $(LEVELS); do \
+	  echo "ci: sign-off lock, design, bench and mutants of $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) \
+	    --out $(SIGNOFF_OUT)/ci-$$level || exit 1; \
+	done
+
+# the pack placed and checked like the slice, and the views that the top reads
+.PHONY: ci-pack
+ci-pack:
+	@$(MAKE) --no-print-directory LEVEL=rbs_pack place flow-checks floorplan-check
+	@for level in $(PARTITIONS); do $(MAKE) --no-print-directory LEVEL=$$level views || exit 1; done
+	@$(MAKE) --no-print-directory LEVEL=rbs_top synth
+
+# constraints and taps of every level before routing, on the placed partitions and the top's netlist
+.PHONY: ci-early
+ci-early: ci-pack
+	@for level in $(PARTITIONS); do \
+	  echo "ci: early sign-off of $$level on its placed DEF"; \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/results/3_place.def -j $(SIGNOFF_THREADS) \
+	    --out $(SIGNOFF_OUT)/early-$$level || exit 1; \
+	done
+	@echo "ci: early sign-off of rbs_top on its synthesized netlist"
+	@signoff run signoff/rbs_top.toml --early $(BUILD)/rbs_top/synth.v -j $(SIGNOFF_THREADS) \
+	  --out $(SIGNOFF_OUT)/early-rbs_top
