@@ -97,12 +97,15 @@ $(SYNTH_DIR)/$(LEVEL).v: $(OUT)/synth.inputs
 
 # partition views at the top
 # The top is placed on the views of the partitions, which their own runs bring up to date.
+# Each partition is made in a clean environment, since the top's settings are exported
+# and a partition would otherwise take those that its own settings leave unset.
 VIEW_CORNERS := SS TT FF
+CLEAN_ENV = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp
 
 ifeq ($(filter $(LEVEL),$(PARTITIONS)),)
 define partition_views
 $(BUILD)/$(1)/views/$(1).lef: FORCE
-	@$$(MAKE) --no-print-directory LEVEL=$(1) views
+	@$$(CLEAN_ENV) $$(MAKE) --no-print-directory LEVEL=$(1) views
 
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
 endef

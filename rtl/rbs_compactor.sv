@@ -4,7 +4,7 @@ module rbs_compactor
 (
   input  logic                                    clk,
   input  logic                                    rst,
-  input  logic                                    port_rst,
+  input  logic [SLICES-1:0]                       port_rst,
   input  logic                                    scan_mode,
   input  logic [SLICES-1:0]                       rec_valid,
   output logic [SLICES-1:0]                       rec_ready,
@@ -33,7 +33,7 @@ module rbs_compactor
     rbs_compaction_lane u_lane (
       .clk(clk),
       .rst(rst),
-      .port_rst(port_rst),
+      .port_rst(port_rst[slice]),
       .scan_mode(scan_mode),
       .rec_valid(rec_valid[slice]),
       .rec_ready(rec_ready[slice]),

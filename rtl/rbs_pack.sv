@@ -110,6 +110,7 @@ module rbs_pack
   logic core_rst_n_sync;
   logic rst;
   logic port_rst;
+  logic [SLICES-1:0] slice_port_rst;
   logic stop;
   logic done;
 
@@ -184,11 +185,13 @@ module rbs_pack
     .q(core_rst_n_sync)
   );
 
-  // Gate the port handshakes with a copy of rst of their own, because rst reaches every control
-  // register and its tree would take most of the port budget. Synthesis must keep the copy apart.
+  // Gate the port handshakes with copies of rst of their own, one for each slice's ports beside
+  // them, because rst reaches every control register and its tree would take most of the port
+  // budget. Synthesis must keep the copies apart.
   always_ff @(posedge core_clk) begin
     rst <= ~core_rst_n_sync;
     port_rst <= ~core_rst_n_sync;
+    slice_port_rst <= {SLICES{~core_rst_n_sync}};
   end
 
   // gather the slice ports
@@ -202,52 +205,52 @@ module rbs_pack
   assign fill_drain_busy = {fill3_drain_busy, fill2_drain_busy, fill1_drain_busy, fill0_drain_busy};
 
   // fan the capture bus out to the slices
-  assign cap0_valid = cap_valid[0] & ~port_rst;
+  assign cap0_valid = cap_valid[0] & ~slice_port_rst[0];
   assign cap0_lane = cap_lane;
   assign cap0_index = cap_index;
   assign cap0_entry = cap_entry;
-  assign cap0_start = cap_start & ~port_rst;
+  assign cap0_start = cap_start & ~slice_port_rst[0];
   assign cap0_step = cap_step;
   assign cap0_half = cap_half;
-  assign cap0_end = cap_end & ~port_rst;
-  assign cap0_abort = cap_abort & ~port_rst;
-  assign cap0_drain = cap_drain & ~port_rst;
+  assign cap0_end = cap_end & ~slice_port_rst[0];
+  assign cap0_abort = cap_abort & ~slice_port_rst[0];
+  assign cap0_drain = cap_drain & ~slice_port_rst[0];
   assign cap0_drain_steps = cap_drain_steps;
 
-  assign cap1_valid = cap_valid[1] & ~port_rst;
+  assign cap1_valid = cap_valid[1] & ~slice_port_rst[1];
   assign cap1_lane = cap_lane;
   assign cap1_index = cap_index;
   assign cap1_entry = cap_entry;
-  assign cap1_start = cap_start & ~port_rst;
+  assign cap1_start = cap_start & ~slice_port_rst[1];
   assign cap1_step = cap_step;
   assign cap1_half = cap_half;
-  assign cap1_end = cap_end & ~port_rst;
-  assign cap1_abort = cap_abort & ~port_rst;
-  assign cap1_drain = cap_drain & ~port_rst;
+  assign cap1_end = cap_end & ~slice_port_rst[1];
+  assign cap1_abort = cap_abort & ~slice_port_rst[1];
+  assign cap1_drain = cap_drain & ~slice_port_rst[1];
   assign cap1_drain_steps = cap_drain_steps;
 
-  assign cap2_valid = cap_valid[2] & ~port_rst;
+  assign cap2_valid = cap_valid[2] & ~slice_port_rst[2];
   assign cap2_lane = cap_lane;
   assign cap2_index = cap_index;
   assign cap2_entry = cap_entry;
-  assign cap2_start = cap_start & ~port_rst;
+  assign cap2_start = cap_start & ~slice_port_rst[2];
   assign cap2_step = cap_step;
   assign cap2_half = cap_half;
-  assign cap2_end = cap_end & ~port_rst;
-  assign cap2_abort = cap_abort & ~port_rst;
-  assign cap2_drain = cap_drain & ~port_rst;
+  assign cap2_end = cap_end & ~slice_port_rst[2];
+  assign cap2_abort = cap_abort & ~slice_port_rst[2];
+  assign cap2_drain = cap_drain & ~slice_port_rst[2];
   assign cap2_drain_steps = cap_drain_steps;
 
-  assign cap3_valid = cap_valid[3] & ~port_rst;
+  assign cap3_valid = cap_valid[3] & ~slice_port_rst[3];
   assign cap3_lane = cap_lane;
   assign cap3_index = cap_index;
   assign cap3_entry = cap_entry;
-  assign cap3_start = cap_start & ~port_rst;
+  assign cap3_start = cap_start & ~slice_port_rst[3];
   assign cap3_step = cap_step;
   assign cap3_half = cap_half;
-  assign cap3_end = cap_end & ~port_rst;
-  assign cap3_abort = cap_abort & ~port_rst;
-  assign cap3_drain = cap_drain & ~port_rst;
+  assign cap3_end = cap_end & ~slice_port_rst[3];
+  assign cap3_abort = cap_abort & ~slice_port_rst[3];
+  assign cap3_drain = cap_drain & ~slice_port_rst[3];
   assign cap3_drain_steps = cap_drain_steps;
 
   // synchronize the step handshake
@@ -361,7 +364,7 @@ module rbs_pack
   rbs_compactor u_compactor (
     .clk(core_clk),
     .rst(rst),
-    .port_rst(port_rst),
+    .port_rst(slice_port_rst),
     .scan_mode(scan_mode),
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),

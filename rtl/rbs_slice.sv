@@ -65,6 +65,16 @@ module rbs_slice
     rst <= ~rst_n_sync;
   end
 
+  // Gate the lane outputs and the other outputs with equal copies of rst, so that the port gates
+  // need not wait for the end of the reset tree, which spans the slice.
+  logic [L-1:0] lane_rst;
+  logic         port_rst;
+
+  always_ff @(posedge core_clk) begin
+    lane_rst <= {L{~rst_n_sync}};
+    port_rst <= ~rst_n_sync;
+  end
+
   // capture port registers
   logic                   list_valid;
   logic [2:0]             list_lane;
@@ -261,10 +271,10 @@ module rbs_slice
   );
 
   // status outputs
-  assign lane_ready = ready & {L{~rst}};
-  assign reg_ack = ack & ~rst;
-  assign fill_done = lane_done & {L{~rst}};
-  assign fill_crc_err = lane_crc_error & {L{~rst}};
-  assign fill_drain_busy = drain_busy & ~rst;
+  assign lane_ready = ready & ~lane_rst;
+  assign reg_ack = ack & ~port_rst;
+  assign fill_done = lane_done & {L{~port_rst}};
+  assign fill_crc_err = lane_crc_error & {L{~port_rst}};
+  assign fill_drain_busy = drain_busy & ~port_rst;
 
 endmodule
