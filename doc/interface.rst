@@ -182,7 +182,7 @@ A write packet carries ``count + 1`` data words after its header. The address wr
    * - 1
      - invalid ``op``; the packet was the header alone and nothing was accessed
 
-The port takes one packet at a time. It holds ``cfg_in_ready`` low while it waits for a target or while ``cfg_out_ready`` holds back its response. Words of a packet may arrive with any gaps.
+The port takes one packet at a time. It holds ``cfg_in_ready`` low while it waits for a target, and while a response word cannot move on because ``cfg_out_ready`` is low and the port's two-word output buffer is full. Words of a packet may arrive with any gaps.
 
 Address map
 -----------

@@ -188,6 +188,8 @@ Utilization is placed standard-cell area, taps included, over the core area less
 
 The pack came to nearly twice its planned 19,000 cells because about 9,400 of its registers are set by the design (the open and finished beat of each compaction lane, the 64-entry queue beside the FIFO, the trace register and the record skids), and each ASAP7 register with an enable takes a multiplexer and often an inverter. Record length does not move it, so ``RECORD_SAMPLES`` stays at 32, and 16 was not built. Within a mirrored slice (2 and 3) the lane pins run from lane 7 in the north to lane 0 in the south, so the top's lane pins follow that order there.
 
+Every top net whose driver and farthest load lie two or more channels apart (the pass-through between its stages, the ready back to stage 1, the resets and handshake bits, the register bus) has one buffer in each channel that it crosses, on its straight line, placed by the floorplan script. The nets themselves pass over the slices on M7 and over the pack on M6 and M7. The two pass-through stages take their resets from copies of the top's reset that sit in their own channels.
+
 The core clock enters at the north edge and runs down a trunk on the die's centre line to the pack's level, then branches north and south with equal buffers and wire to each partition's clock pin. The static drop limit of 3% is shared as 2% for the top and 1% for each partition.
 
 Sizes and margins

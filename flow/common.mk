@@ -23,7 +23,8 @@ export GDS_ALLOW_EMPTY = fakeram.*
 
 # Keep out the platform's list, and the x4 flops with a Q output, which have no scan twin.
 # The platform overwrites this list, so the build passes it on the command line.
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The full adder's sum output is weak at SS, and synthesis maps XOR trees onto it, so it is kept out.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* FAx1_ASAP7*
 
 # floorplan
 export FOOTPRINT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/pin_place.tcl
