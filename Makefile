@@ -203,6 +203,16 @@ $(PLACED_IMAGE): $(RESULTS)/3_place.def $(ROOT)/flow/scripts/place_image.tcl
 .PHONY: place-image
 place-image: $(PLACED_IMAGE)
 
+# the small picture of the placed top in the README, at 0.8 um a pixel
+.PHONY: readme-image
+readme-image:
+	@$(MAKE) --no-print-directory LEVEL=rbs_top $(BUILD)/rbs_top/results/3_place.def
+	@IMAGE_LEFS='$(CELL_LEF_FILES) $(ADDITIONAL_LEFS)' IMAGE_DEF=$(BUILD)/rbs_top/results/3_place.def \
+	  IMAGE_FILE=$(ROOT)/doc/images/top_placed.png IMAGE_RESOLUTION=0.8 \
+	  $(IMAGE_CMD) $(ROOT)/flow/scripts/place_image.tcl > $(BUILD)/readme_image.log 2>&1 || { \
+	  tail -n 20 $(BUILD)/readme_image.log; false; }
+	@tail -n 1 $(BUILD)/readme_image.log
+
 # checks of the placed design against its constraints, macros and supplies
 .PHONY: flow-checks
 flow-checks: $(RESULTS)/3_place.odb

@@ -269,11 +269,24 @@ module rbs_lane_rx
     end
   end
 
+  // Shift the word's upper bytes down, so that no byte multiplexer stands before the CRC.
+  logic [23:0] crc_rest;
+
+  always_ff @(posedge clk) begin
+    if (crc_feed) begin
+      crc_rest <= word[31:8];
+    end else if (crc_busy) begin
+      crc_rest <= {8'd0, crc_rest[23:8]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == LOAD || (active_word && frame_end)) begin
       crc <= '1;
-    end else if (crc_feed || crc_busy) begin
-      crc <= crc_byte(crc, word[8*crc_index +: 8]);
+    end else if (crc_feed) begin
+      crc <= crc_byte(crc, word[7:0]);
+    end else if (crc_busy) begin
+      crc <= crc_byte(crc, crc_rest[7:0]);
     end
   end
 

@@ -6,6 +6,10 @@ foreach lef $::env(IMAGE_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # draw the cells and blocks without nets and grid
-save_image -resolution 0.25 -display_option {Nets/* false} -display_option {Shape\ Types/* false} \
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/* false} -display_option {Shape\ Types/* false} \
   $::env(IMAGE_FILE)
 puts "image: $::env(IMAGE_FILE)"
