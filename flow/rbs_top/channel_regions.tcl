@@ -68,7 +68,14 @@ set north_bottom [expr {$north_edge + $halo}]
 set south_top [expr {$south_edge - $halo}]
 set split [expr {([$core xMin] + [$core xMax]) / 2}]
 
+# Leave ten rows beside the pins out of the regions. The placer keeps other cells out of a
+# region, so without the band the port buffers and the flops' output inverters were pushed
+# past the partitions into the next channel.
+set pin_band [expr {round(10 * 0.27 * [$block getDbUnitsPerMicron])}]
+set north_top [expr {[$core yMax] - $pin_band}]
+set south_bottom [expr {[$core yMin] + $pin_band}]
+
 # place the channel cells
-keep_in_region pass_through_in [list $split $north_bottom [$core xMax] [$core yMax]] $::env(PASS_THROUGH_IN_CELLS)
-keep_in_region configuration [list [$core xMin] $north_bottom $split [$core yMax]] $::env(CONFIGURATION_CELLS)
-keep_in_region pass_through_out [list $split [$core yMin] [$core xMax] $south_top] $::env(PASS_THROUGH_OUT_CELLS)
+keep_in_region pass_through_in [list $split $north_bottom [$core xMax] $north_top] $::env(PASS_THROUGH_IN_CELLS)
+keep_in_region configuration [list [$core xMin] $north_bottom $split $north_top] $::env(CONFIGURATION_CELLS)
+keep_in_region pass_through_out [list $split $south_bottom [$core xMax] $south_top] $::env(PASS_THROUGH_OUT_CELLS)
