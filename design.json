@@ -67,6 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
+      "+test=stalls",
       "+test=sparse",
       "+test=sparse +seed=2",
       "+test=errors",

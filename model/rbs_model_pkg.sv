@@ -276,6 +276,8 @@ package rbs_model_pkg;
     int          step_frame_last [LANES];
     logic [31:0] sent            [LANES][$];
     longint      last_word_cycle [LANES];
+    longint      last_count_cycle [LANES];
+    longint      lane_change_cycle [LANES];
 
     function new();
       now = 0;
@@ -290,7 +292,9 @@ package rbs_model_pkg;
         row_known[s][h][l][p][t] = 1'b0;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        last_word_cycle[lane] = 0;
+        last_word_cycle[lane]   = 0;
+        last_count_cycle[lane]  = 0;
+        lane_change_cycle[lane] = 0;
         step_frame_last[lane] = 0;
         for (int e = 0; e < ENTRIES; e++) step_list[lane][e] = '0;
       end
@@ -331,6 +335,7 @@ package rbs_model_pkg;
       for (int s = 0; s < SLICES; s++) begin
         lane_en[s]     = '0;
         armed[s]       = '0;
+        for (int l = 0; l < SLICE_LANES; l++) lane_change_cycle[SLICE_LANES * s + l] = now;
         frame_last[s]  = 8'd63;
         crc_err[s]     = '0;
         overrun[s]     = '0;
@@ -605,6 +610,7 @@ package rbs_model_pkg;
       local_lane = lane % SLICE_LANES;
       lane_en[slice][local_lane] = 1'b0;
       armed[slice][local_lane]   = 1'b0;
+      lane_change_cycle[lane]    = now;
       if (phase == STEP_RAISED && taking_part[lane] && !step_cleared[lane]) begin
         step_cleared[lane] = 1'b1;
         forget_step_rows(lane);
@@ -713,6 +719,16 @@ package rbs_model_pkg;
       return phase == STEP_RAISED && takes_part(lane) && sent[lane].size() < lane_frames(lane) * (step_frame_last[lane] + 1);
     endfunction
 
+    // A disabled lane, and a finished one until step_stop falls, holds lane_ready high and takes every word at once
+    function bit discards_now(int lane);
+      int expected;
+      if (phase == STEP_LOWERED) return 1'b0;
+      if (!takes_part(lane)) return !lane_armed(lane) && now - lane_change_cycle[lane] > 32;
+      if (phase == STEP_IDLE) return 1'b0;
+      expected = lane_frames(lane) * (step_frame_last[lane] + 1);
+      return expected > 0 && sent[lane].size() >= expected && now - last_count_cycle[lane] > 16;
+    endfunction
+
     // The emulator raises step_stop
     function void step_begin();
       if (phase != STEP_IDLE) problem("step_stop raised before the previous handshake ended");
@@ -742,6 +758,7 @@ package rbs_model_pkg;
       local_lane = lane % SLICE_LANES;
       last_word_cycle[lane] = now;
       if (takes_part(lane)) begin
+        if (counts_next_word(lane)) last_count_cycle[lane] = now;
         if (phase == STEP_RAISED) sent[lane].push_back(word);
         else if (step_finished[lane]) overrun[slice][local_lane] = 1'b1;
         else discard[slice][local_lane] = 1'b1;

@@ -119,6 +119,7 @@ module rbs_tb;
     case (test_name)
       "workload":      tests.workload();
       "backpressure":  tests.backpressure();
+      "stalls":        tests.stalls();
       "sparse":        tests.sparse();
       "errors":        tests.lane_errors();
       "config":        tests.configuration();

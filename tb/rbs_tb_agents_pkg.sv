@@ -15,6 +15,7 @@ package rbs_tb_agents_pkg;
     logic [31:0]      offered;
     logic [31:0]      ready_seen;
     logic [31:0]      hold;
+    logic [31:0]      must_take;
     int               gap_percent;
     longint           taken [LANES];
     int               since [LANES];
@@ -27,6 +28,7 @@ package rbs_tb_agents_pkg;
       offered        = '0;
       ready_seen     = '0;
       hold           = '0;
+      must_take      = '0;
       gap_percent    = 0;
       foreach (taken[l]) begin
         taken[l] = 0;
@@ -84,6 +86,9 @@ package rbs_tb_agents_pkg;
     function void sample();
       bit counted;
       for (int l = 0; l < LANES; l++) begin
+        if (offered[l] && must_take[l] && ready_seen[l] !== 1'b1 && !bus.core_in_reset)
+          fail($sformatf("lane_ready[%0d]", l), $sformatf("low for a word that the %s lane must discard at once",
+                                                        model.lane_armed(l) ? "finished" : "disabled"));
         if (offered[l] && ready_seen[l] === 1'b1) begin
           counted = model.counts_next_word(l);
           model.lane_word(l, queue[l].pop_front());
@@ -99,6 +104,7 @@ package rbs_tb_agents_pkg;
           offered[l]                  = 1'b1;
           bus.lane_data[32 * l +: 32] = queue[l][0];
         end
+        must_take[l] = offered[l] && !bus.core_in_reset && cycle - bus.core_rise_cycle > 16 && model.discards_now(l);
       end
       bus.lane_valid = offered;
       ready_seen     = bus.lane_ready;

@@ -6,7 +6,7 @@ package rbs_tb_env_pkg;
   import rbs_tb_pkg::*;
   import rbs_tb_agents_pkg::*;
 
-  typedef enum int {FAULT_NONE, FAULT_CRC, FAULT_EXTRA, FAULT_SHORT, FAULT_LATE} fault_t;
+  typedef enum int {FAULT_NONE, FAULT_CRC, FAULT_EXTRA, FAULT_SHORT, FAULT_LATE, FAULT_AFTER} fault_t;
 
   class rbs_env;
     virtual rbs_tb_if bus;
@@ -164,6 +164,10 @@ package rbs_tb_env_pkg;
               late[lane].delete();
               repeat (fault_words[lane]) if (words.size() > 0) late[lane].push_front(words.pop_back());
             end
+            FAULT_AFTER: begin
+              late[lane].delete();
+              repeat (fault_words[lane]) late[lane].push_back(random_word());
+            end
             default: ;
           endcase
           lanes.load(lane, words);
@@ -209,7 +213,7 @@ package rbs_tb_env_pkg;
     task end_step(int hold = 1);
       step.wait_done();
       for (int lane = 0; lane < LANES; lane++)
-        if (fault[lane] == FAULT_LATE) lanes.load(lane, late[lane]);
+        if (fault[lane] == FAULT_LATE || fault[lane] == FAULT_AFTER) lanes.load(lane, late[lane]);
       lanes.wait_idle(600, "after step_done");
       step.lower(hold);
       step.wait_released();
@@ -303,6 +307,26 @@ package rbs_tb_env_pkg;
         cfg.write1(slice_addr(s, OFFSET_OVERRUN), 32'hff);
         cfg.write1(slice_addr(s, OFFSET_FAILED), 32'hff);
         cfg.write1(slice_addr(s, OFFSET_DISCARD), 32'hff);
+      end
+    endtask
+
+    // Clear the bits of a W1C register one at a time, in random order, reading it after each write
+    task clear_one_by_one(int slice, logic [7:0] offset);
+      int order [SLICE_LANES];
+      int other;
+      int swap;
+      foreach (order[i]) order[i] = i;
+      for (int i = SLICE_LANES - 1; i > 0; i--) begin
+        other        = pick(0, i);
+        swap         = order[i];
+        order[i]     = order[other];
+        order[other] = swap;
+      end
+      cfg.write1(slice_addr(slice, offset), 32'hffff_ff00);
+      cfg.read(slice_addr(slice, offset), 1);
+      foreach (order[i]) begin
+        cfg.write1(slice_addr(slice, offset), 32'h1 << order[i]);
+        cfg.read(slice_addr(slice, offset), 1);
       end
     endtask
 

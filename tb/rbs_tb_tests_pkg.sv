@@ -32,6 +32,21 @@ package rbs_tb_tests_pkg;
         if (span > figure) figure = span;
       end
       $display("FIGURE drain_cycles %0d", figure);
+      if (figure > 1024) fail("trace_valid", $sformatf("a sustained half took %0d cycles on trace, more than 1024", figure));
+
+      // Move each slice's first base off a window, so that every slice gives 129 beats a half
+      progress("two halves with first bases off a window boundary");
+      for (int s = 0; s < SLICES; s++) stimulus::map_full(env.maps, s, 2048 * s + pick(1, 15));
+      env.load_mapping();
+      env.run_steps(2 * STEPS);
+      env.wait_beats();
+      for (int seq = 2; seq < 4; seq++) begin
+        span = env.trace.last_cycle[seq] - env.trace.first_cycle[seq] + 1;
+        progress($sformatf("half %0d: %0d beats in %0d cycles", seq, env.trace.half_beats[seq], span));
+        if (env.trace.half_beats[seq] != 516)
+          fail("trace_valid", $sformatf("half %0d gave %0d beats, not 516", seq, env.trace.half_beats[seq]));
+        if (span > 1024 + 8) fail("trace_valid", $sformatf("half %0d took %0d cycles on trace, more than 1032", seq, span));
+      end
       env.read_log();
     endtask
 
@@ -46,6 +61,48 @@ package rbs_tb_tests_pkg;
         repeat (pick(50, 400)) @(negedge env.bus.core_clk);
       end
       env.trace.stalled = 1'b0;
+    endtask
+
+    // Scattered bases and sparse masks, with the tail of each slice's half keeping little or nothing
+    function void stall_mapping(int round);
+      int lane;
+      for (int s = 0; s < SLICES; s++) begin
+        stimulus::map_random(env.maps, s, round % 2 == 1);
+        for (int block = 32 - pick(0, 3 + round); block < 32; block++) begin
+          lane = SLICE_LANES * s + block / PAIRS;
+          env.maps[ENTRIES * lane + 2 * (block % PAIRS)][31:0]     = (round == 1) ? 32'h0 : stimulus::mask() & stimulus::mask();
+          env.maps[ENTRIES * lane + 2 * (block % PAIRS) + 1][31:0] = '0;
+        end
+      end
+    endfunction
+
+    // Long trace stalls with the beat FIFO full, while the compaction lanes close beats at every slot
+    task stalls();
+      progress("scattered bases and sparse masks, trace stalled in long bursts");
+      env.full_tables(7, 2);
+      stall_mapping(0);
+      env.setup(7, 8'hff, 24'h0, 12'(pick(0, 4095)));
+      env.write_ctrl(1'b1, 1'b0);
+      env.trace.ready_percent = 60;
+      stalls_on = 1'b1;
+      fork
+        stall_bursts();
+      join_none
+      for (int round = 0; round < 3; round++) begin
+        env.run_steps(STEPS);
+        progress($sformatf("round %0d: half swapped, %0d beats so far", round, env.trace.beats));
+        repeat (4) begin
+          env.cfg.read(ADDR_STATUS, 1);
+          repeat (pick(50, 300)) @(negedge env.bus.core_clk);
+        end
+        env.wait_beats();
+        stall_mapping(round + 1);
+        env.load_mapping();
+      end
+      stalls_on = 1'b0;
+      env.run_steps(5);
+      env.flush_and_drain();
+      env.check_registers();
     endtask
 
     // Trace back-pressure, with a stall that holds the next swap
@@ -280,6 +337,81 @@ package rbs_tb_tests_pkg;
       env.load_lists();
       env.run_step();
       env.flush_and_drain();
+      sticky_flags();
+    endtask
+
+    // Set a group of lanes' faults for the next step
+    function void slice_faults(int slice, fault_t kind, int words);
+      for (int l = SLICE_LANES * slice; l < SLICE_LANES * (slice + 1); l++) begin
+        env.fault[l]       = kind;
+        env.fault_words[l] = words;
+      end
+    endfunction
+
+    function void slice_strays(int slice, int words);
+      for (int l = SLICE_LANES * slice; l < SLICE_LANES * (slice + 1); l++) env.stray_words[l] = words;
+    endfunction
+
+    // Every sticky flag of every lane set, then cleared bit by bit
+    task sticky_flags();
+      progress("flags: CRC errors and extra words on every lane of every slice");
+      env.cfg.write1(ADDR_TIMEOUT, 32'h0);
+      for (int s = 0; s < SLICES; s++) env.cfg.write1(slice_addr(s, OFFSET_LANE_EN), 32'hff);
+      env.run_step();
+      env.clear_flags();
+      for (int step = 0; step < SLICES; step++) begin
+        for (int s = 0; s < SLICES; s++) slice_faults(s, s == step ? FAULT_CRC : FAULT_EXTRA, pick(1, 4));
+        env.run_step();
+        env.check_registers();
+        env.read_log();
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        env.clear_one_by_one(s, OFFSET_CRC_ERR);
+        env.clear_one_by_one(s, OFFSET_OVERRUN);
+      end
+
+      progress("flags: timeouts in slices 1 and 3, words after the timeout on the finished lanes of slices 0 and 2");
+      env.cfg.write1(ADDR_TIMEOUT, 32'd3000);
+      slice_faults(0, FAULT_AFTER, 4);
+      slice_faults(1, FAULT_SHORT, 1);
+      slice_faults(2, FAULT_AFTER, 4);
+      slice_faults(3, FAULT_SHORT, 1);
+      env.run_step();
+      env.check_registers();
+      env.read_log();
+
+      progress("flags: slices 1 and 3 enabled again but discarding, timeouts in slices 0 and 2");
+      env.cfg.write1(slice_addr(1, OFFSET_LANE_EN_SET), 32'hff);
+      env.cfg.write1(slice_addr(3, OFFSET_LANE_EN_SET), 32'hff);
+      slice_strays(1, 6);
+      slice_strays(3, 6);
+      slice_faults(0, FAULT_SHORT, 1);
+      slice_faults(2, FAULT_SHORT, 1);
+      env.run_step();
+      env.check_registers();
+      env.read_log();
+
+      progress("flags: slices 0 and 2 discarding, words after the timeout on slices 1 and 3");
+      slice_strays(0, 6);
+      slice_strays(2, 6);
+      slice_faults(1, FAULT_AFTER, 4);
+      slice_faults(3, FAULT_AFTER, 4);
+      env.fault[8] = FAULT_SHORT;
+      env.run_step();
+      env.check_registers();
+      env.read_log();
+      for (int s = 0; s < SLICES; s++) begin
+        env.clear_one_by_one(s, OFFSET_FAILED);
+        env.clear_one_by_one(s, OFFSET_DISCARD);
+        env.clear_one_by_one(s, OFFSET_OVERRUN);
+      end
+
+      progress("flags: every lane enabled again");
+      env.cfg.write1(ADDR_TIMEOUT, 32'h0);
+      for (int s = 0; s < SLICES; s++) env.cfg.write1(slice_addr(s, OFFSET_LANE_EN_SET), 32'hff);
+      env.run_steps(3);
+      env.flush_and_drain();
+      env.check_registers();
     endtask
 
     function logic [31:0] random_list_entry();
