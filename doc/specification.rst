@@ -168,7 +168,7 @@ Partitions and floorplan
      - ``u_slice0`` to ``u_slice3``
      - 21,000
      - M1 to M6
-     - 194 x 72 um
+     - 194 x 74 um
    * - ``rbs_pack``
      - ``u_pack``
      - 19,000
@@ -178,13 +178,13 @@ Partitions and floorplan
      -
      - 10,000 of its own
      - M1 to M7
-     - 210 x 455 um
+     - 210 x 462.7 um
 
 The partitions are strips across the die's width, from north to south slice 0, slice 1, the pack, slice 2 and slice 3. Slices 2 and 3 are mirrored about the x axis, so that every slice's record pins face the pack and its lane pins stay on the west edge. Top channels of at most 12 um run between and around the strips. The north channel holds the first pass-through stage, the configuration port and the clock and reset entry, and the south channel the second pass-through stage and the scan ports. The west and east channels hold the port buffers of the lanes and the trace writes.
 
 In a slice the eight SRAMs (16.72 x 42 um each) stand in one row along the edge away from the pack, in back-to-back pairs that share one pin channel. The lane receivers sit at the west end and the corner-turn below the middle of the SRAM row, next to the record pins. In the pack the two beat FIFO SRAMs (33.25 x 46.8 um) stand side by side at the east end beside the trace pins, each with a band of about 17 um for the buses that pass it, and the mapping and frame list SRAMs sit near the record pins.
 
-Utilization is placed standard-cell area, taps included, over the core area less the macros and their halos: 48% in a slice and 52% in the pack. The plan's first outlines were 194 x 70 um and 194 x 64 um. At the first synthesis the slice came to 15,963 cells of 2,615 um2 and the pack to 34,849 cells of 5,204 um2, so at the planned utilization the slice needs 72 um of height and the pack 95 um. The die is then 210 um wide (194 um and two 8 um channels) and 455 um tall (four slices, the pack and seven channels of at most 12 um), still about twice as tall as wide. The outline is fixed at RTL freeze from the measured cell area.
+Utilization is placed standard-cell area, taps included, over the core area less the macros and their halos: 48% in a slice and 52% in the pack. The plan's first outlines were 194 x 70 um and 194 x 64 um. At the first synthesis the slice came to 15,963 cells of 2,615 um2 and the pack to 34,849 cells of 5,204 um2. After the timing fixes of the first placements the slice holds 17,298 cells, and at the planned utilization it needs 74 um of height (47.5% placed) and the pack 95 um (50.8% placed). The die is then 210 um wide (194 um and two 8 um channels) and 462.7 um tall (four slices, the pack and six channels of at most 12 um: north, four between the strips and south), still about twice as tall as wide. The outline is fixed at RTL freeze from the measured cell area.
 
 The pack came to nearly twice its planned 19,000 cells because about 9,400 of its registers are set by the design (the open and finished beat of each compaction lane, the 64-entry queue beside the FIFO, the trace register and the record skids), and each ASAP7 register with an enable takes a multiplexer and often an inverter. Record length does not move it, so ``RECORD_SAMPLES`` stays at 32, and 16 was not built. Within a mirrored slice (2 and 3) the lane pins run from lane 7 in the north to lane 0 in the south, so the top's lane pins follow that order there.
 

@@ -7,8 +7,8 @@ export MACROS = fakeram_256x64
 export CLOCK_PORTS = core_clk
 
 # outline
-export DIE_AREA = 0 0 194 72
-export CORE_AREA = 0.54 0.54 193.46 71.46
+export DIE_AREA = 0 0 194 74
+export CORE_AREA = 0.54 0.54 193.46 73.46
 
 # SRAM row
 # Rows stop 1 um short of every SRAM edge. The pin channel of a pair is filled to
