@@ -1,0 +1,116 @@
+Runs
+====
+
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs, 28 ps of setup uncertainty and ideal clocks, since no level has a clock tree yet. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. No level is routed, so no run has a DRC count. A record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS func / shift
+     - TNS func
+     - Hold (ideal)
+     - Overflow
+     - Cell area
+   * - `01 <01-first-synthesis.rst>`_
+     - ``7a9afb9``
+     - every level
+     - synthesis
+     -
+     -
+     -
+     -
+     - slice 2,615 um2, pack 5,204 um2, top 1,284 um2
+   * - `02 <02-partition-placement.rst>`_
+     - ``7a9afb9``
+     - ``rbs_slice``
+     - placement
+     - +23.4 / +853.5 ps
+     - 0
+     - +21.2 ps
+     - 53 edges
+     - 47.3% of the free core
+   * - `03 <03-pack-trace-budget.rst>`_
+     - ``d7c8bd1``
+     - ``rbs_pack``
+     - placement
+     - -135.2 ps / not run
+     - -15,321 ps
+     - +26.1 ps
+     - 1,211 edges
+     -
+   * - `03 <03-pack-trace-budget.rst>`_
+     - ``d02f480``
+     - ``rbs_pack``
+     - placement
+     - -19.7 / +784.3 ps
+     - -171 ps
+     - +25.9 ps
+     - 1,765 edges
+     - 51.1%
+   * - `04 <04-top-placement.rst>`_
+     - ``079701f``
+     - ``rbs_top``
+     - placement
+     - -1,139.2 / -272.0 ps
+     - -595,957 ps
+     - +61.8 ps
+     - 20% of the die
+     - 30,059 top cells
+   * - `04 <04-top-placement.rst>`_
+     - ``a55b027``
+     - ``rbs_top``
+     - placement
+     - -951.7 / +431 ps
+     - -259,674 ps
+     - +61.1 ps
+     - 21% of the die
+     - 28,223 instances
+   * - `04 <04-top-placement.rst>`_
+     - ``4af6845``
+     - ``rbs_top``
+     - placement
+     - +5.6 / +545.6 ps
+     - 0
+     - +25.0 ps
+     - not counted
+     -
+   * - `05 <05-first-placement-of-every-level.rst>`_
+     - ``dfea822``
+     - ``rbs_slice``
+     - placement
+     - +4.5 / +868.8 ps
+     - 0
+     - +21.2 ps
+     - 30 edges
+     - 47.5%
+   * - `05 <05-first-placement-of-every-level.rst>`_
+     - ``dfea822``
+     - ``rbs_pack``
+     - placement
+     - -3.3 / +782.2 ps
+     - -25.9 ps
+     - +17.1 ps
+     - 1,166 edges
+     - 50.8%
+   * - `05 <05-first-placement-of-every-level.rst>`_
+     - ``dfea822``
+     - ``rbs_top``
+     - placement
+     - -39.6 / +539.5 ps
+     - -485.2 ps
+     - +17.2 ps
+     - over 10,000 gcells in the north and south channels
+     - die 210 x 462.7 um
+   * - `06 <06-bench-and-mutants.rst>`_
+     - ``803af71``
+     - every level
+     - bench, coverage, mutants
+     - drain_cycles 1023
+     -
+     -
+     -
+     -
