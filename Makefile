@@ -271,3 +271,4 @@ clean:
 	rm -rf $(OUT)
 
 include ci.mk
+include xsim.mk
