@@ -30,3 +30,9 @@ ci-early: ci-pack
 	@echo "ci: early sign-off of rbs_top on its synthesized netlist"
 	@signoff run signoff/rbs_top.toml --early $(BUILD)/rbs_top/synth.v -j $(SIGNOFF_THREADS) \
 	  --out $(SIGNOFF_OUT)/early-rbs_top
+
+# the project's own reset check, and its failure on a bad copy
+.PHONY: ci-own
+ci-own:
+	@$(MAKE) --no-print-directory reset-x reset-x-fails
+ci: ci-own
