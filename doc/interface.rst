@@ -312,7 +312,7 @@ Pack registers
      - ``word``
      - word of that frame to keep
 
-Along a lane's list, ``frame`` never decreases and, within one frame, ``word`` increases. The lane expects ``frame + 1`` frames of the last valid entry, or none when entry 0 is not valid. A list that breaks the order still completes the step, but an entry that the lane has passed is not captured, and nor is any entry after it.
+The other bits of an entry are stored and read back, and have no effect. Along a lane's list, ``frame`` never decreases and, within one frame, ``word`` increases. The lane expects ``frame + 1`` frames of the last valid entry, or none when entry 0 is not valid. A list that breaks the order still completes the step, but an entry that the lane has passed is not captured, and nor is any entry after it.
 
 .. list-table:: Mapping table entry (64 bits)
    :header-rows: 1

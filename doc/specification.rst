@@ -146,7 +146,7 @@ Count the edges of the clock from the first after the reset port falls, which is
      - What it does alone
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles with both clocks running
-     - Clears every core register of control, the register contents and the walker's done bit. Lanes become disabled and discard words. The beat FIFO, the record pipeline and the pass-through are emptied. ``step_done`` falls within four ``step_clk`` cycles, and a step in progress is answered once the reset ends, as for ``RUN`` at 0. SRAM contents stay.
+     - Clears every core register of control, the register contents and the walker's done bit. Lanes become disabled and discard words. The beat FIFO, the record pipeline and the pass-through are emptied. ``step_done`` falls within four ``step_clk`` cycles of the core reset's third edge, and a step in progress is answered once the reset ends, as for ``RUN`` at 0. SRAM contents stay.
    * - ``step_rst_n``
      - 4 ``step_clk`` cycles
      - Holds ``step_done`` low. The step-side copy of ``step_stop`` and the done synchronizer keep running, so after the reset ``step_done`` again shows the walker's done bit. The core side is not disturbed.
