@@ -20,6 +20,11 @@ SYNTH_LOG_SUMMARY = grep -E '^(Note|Warning|ERROR)' $(1) | grep -v 'BASE-00[89]'
 # the stock flow takes the router in place of OpenROAD
 ROUTER_FLOW_VARS = OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS)
 
+# The stock flow repairs nothing after detailed routing, and the extracted clock tree
+# moves hold by some ps from global routing. The router's own repair on extracted
+# wires runs after detailed routing.
+ROUTED_REPAIR_VARS = POST_DETAIL_ROUTE_TCL=$(abspath $(TOOLS_DIR)post_route.tcl)
+
 # equivalence of a netlist against the RTL
 EQUIV_CMD = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) $(TOOLS_DIR)equivalence.sh
 
