@@ -24,6 +24,7 @@ RTL_FILES ?= $(ROOT)/rtl/rbs_pkg.sv $(filter-out %/rbs_pkg.sv,$(sort $(wildcard 
 FUNC_SDC ?= $(ROOT)/constraints/$(LEVEL).func.sdc
 SHIFT_SDC ?= $(ROOT)/constraints/$(LEVEL).shift.sdc
 SDC_HELPER_DIR := /opt/signoff
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Synthesis keeps the partitions as boxes, so it reads none of their views.
 SYNTH_LIB_FILES = $(CELL_LIB_FILES) $(filter-out $(PARTITION_LIBS),$(ADDITIONAL_LIBS))
 
@@ -177,6 +178,65 @@ $(VIEWS_DIR)/$(LEVEL).lef: $(OUT)/views.inputs
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib): $(VIEWS_DIR)/$(LEVEL).lef
 
+# settings of every stage from the clock tree on: both corners and both modes
+LAYOUT_VARS = CORNERS='$(LAYOUT_CORNERS)' LAYOUT_SDC=$(FUNC_SDC) LAYOUT_SHIFT_SDC=$(SHIFT_SDC)
+
+# timing and cells of a layout stage, in both modes at both corners
+define layout_report
+	$(call orfs_script,layout_report,$(2),$(LAYOUT_VARS) LAYOUT_STAGE=$(1) LAYOUT_PARASITICS=$(3))
+	@cat $(REPORTS)/$(1)_timing.summary
+
+endef
+
+# scan chains and clock tree, with repair of slew, setup and hold after the tree
+CTS_INPUTS = $(RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
+  $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl cts_prepare.tcl cts_finish.tcl layout_report.tcl) \
+  $(ROOT)/tools/tools.mk
+
+$(OUT)/cts.inputs: $(CTS_INPUTS) FORCE
+	$(call record_inputs,$(DONT_USE_CELLS) $(LAYOUT_CORNERS))
+
+$(RESULTS)/4_cts.odb: $(OUT)/cts.inputs $(RESULTS)/3_place.odb
+	@echo "$(LEVEL): scan chains and clock tree"
+	@rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(call orfs_stages,4_cts,$(LAYOUT_VARS) do-4_1_cts do-4_cts)
+	@grep -h -E '^(scan|clock):' $(LOGS)/4_1_cts.log
+	$(call layout_report,4_cts,4_2_cts_report,placement)
+
+# global and detailed routing, antenna repair and fill cells
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk $(ROOT)/tools/tools.mk \
+  $(ROOT)/tools/post_route.tcl
+
+$(OUT)/route.inputs: $(ROUTE_INPUTS) FORCE
+	$(call record_inputs,$(DONT_USE_CELLS) $(LAYOUT_CORNERS))
+
+$(RESULTS)/5_route.odb: $(OUT)/route.inputs $(RESULTS)/4_cts.odb
+	@echo "$(LEVEL): routing"
+	@rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(call orfs_stages,5_route,$(LAYOUT_VARS) $(ROUTED_REPAIR_VARS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@grep -h -E '^\[INFO (GRT-0096|DRT-0199|ANT-0002)\]|violations|Number of violations' $(LOGS)/5_1_grt.log \
+	  $(LOGS)/5_2_route.log | tail -n 8
+
+# final database, DEF, netlist and GDS, with the pin shapes also drawn in metal
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
+  $(addprefix $(ROOT)/flow/scripts/,gds_pins.py layout_report.tcl) $(ROOT)/tools/tools.mk
+
+$(OUT)/final.inputs: $(FINAL_INPUTS) FORCE
+	$(call record_inputs,$(DONT_USE_CELLS) $(LAYOUT_CORNERS))
+
+$(OUT)/final.def: $(OUT)/final.inputs $(RESULTS)/5_route.odb
+	@echo "$(LEVEL): final database, DEF and GDS"
+	@rm -f $(RESULTS)/6_* $(OUT)/final.*.new
+	$(call orfs_stages,6_final,$(LAYOUT_VARS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	@$(GDS_PYTHON) $(ROOT)/flow/scripts/gds_pins.py $(RESULTS)/6_final.gds $(OUT)/final.gds.new \
+	  $(GDS_PIN_DATATYPE) $(GDS_DRAWING_DATATYPE)
+	@mv $(OUT)/final.gds.new $(OUT)/final.gds
+	@cp $(RESULTS)/6_final.v $(OUT)/final.v
+	@cp $(RESULTS)/6_final.def $@
+	$(call layout_report,6_final,6_2_final_report,extracted)
+
+$(OUT)/final.gds $(OUT)/final.v: $(OUT)/final.def
+
 # placed timing, one report for each mode
 MODES ?= func shift
 .PHONY: timing
@@ -248,11 +308,14 @@ equivalence: $(RESULTS)/3_place.v
 	  EQUIV_CONSTANTS='scan_en=0' EQUIV_THREADS=$(THREADS) $(EQUIV_CMD)
 
 # stage targets
-.PHONY: synth floorplan place views
+.PHONY: synth floorplan place views cts route final
 synth: $(SYNTH_DIR)/$(LEVEL).v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 views: $(VIEWS_DIR)/$(LEVEL).lef
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(OUT)/final.def
 
 # every level synthesized, every partition placed
 .PHONY: all
@@ -272,3 +335,4 @@ clean:
 
 include ci.mk
 include xsim.mk
+include scan.mk

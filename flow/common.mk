@@ -41,9 +41,48 @@ export PIN_LAYER_VERTICAL = M5
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# scan chains
+export SCAN_CHAINS = 16
+export SCAN_CHAIN_END_EXCLUDE = *first_stage*
+export SCAN_OUTPUT_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_CONTROL_PORTS = scan_en scan_mode
+export SCAN_CONTROL_SLEW_MARGIN = 40
+
+# clock tree
+# The slice and the pack each build their own tree from their core_clk pin. The
+# stock repair after the tree is skipped, since the port budgets must first be read
+# again from the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_WIRE_LAYER = M5
+export SRAM_CLOCK_PIN = clk
+
+# repair from the clock tree on
+# Hold is repaired at the slow and the fast corner, with the SRAMs' typical view in
+# both. The slew margin keeps data transitions near 83 ps, within the 85 ps limit of
+# the next revision.
+LAYOUT_CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 12
+export SLEW_MARGIN = 25
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The data transition target after routing is the 110 ps limit less the slew margin.
+export ROUTED_MAX_TRANSITION = 82
+export ROUTED_RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+# Pins that no wire reaches, such as the unread register bus bits, exist only on the
+# pin datatype. They are copied onto the drawn metal, so that the top's wires and
+# the layout checks find them.
+GDS_PIN_DATATYPE = 251
+GDS_DRAWING_DATATYPE = 0
 
 # views for the project's own checks
 CELL_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
