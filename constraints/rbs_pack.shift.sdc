@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 5 [all_clocks]
 
 # Hold scan_en at 1 so that every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# Hold scan_mode at its test value of 1. The pack has no clock gate, so nothing inside reads it.
+# Hold scan_mode at its test value of 1, so that the skids' clock gates stay open.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
@@ -74,12 +74,19 @@ set_output_delay {*}$core_arrival -max $core_port_delay $register_outputs
 set_output_delay {*}$core_arrival -min 0 $register_outputs
 
 # Scan ports
-set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# Chain 15 holds the step_clk flops alone, so its ports are timed on step_clk.
+set scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_arrival -max $core_port_delay $scan_inputs
 set_input_delay {*}$core_arrival -min 0 $scan_inputs
 set_output_delay {*}$core_arrival -max $core_port_delay $scan_outputs
 set_output_delay {*}$core_arrival -min 0 $scan_outputs
+set_input_delay {*}$step_arrival -max $step_port_delay [get_ports {scan_in[15]}]
+set_input_delay {*}$step_arrival -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$step_arrival -max $step_port_delay [get_ports {scan_out[15]}]
+set_output_delay {*}$step_arrival -min 0 [get_ports {scan_out[15]}]
 
 # Step handshake
 set_input_delay {*}$step_arrival -max $step_port_delay [get_ports step_stop]
