@@ -42,7 +42,9 @@ reset-x-fails:
 	  echo "reset-x: no reset of main_valid found in rbs_skid.sv, so nothing was removed" >&2; false; fi
 	@printf '%s\n' $(patsubst $(ROOT)/rtl/rbs_skid.sv,$(XSIM_BAD_DIR)/rbs_skid.sv,$(XSIM_RTL)) \
 	  $(XSIM_MODELS) $(XSIM_BENCH) > $(XSIM_BAD_DIR)/rtl.f
-	@if $(call SIM_RUN,$(XSIM_TOP),$(XSIM_BAD_DIR)/rtl.f,$(XSIM_THREADS)) 2>&1 | tee $(XSIM_BAD_LOG); then \
+	@# Reword the bench's closing line, so that the expected failure does not read as the tests' summary.
+	@if $(call SIM_RUN,$(XSIM_TOP),$(XSIM_BAD_DIR)/rtl.f,$(XSIM_THREADS)) 2>&1 | tee $(XSIM_BAD_LOG) | \
+	  sed -E 's/^([0-9]+) passed, ([0-9]+) failed$$/reset-x on the bad RTL: \2 checks failed and \1 held/'; then \
 	  echo "reset-x: passed a design with an unknown control output" >&2; false; fi
 	@grep -q '^FAIL: host_out_valid is known after core reset' $(XSIM_BAD_LOG) || { \
 	  echo "reset-x: the run failed, but not on host_out_valid, see $(XSIM_BAD_LOG)" >&2; false; }

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs, 28 ps of setup uncertainty and ideal clocks, since no level has a clock tree yet. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. No level is routed, so no run has a DRC count. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06 and from the sign-off command's own extraction in runs 07 and 08. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the figures of the recorded whole run of the slice. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +114,21 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      -
      -
      -
+   * - `07 <07-slice-routed-sign-off.rst>`_
+     - ``0f89f54``
+     - ``rbs_slice``
+     - routed, whole sign-off
+     - +28.0 / +882.9 ps
+     - 0
+     - +14.9 ps at FF
+     - 0 router violations, 0 DRC
+     - 3,800 um2, 25,087 cells
+   * - `08 <08-pack-routed.rst>`_
+     - ``1763fd9``
+     - ``rbs_pack``
+     - routed, whole sign-off
+     - -942.7 / +773.5 ps
+     - -3,149 ps
+     - +7.6 ps at FF
+     - 0 router violations, 0 DRC
+     - 7,231 um2, 50,546 cells
