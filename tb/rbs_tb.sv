@@ -65,6 +65,9 @@ module rbs_tb;
     cycle           = 0;
     errors          = 0;
     watchdog_cycles = 400000;
+    // The design's assertions judge no state before the reset has acted: from a
+    // random start, a synchronized reset can read low until its first edges.
+    $assertoff;
     step_offset     = step_period * real'(pick(0, 999)) / 1000.0;
     fork
       run_clocks();
@@ -114,6 +117,7 @@ module rbs_tb;
     if (problem != "") fail("model", problem);
     env.run();
     env.resets.release_initial(40);
+    $asserton;
     env.resets.wait_core_free();
     env.cycles(4);
     case (test_name)
