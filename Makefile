@@ -153,10 +153,10 @@ $(RESULTS)/3_place.odb: $(OUT)/place.inputs $(RESULTS)/2_floorplan.odb
 $(RESULTS)/3_place.def $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
 
 # partition views: the abstract and a timing view for each corner, each corner in a
-# session of its own, from constraints without the input drivers
+# session of its own, from the routed partition and constraints without the input drivers
 VIEWS_DIR := $(OUT)/views
 platform_corner = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))
-VIEWS_INPUTS = $(RESULTS)/3_place.odb $(FUNC_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
+VIEWS_INPUTS = $(OUT)/final.def $(FUNC_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
   $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/tools/tools.mk
 
 define view_corner
@@ -191,7 +191,7 @@ endef
 # scan chains and clock tree, with repair of slew, setup and hold after the tree
 CTS_INPUTS = $(RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
   $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl cts_prepare.tcl cts_finish.tcl layout_report.tcl) \
-  $(ROOT)/tools/tools.mk
+  $(ROOT)/tools/tools.mk $(CTS_SCRIPTS)
 
 $(OUT)/cts.inputs: $(CTS_INPUTS) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS) $(LAYOUT_CORNERS))

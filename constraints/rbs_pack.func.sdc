@@ -40,11 +40,15 @@ set core_port_delay [expr {0.7 * 938}]
 set step_port_delay [expr {0.7 * 4000}]
 
 # Records from the slices
+# The record valid reaches the skids' clock gates, which are clocked about 110 ps
+# before the registers, so the pack takes 40% of the period on these ports. The
+# slice keeps 30% for its side and the top wire between them the remaining 30%.
+set record_port_delay [expr {0.6 * 938}]
 set record_inputs [get_ports {rec*_valid rec*_data[*] rec*_tag[*] rec*_last}]
 set record_outputs [get_ports {rec*_ready}]
-set_input_delay {*}$core_arrival -max $core_port_delay $record_inputs
+set_input_delay {*}$core_arrival -max $record_port_delay $record_inputs
 set_input_delay {*}$core_arrival -min 0 $record_inputs
-set_output_delay {*}$core_arrival -max $core_port_delay $record_outputs
+set_output_delay {*}$core_arrival -max $record_port_delay $record_outputs
 set_output_delay {*}$core_arrival -min 0 $record_outputs
 
 # Capture control and fill status

@@ -214,6 +214,8 @@ The bench measures the drain at the trace port, since it sees only ports. ``drai
      - 938 - 330 - 28 = 580 ps, less OCV, of which 50 ps for the top's port buffer and channel and the rest inside the pack, whose trace pins face the east edge
    * - Partition register to partition register
      - 30% (281 ps) inside each partition and 40% (375 ps) on the top
+   * - Slice record register to pack skid
+     - 30% in the slice, 40% (375 ps) in the pack, because the record valid reaches the skids' clock gates, which are clocked about 110 ps before the registers, and 30% on the top
    * - SRAM clock to read data
      - 218 ps, 240 ps with the 10% derate
 
