@@ -12,11 +12,12 @@ ci-signoff:
 	    --out $(SIGNOFF_OUT)/ci-$$level || exit 1; \
 	done
 
-# the pack placed and checked like the slice, and the views that the top reads
+# the pack placed and checked like the slice, and the top synthesized
+# The views that the top is placed on come from the routed partitions, which are
+# left to make signoff.
 .PHONY: ci-pack
 ci-pack:
 	@$(MAKE) --no-print-directory LEVEL=rbs_pack place flow-checks floorplan-check
-	@for level in $(PARTITIONS); do $(MAKE) --no-print-directory LEVEL=$$level views || exit 1; done
 	@$(MAKE) --no-print-directory LEVEL=rbs_top synth
 
 # constraints and taps of every level before routing, on the placed partitions and the top's netlist

@@ -1,16 +1,20 @@
-# Partition views of one corner
+# Partition views of one corner, from the routed partition
+#
+# Each corner is written in a session of its own: with several corners loaded, a
+# view takes another corner's delays. The constraints have no input drivers, since
+# the model would count the driver into every arc.
 
 foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# The partition has no clock tree yet, so its clocks stay ideal. The model would
-# otherwise carry the source latency of the constraints into every arc.
-set_clock_latency -source 0 [all_clocks]
+# The partition's own tree is built, so the arcs carry its insertion delay, which
+# the top's tree balances against its own registers.
+set_propagated_clock [all_clocks]
 
 # write the timing view
 set corner $::env(VIEWS_CORNER)
