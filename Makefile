@@ -336,3 +336,4 @@ clean:
 include ci.mk
 include xsim.mk
 include scan.mk
+include layout_checks.mk
