@@ -337,3 +337,4 @@ include ci.mk
 include xsim.mk
 include scan.mk
 include layout_checks.mk
+include flat_timing.mk
