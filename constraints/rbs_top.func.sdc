@@ -86,7 +86,11 @@ set_output_delay {*}$step_arrival -max 2000 [get_ports step_done]
 set_output_delay {*}$step_arrival -min 0 [get_ports step_done]
 
 # Find the first stage of the core reset synchronizer
-set core_reset_first_stage [get_pins -of_objects [get_cells -hierarchical *u_core_rst_sync*first_stage*] -filter "name == D"]
+# The partitions hold synchronizers of the same name, which a flat netlist also finds.
+set core_reset_first_stage {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical *u_core_rst_sync*first_stage*] -filter "name == D"] {
+    if {![regexp {^u_(slice[0-9]|pack)/} [get_full_name $pin]]} { lappend core_reset_first_stage $pin }
+}
 if {[llength $core_reset_first_stage] != 1} {
     error "expected one first stage flop in u_core_rst_sync, found [llength $core_reset_first_stage]"
 }
@@ -103,3 +107,15 @@ set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_ends
 # is bounded by one core period and takes no hold check.
 set_max_delay 938 -ignore_clock_latency -from [get_ports step_rst_n] -to [get_pins u_pack/step_rst_n]
 set_false_path -hold -from [get_ports step_rst_n] -to [get_pins u_pack/step_rst_n]
+
+# Scan chain 15 across the clocks
+# The pack's last chain holds its step_clk flops. It takes the chain from u_slice2
+# on core_clk, and a lockup latch on step_clk carries it on to u_slice1. scan_en
+# holds every scan flop on its data input in this mode, so no register samples
+# either path, and each is bounded like a crossing, by one core period, with no
+# hold check.
+set scan_crossings [list core_clk [get_pins {u_pack/scan_in[15]}] step_clk [get_pins {u_slice1/scan_in[15]}]]
+foreach {clock pin} $scan_crossings {
+    set_max_delay 938 -ignore_clock_latency -from [get_clocks $clock] -to $pin
+    set_false_path -hold -from [get_clocks $clock] -to $pin
+}

@@ -57,7 +57,11 @@ set_output_delay {*}$step_arrival -max 2000 [get_ports step_done]
 set_output_delay {*}$step_arrival -min 0 [get_ports step_done]
 
 # Find the first stage of the core reset synchronizer
-set core_reset_first_stage [get_pins -of_objects [get_cells -hierarchical *u_core_rst_sync*first_stage*] -filter "name == D"]
+# The partitions hold synchronizers of the same name, which a flat netlist also finds.
+set core_reset_first_stage {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical *u_core_rst_sync*first_stage*] -filter "name == D"] {
+    if {![regexp {^u_(slice[0-9]|pack)/} [get_full_name $pin]]} { lappend core_reset_first_stage $pin }
+}
 if {[llength $core_reset_first_stage] != 1} {
     error "expected one first stage flop in u_core_rst_sync, found [llength $core_reset_first_stage]"
 }

@@ -180,7 +180,7 @@ Partitions and floorplan
      - M1 to M7
      - 210 x 462.7 um
 
-The partitions are strips across the die's width, from north to south slice 0, slice 1, the pack, slice 2 and slice 3. Slices 2 and 3 are mirrored about the x axis, so that every slice's record pins face the pack and its lane pins stay on the west edge. Top channels of at most 12 um run between and around the strips. The north channel holds the first pass-through stage, the configuration port and the clock and reset entry, and the south channel the second pass-through stage and the scan ports. The west and east channels hold the port buffers of the lanes and the trace writes.
+The partitions are strips across the die's width, from north to south slice 0, slice 1, the pack, slice 2 and slice 3. Slices 2 and 3 are mirrored about the x axis, so that every slice's record pins face the pack and its lane pins stay on the west edge. Top channels of at most 12 um run between and around the strips. The north channel holds the first pass-through stage across its whole width, under the host pins, which take the north edge on both sides of the clock and reset entry. The south channel holds the second stage under the same places on the south edge, so that every bit runs straight down. The configuration port and the top's reset synchronizer stand in the west end of the channel between slices 0 and 1, below the configuration pins and beside the register pins of slices 0 and 1. The west and east channels hold the port buffers of the lanes and the trace writes.
 
 In a slice the eight SRAMs (16.72 x 42 um each) stand in one row along the edge away from the pack, in back-to-back pairs that share one pin channel. The lane receivers sit at the west end and the corner-turn below the middle of the SRAM row, next to the record pins. In the pack the two beat FIFO SRAMs (33.25 x 46.8 um) stand side by side at the east end beside the trace pins, each with a band of about 17 um for the buses that pass it, and the mapping and frame list SRAMs sit near the record pins.
 
@@ -190,7 +190,13 @@ The pack came to nearly twice its planned 19,000 cells because about 9,400 of it
 
 Every top net whose driver and farthest load lie two or more channels apart (the pass-through between its stages, the ready back to stage 1, the resets and handshake bits, the register bus) has one buffer in each channel that it crosses, on its straight line, placed by the floorplan script. The nets themselves pass over the slices on M7 and over the pack on M6 and M7. The two pass-through stages take their resets from copies of the top's reset that sit in their own channels.
 
-The core clock enters at the north edge and runs down a trunk on the die's centre line to the pack's level, then branches north and south with equal buffers and wire to each partition's clock pin. The static drop limit of 3% is shared as 2% for the top and 1% for each partition.
+The core clock enters at the centre of the north edge. Its trunk turns east in the north channel and runs down the east channel, the only place beside the strips where buffers can stand, with a buffer at each channel, to the pack's centre, where it splits. A branch buffer for slices 0 and 1 stands in the east channel halfway between their clock pins, and one for slices 2 and 3 halfway between theirs, so the four legs are equally long. Each leg turns west along its slice's channel, with a buffer at the turn and a leaf buffer beside the pin. The pack's branch has the same number of buffers. The partitions' clock pins lie near the centre line, the slices' on their south edges (the mirrored slices 2 and 3 on their north edges) and the pack's on its north edge. ``step_clk`` has a buffer in each channel down to the pack's pin.
+
+The top's own registers hang below the split on a root of their own, and the clock gates of the pass-through stages and of the configuration port's output skid on another. The tree builder builds a tree below each and below every gate, but does not balance those trees against each other, so a script measures each group's mean arrival at SS after the tree and puts delay buffers ahead of every group but the latest, and then ahead of the partition branches until a slice's registers, whose insertion delay inside the slice is about 180 ps, meet the mean of the top's registers. Port budgets count from that mean, so the lanes and trace writes see the partitions' registers where the top's registers are.
+
+Every top scan chain runs from its ``scan_in`` pin through the same chain of slice 3, slice 2, the pack, slice 1 and slice 0, and then through a share of the top's own flops to ``scan_out``. The pack's chain 15 holds its six ``step_clk`` flops, so a lockup latch on ``step_clk`` (transparent while the clock is low) follows it.
+
+The static drop limit of 3% is shared as 2% for the top and 1% for each partition.
 
 Sizes and margins
 -----------------

@@ -49,6 +49,11 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan flops and chains are added in the layout flow, after synthesis, and the RTL ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_u_pack_15"]
+reason = "the lockup latch on step_clk that carries the pack's step_clk scan chain into the next partition's core_clk chain"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
@@ -56,6 +61,20 @@ from = ["core_rst_n"]
 to = ["*u_core_rst_sync*first_stage*"]
 modes = ["func"]
 reason = "the top's own two-flop synchronizer of the core reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice2.scan_out[15]"]
+to = ["u_pack.scan_in"]
+modes = ["func"]
+reason = "scan chain 15 enters the pack's step_clk chain; scan_en holds every scan flop on its data input in func, so the path is never captured"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_u_pack_15"]
+to = ["u_slice1.scan_in"]
+modes = ["func"]
+reason = "the lockup latch carries the pack's step_clk chain into u_slice1's core_clk chain; scan_en holds every scan flop on its data input in func"
 
 [[crossing]]
 scheme = "other"

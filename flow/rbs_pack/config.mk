@@ -36,4 +36,4 @@ export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 export PORT_TREE_PORTS = scan_mode
 export PORT_TREE_REACH = 30
 export PORT_TREE_CELL = BUFx12f_ASAP7_75t_L
-CTS_SCRIPTS = $(FLOW_DIR)/rbs_pack/post_cts.tcl $(FLOW_DIR)/scripts/port_buffers.tcl
+CTS_SCRIPTS = $(FLOW_DIR)/rbs_pack/post_cts.tcl $(addprefix $(FLOW_DIR)/scripts/,port_buffers.tcl keep_control_trees.tcl)

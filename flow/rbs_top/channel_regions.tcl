@@ -60,13 +60,15 @@ proc keep_in_region {name box patterns} {
 }
 
 # find the channel boxes
-# The pass-through stages stand under the host pins, east of the centre line, and the
-# configuration port and the reset entry west of it.
+# The pass-through stages take the whole width of the north and south channels,
+# under the host pins. The configuration port and the reset entry stand in the west
+# end of the channel below the first strip, between the configuration pins and the
+# register pins of the partitions. The side channels stay free for the port buffers
+# of the lanes and trace writes.
 set north_edge [[[$block findInst [lindex $::env(STRIP_ORDER) 0]] getBBox] yMax]
 set south_edge [[[$block findInst [lindex $::env(STRIP_ORDER) end]] getBBox] yMin]
 set north_bottom [expr {$north_edge + $halo}]
 set south_top [expr {$south_edge - $halo}]
-set split [expr {([$core xMin] + [$core xMax]) / 2}]
 
 # Leave ten rows beside the pins out of the regions. The placer keeps other cells out of a
 # region, so without the band the port buffers and the flops' output inverters were pushed
@@ -76,6 +78,10 @@ set north_top [expr {[$core yMax] - $pin_band}]
 set south_bottom [expr {[$core yMin] + $pin_band}]
 
 # place the channel cells
-keep_in_region pass_through_in [list $split $north_bottom [$core xMax] $north_top] $::env(PASS_THROUGH_IN_CELLS)
-keep_in_region configuration [list [$core xMin] $north_bottom $split $north_top] $::env(CONFIGURATION_CELLS)
-keep_in_region pass_through_out [list $split $south_bottom [$core xMax] $south_top] $::env(PASS_THROUGH_OUT_CELLS)
+set first_strip [[$block findInst [lindex $::env(STRIP_ORDER) 0]] getBBox]
+set second_strip [[$block findInst [lindex $::env(STRIP_ORDER) 1]] getBBox]
+set configuration_right [expr {[$core xMin] + round($::env(CONFIGURATION_WIDTH) * [$block getDbUnitsPerMicron])}]
+keep_in_region pass_through_in [list [$core xMin] $north_bottom [$core xMax] $north_top] $::env(PASS_THROUGH_IN_CELLS)
+keep_in_region configuration [list [$core xMin] [expr {[$second_strip yMax] + $halo}] $configuration_right \
+  [expr {[$first_strip yMin] - $halo}]] $::env(CONFIGURATION_CELLS)
+keep_in_region pass_through_out [list [$core xMin] $south_bottom [$core xMax] $south_top] $::env(PASS_THROUGH_OUT_CELLS)

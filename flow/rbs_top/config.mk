@@ -16,6 +16,7 @@ export PARTITION_LEFS = $(foreach partition,rbs_slice rbs_pack,$(PARTITION_BUILD
 export PARTITION_LIBS = $(foreach partition,rbs_slice rbs_pack,$(PARTITION_BUILD)/$(partition)/views/$(partition)_SS.lib)
 export ADDITIONAL_LEFS = $(PARTITION_LEFS)
 export ADDITIONAL_LIBS = $(PARTITION_LIBS)
+export ADDITIONAL_GDS = $(foreach partition,rbs_slice rbs_pack,$(PARTITION_BUILD)/$(partition)/final.gds)
 
 # outline
 # The die is the partition strips with channels beside and between them. Each strip
@@ -47,12 +48,53 @@ export POST_TAPCELL_TCL = $(FLOW_DIR)/rbs_top/channel_regions.tcl
 export PASS_THROUGH_IN_CELLS = u_host_pipe.u_stage1.* north_rst*
 export PASS_THROUGH_OUT_CELLS = u_host_pipe.u_stage2.* south_rst*
 export CONFIGURATION_CELLS = u_cfg_port.* u_core_rst_sync.*
+export CONFIGURATION_WIDTH = 60
 export PDN_TCL = $(FLOW_DIR)/rbs_top/pdn.tcl
 # The nets between channels get repeaters in the channels that they cross.
 export POST_PDN_TCL = $(FLOW_DIR)/rbs_top/repeaters.tcl
 
+# scan chains
+# Every top chain threads the same chain of each partition, from the south
+# strips to the north, before the top's own flops. The pack's last chain holds its
+# step_clk flops, so a lockup latch on step_clk follows it.
+export SCAN_PARTITION_ORDER = u_slice3 u_slice2 u_pack u_slice1 u_slice0
+export SCAN_PARTITION_CLOCKS = u_pack/15 step_clk
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+
+# clock tree
+# The core clock trunk and its branches to the partition pins are placed by script.
+# The tree builder makes only the trees of the top's own registers, below the net
+# that the trunk leaves for them and below their clock gates.
+export PRE_CTS_TCL = $(FLOW_DIR)/rbs_top/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/rbs_top/post_cts.tcl
+export TRUNK_CLOCK_PORT = core_clk
+export TRUNK_REGISTER_NET = top_register_clock
+export TRUNK_GATE_NET = top_gate_clock
+export TRUNK_BRANCHES = north {u_slice0 u_slice1} south {u_slice2 u_slice3} pack {u_pack}
+# The trunk script adds the nets to build on.
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST)
+# The partition branches are delayed until a slice's registers meet the mean of
+# the top's own. The slice's insertion delay is its mean at SS from its own layout
+# check (180.0 ps).
+export TRUNK_BALANCE_PIN = u_slice0/core_clk
+export TRUNK_PARTITION_INSERTION = 180
+export TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+export TRUNK_DELAY_MAX = 16
+export TRUNK_BALANCE_SAMPLE = 20
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
+export HOLD_CELLS = */HB*xp67_ASAP7_75t_*
+export PORT_TREE_REACH = 30
+export PORT_TREE_CELL = BUFx12f_ASAP7_75t_L
+CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/rbs_top/,pre_cts.tcl post_cts.tcl scan_partitions.tcl clock_trunk.tcl \
+  clock_balance.tcl) $(addprefix $(FLOW_DIR)/scripts/,port_buffers.tcl keep_control_trees.tcl)
+
+# timing views of the partitions at each layout corner
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _SS.lib,_FF.lib,$(PARTITION_LIBS))
+
 # power grid
 export PDN_TOP_LAYER = M9
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rbs_top/final_report.tcl
 
 # placement
 export PLACE_DENSITY = 0.50

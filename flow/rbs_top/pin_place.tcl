@@ -45,10 +45,18 @@ place_beside_partition [ports_matching {trace_*}] east $across
 place_ports [ports_matching {cfg_*}] north $upright 6 50
 place_ports {core_rst_n core_clk} north $upright [expr {$centre - 3}] [expr {$centre + 1}]
 place_ports {step_clk step_rst_n step_stop step_done} north $upright [expr {$centre + 2}] [expr {$centre + 8}]
-place_ports [ports_matching {host_in_*}] north $upright 116 204
+
+# The pass-through entry spreads over the rest of the north edge, on both sides of
+# the clock, so that its stage fills the whole channel at half the density.
+set host_in [ports_matching {host_in_*}]
+set half [expr {[llength $host_in] / 2}]
+place_ports [lrange $host_in 0 [expr {$half - 1}]] north $upright 54 [expr {$centre - 6}]
+place_ports [lrange $host_in $half end] north $upright [expr {$centre + 12}] 204
 
 # place the pass-through exit and the scan ports
 place_ports [ports_matching {scan_*}] south $upright 6 40
-place_ports [ports_matching {host_out_*}] south $upright 116 204
+set host_out [ports_matching {host_out_*}]
+place_ports [lrange $host_out 0 [expr {$half - 1}]] south $upright 54 [expr {$centre - 6}]
+place_ports [lrange $host_out $half end] south $upright [expr {$centre + 12}] 204
 
 check_all_ports_placed

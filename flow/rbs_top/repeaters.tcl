@@ -397,8 +397,9 @@ foreach plan $plans {
 puts "repeaters: $count repeaters inserted"
 
 # size the repeaters
-# Each repeater takes the smallest buffer that keeps the slew at its loads within 90% of
-# the limit, which leaves room for wires that leave the straight line. The cells among the
+# Each repeater takes the smallest buffer that keeps the slew at its loads within 75% of
+# the limit, which leaves room for wires that leave the straight line. At 90% a few
+# routed chains, which no later repair may change, ended over the limit. The cells among the
 # loads stand at their estimated places while the repeaters are sized.
 set unplaced {}
 foreach item $late_loads {
@@ -412,7 +413,7 @@ foreach item $late_loads {
     }
   }
 }
-set slew_target [expr {0.9 * [sta::max_slew_check_limit]}]
+set slew_target [expr {0.75 * [sta::max_slew_check_limit]}]
 set sizes [dict create]
 foreach item $repeaters {
   dict set sizes [[lindex $item 0] getName] 0

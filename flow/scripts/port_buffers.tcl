@@ -1,17 +1,14 @@
-# Port buffers and local trees of constant controls
-#
-# Sourced after the clock tree's repairs. Two faults of a routed partition are
-# mended here:
-# - An input port must meet a buffer before any logic. Timing repair removes
-#   buffers that it finds useless, a port buffer among them, and the port buffering
-#   of the floorplan skips inputs held by case analysis.
-# - A control that is constant in every mode, such as scan_mode, is seen by no
-#   repair, so its wire to sinks far apart is routed unbuffered.
-# Every input port, clocks aside, that drives anything but a buffer gets a buffer
-# beside its pin, and every input port's own net is kept, so that no later repair
-# removes its buffer. Each port of PORT_TREE_PORTS also gets one buffer for each
-# group of sinks that lie within PORT_TREE_REACH um of each other. The new buffers
-# and the nets between the port and them are kept from later repairs.
+# Port buffers
+
+# Timing repair removes buffers that it finds useless, a port buffer among them,
+# and the port buffering of the floorplan skips inputs held by case analysis. So
+# every input port that drives logic gets a buffer beside its pin, and the port's
+# own net is kept, which leaves later repairs free to size the buffer but not to
+# remove it. A control that is constant in every mode, such as scan_mode, is seen
+# by no repair but the slew repair of the test controls after the clock tree, so
+# each port of PORT_TREE_PORTS also gets one buffer for each group of sinks within
+# PORT_TREE_REACH um of each other, for that repair to join. The test controls'
+# port buffers and these take the stronger PORT_TREE_CELL.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -51,7 +48,6 @@ proc port_buffer_insert {block master name net sinks x y} {
   $out setDoNotTouch $kept_net
   $buffer setLocation [expr {max(0, $x)}] [expr {max(0, $y)}]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   return $buffer
 }
 
@@ -64,6 +60,9 @@ set added 0
 set grouped 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  # Bus bits are named with underscores, since brackets in a cell name do not
+  # survive the extracted wires' name map.
+  set label [string map {[ _ ] {}} $name]
   if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports $name] >= 0} {
     continue
   }
@@ -117,7 +116,7 @@ foreach bterm [$block getBTerms] {
     set sinks {}
     foreach group $groups {
       lassign $group gx gy members
-      set buffer [port_buffer_insert $block $port_buffer_master "port_tree_${name}_$index" $net $members $gx $gy]
+      set buffer [port_buffer_insert $block $port_buffer_master "port_tree_${label}_$index" $net $members $gx $gy]
       lappend sinks [$buffer findITerm A]
       puts [format "ports: %s group %d, %d sinks around (%.1f, %.1f)" $name $index [llength $members] \
         [expr {$gx / double($units)}] [expr {$gy / double($units)}]]
@@ -128,11 +127,10 @@ foreach bterm [$block getBTerms] {
 
   # the buffer beside the pin
   set pin_box [$bterm getBBox]
-  set master [expr {$tree ? $port_tree_master : $port_buffer_master}]
-  set buffer [port_buffer_insert $block $master "port_buffer_$name" $net $sinks \
+  set master [expr {$tree || $name in $::env(SCAN_CONTROL_PORTS) ? $port_tree_master : $port_buffer_master}]
+  set buffer [port_buffer_insert $block $master "port_buffer_$label" $net $sinks \
     [$pin_box xMin] [$pin_box yMin]]
   $net setDoNotTouch 1
-  [[$buffer findITerm Y] getNet] setDoNotTouch [expr {$tree ? 1 : 0}]
   incr added
 }
 puts "ports: $added port buffers and $grouped local buffers added"

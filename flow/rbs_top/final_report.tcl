@@ -1,0 +1,6 @@
+# Final report settings of the top
+
+# The platform gives the M8 and M9 straps no resistance, which stops the drop
+# analysis of the final report. They take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
