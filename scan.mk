@@ -10,6 +10,13 @@ SCAN_CHAINS_TOOL = python3 $(ROOT)/tests/scan_shift/scan_chains.py
 SCAN_NETLIST = $(OUT)/final.v
 SCAN_LVT_DIR = $(SCAN_DIR)/cells_lvt
 
+# partitions of the top, traced and simulated from their own routed netlists
+SCAN_LEVELS = $(if $(SCAN_PARTITION_ORDER),$(PARTITIONS)) $(LEVEL)
+SCAN_PARTITION_NETLISTS = $(if $(SCAN_PARTITION_ORDER),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.v))
+SCAN_TRACE_OPTIONS = $(addprefix --partition ,$(SCAN_PARTITION_NETLISTS)) \
+  $(if $(SCAN_PARTITION_ORDER),--order $(SCAN_PARTITION_ORDER)) \
+  $(if $(SCAN_PARTITION_CLOCKS),--lockups $(SCAN_PARTITION_CLOCKS))
+
 # the kit's cell models, the LVT copies and the macro models, as for the reset check
 SCAN_MODELS = $(foreach group,$(XSIM_CELL_GROUPS),$(wildcard $(XSIM_CELL_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.v)) \
   $(foreach group,$(XSIM_CELL_GROUPS),$(SCAN_LVT_DIR)/asap7sc7p5t_$(group)_LVT_TT_*.v) \
@@ -27,25 +34,27 @@ define scan_lvt_models
 	done
 endef
 
-# The netlist must come from the current stitching script through every later stage,
-# because the clock tree stage clears the routed results but leaves the last final.v.
-SCAN_STAGE_INPUTS = cts:$(ROOT)/flow/scripts/scan_stitch.tcl route:$(RESULTS)/4_cts.odb final:$(RESULTS)/5_route.odb
+# The netlist of level $(1) must come from the current stitching scripts through every later
+# stage, because the clock tree stage clears the routed results but leaves the last final.v.
+scan_stage_inputs = $(addprefix cts:,$(ROOT)/flow/scripts/scan_stitch.tcl $(wildcard $(ROOT)/flow/$(1)/scan_partitions.tcl)) \
+  route:$(BUILD)/$(1)/results/4_cts.odb final:$(BUILD)/$(1)/results/5_route.odb
 
 define scan_netlist_check
-	@test -f $(SCAN_NETLIST) || { \
-	  echo "scan-shift: no stitched netlist of $(LEVEL), run make LEVEL=$(LEVEL) final" >&2; false; }
-	@for pair in $(SCAN_STAGE_INPUTS); do \
+	@test -f $(BUILD)/$(1)/final.v || { \
+	  echo "scan-shift: no stitched netlist of $(1), run make LEVEL=$(1) final" >&2; false; }
+	@for pair in $(call scan_stage_inputs,$(1)); do \
 	  file=$${pair#*:}; \
-	  test -f $$file && grep -q -F "$$(sha256sum $$file | cut -d ' ' -f 1)" $(OUT)/$${pair%%:*}.inputs || { \
-	    echo "scan-shift: $(SCAN_NETLIST) is older than $$file, run make LEVEL=$(LEVEL) final" >&2; exit 1; }; \
+	  test -f $$file && grep -q -F "$$(sha256sum $$file | cut -d ' ' -f 1)" $(BUILD)/$(1)/$${pair%%:*}.inputs || { \
+	    echo "scan-shift: $(BUILD)/$(1)/final.v is older than $$file, run make LEVEL=$(1) final" >&2; exit 1; }; \
 	done
+
 endef
 
 # trace the chains of netlist $(2) into folder $(1), with the file list of the run
 define scan_trace
 	@mkdir -p $(1)
-	@$(SCAN_CHAINS_TOOL) trace $(2) $(1)/chains.txt | tee $(1)/chains.log
-	@printf '%s\n' $(SCAN_MODELS) $(2) $(SCAN_BENCH) > $(1)/files.f
+	@$(SCAN_CHAINS_TOOL) trace $(2) $(1)/chains.txt $(SCAN_TRACE_OPTIONS) | tee $(1)/chains.log
+	@printf '%s\n' $(SCAN_MODELS) $(SCAN_PARTITION_NETLISTS) $(2) $(SCAN_BENCH) > $(1)/files.f
 endef
 
 # shift the chains traced in folder $(1)
@@ -56,7 +65,7 @@ scan_shift = $(call SIM_RUN,$(SCAN_TOP),$(1)/files.f,$(SCAN_THREADS)) $(SIM_NETL
 .PHONY: scan-shift
 scan-shift:
 	@echo "scan-shift: stitched netlist of $(LEVEL)"
-	$(scan_netlist_check)
+	$(foreach level,$(SCAN_LEVELS),$(call scan_netlist_check,$(level)))
 	$(scan_lvt_models)
 	$(call scan_trace,$(SCAN_DIR)/$(LEVEL),$(SCAN_NETLIST))
 	@$(call scan_shift,$(SCAN_DIR)/$(LEVEL),$(SCAN_NETLIST))
@@ -64,18 +73,20 @@ scan-shift:
 
 # The check must also be seen to fail. The copy swaps the SI nets of the middle flops of
 # chains 3 and 11, which keeps every flop on a chain of the same length but sends the
-# first half of each chain out through the second half of the other.
+# first half of each chain out through the second half of the other. At the top the copy
+# swaps the two links into u_pack instead, so each chain crosses at a partition boundary.
 SCAN_BAD_DIR = $(SCAN_DIR)/$(LEVEL)_crossed
 SCAN_BAD_NETLIST = $(SCAN_BAD_DIR)/$(notdir $(SCAN_NETLIST))
+SCAN_SWAP_OPTIONS = $(if $(SCAN_PARTITION_ORDER),--instance u_pack)
 
 .PHONY: scan-shift-fails
 scan-shift-fails:
 	@echo "scan-shift: stitched netlist of $(LEVEL) with chains 3 and 11 crossed"
-	$(scan_netlist_check)
+	$(foreach level,$(SCAN_LEVELS),$(call scan_netlist_check,$(level)))
 	$(scan_lvt_models)
 	@rm -rf $(SCAN_BAD_DIR)
 	@mkdir -p $(SCAN_BAD_DIR)
-	@$(SCAN_CHAINS_TOOL) swap $(SCAN_NETLIST) $(SCAN_BAD_NETLIST) --swap 3 11 > $(SCAN_BAD_DIR)/swap.log
+	@$(SCAN_CHAINS_TOOL) swap $(SCAN_NETLIST) $(SCAN_BAD_NETLIST) --swap 3 11 $(SCAN_SWAP_OPTIONS) > $(SCAN_BAD_DIR)/swap.log
 	@grep 'swapped' $(SCAN_BAD_DIR)/swap.log
 	$(call scan_trace,$(SCAN_BAD_DIR),$(SCAN_BAD_NETLIST))
 	@if $(call scan_shift,$(SCAN_BAD_DIR),$(SCAN_BAD_NETLIST)); then \
@@ -84,3 +95,24 @@ scan-shift-fails:
 	  grep -q '^14 passed, 2 failed$$' $(SCAN_BAD_DIR)/shift.log || { \
 	  echo "scan-shift: the run failed, but not on chains 3 and 11 alone, see $(SCAN_BAD_DIR)/shift.log" >&2; false; }
 	@echo "scan-shift: failed on the crossed chains, as it must"
+
+# The tracer must also be seen to fail on what the simulation cannot see. The small top in
+# tests/cases/scan_trace runs chain 0 through its partitions in the wrong order and clocks
+# the lockup latch of chain 1 on core_clk.
+SCAN_TRACE_CASE = $(ROOT)/tests/cases/scan_trace
+SCAN_TRACE_BAD_DIR = $(SCAN_DIR)/scan_trace_case
+
+.PHONY: scan-trace-fails
+scan-trace-fails:
+	@echo "scan-shift: chains of a small top with a misplaced partition and a lockup latch on the wrong clock"
+	@rm -rf $(SCAN_TRACE_BAD_DIR)
+	@mkdir -p $(SCAN_TRACE_BAD_DIR)
+	@if $(SCAN_CHAINS_TOOL) trace $(SCAN_TRACE_CASE)/top.v $(SCAN_TRACE_BAD_DIR)/chains.txt --chains 2 \
+	  --partition $(SCAN_TRACE_CASE)/partition.v --order u_first u_second --lockups u_first/1 step_clk \
+	  > $(SCAN_TRACE_BAD_DIR)/chains.log 2>&1; then \
+	  cat $(SCAN_TRACE_BAD_DIR)/chains.log; echo "scan-shift: passed a misplaced partition and lockup latch" >&2; false; fi
+	@cat $(SCAN_TRACE_BAD_DIR)/chains.log
+	@grep -q '^scan: chain 0 runs through u_second u_first, not u_first u_second$$' $(SCAN_TRACE_BAD_DIR)/chains.log && \
+	  grep -q '^scan: chain 1: the lockup latch scan_lockup_u_first_1 is not clocked by step_clk$$' $(SCAN_TRACE_BAD_DIR)/chains.log || { \
+	  echo "scan-shift: the trace failed, but not on the order and the lockup latch, see $(SCAN_TRACE_BAD_DIR)/chains.log" >&2; false; }
+	@echo "scan-shift: failed on the misplaced partition and lockup latch, as it must"

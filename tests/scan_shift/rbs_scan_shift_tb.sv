@@ -32,6 +32,7 @@ module rbs_scan_shift_tb;
   );
 
   int length [SCAN_CHAINS];
+  bit inverted [SCAN_CHAINS];
   bit pattern [SCAN_CHAINS][PATTERN_BITS];
   int checked [SCAN_CHAINS];
   int bad [SCAN_CHAINS];
@@ -42,12 +43,13 @@ module rbs_scan_shift_tb;
   int passed = 0;
   int failed = 0;
 
-  // read the chain lengths
+  // read the chain lengths and polarities
   initial begin
     string path;
     int file;
     int chain;
     int flops;
+    int inverts;
     if (!$value$plusargs("chains=%s", path)) begin
       $fatal(1, "no chain file, give +chains=FILE");
     end
@@ -56,11 +58,13 @@ module rbs_scan_shift_tb;
       $fatal(1, "cannot read the chain file %s", path);
     end
     for (int c = 0; c < SCAN_CHAINS; c++) length[c] = -1;
-    while ($fscanf(file, "%d %d", chain, flops) == 2) begin
-      if (chain < 0 || chain >= SCAN_CHAINS || flops < 1 || flops > MAX_LENGTH) begin
-        $fatal(1, "chain file %s: chain %0d with %0d flops is out of range", path, chain, flops);
+    while ($fscanf(file, "%d %d %d", chain, flops, inverts) == 3) begin
+      if (chain < 0 || chain >= SCAN_CHAINS || flops < 1 || flops > MAX_LENGTH || inverts < 0 || inverts > 1) begin
+        $fatal(1, "chain file %s: chain %0d with %0d flops and polarity %0d is out of range",
+               path, chain, flops, inverts);
       end
       length[chain] = flops;
+      inverted[chain] = inverts[0];
     end
     $fclose(file);
     for (int c = 0; c < SCAN_CHAINS; c++) begin
@@ -104,14 +108,15 @@ module rbs_scan_shift_tb;
   end
 
   // Drive and sample on the falling edge. Bit i goes in before rising edge i + 1 and
-  // must leave a chain of n flops after rising edge i + n, inverted when n is odd.
+  // must leave a chain of n flops after rising edge i + n, inverted when the flops and
+  // inverters on the chain add up to an odd number.
   always @(negedge shift_clk) begin
     for (int c = 0; c < SCAN_CHAINS; c++) begin
       int bit_index;
       logic expected;
       bit_index = edge_count - length[c];
       if (bit_index >= 0 && bit_index < PATTERN_BITS) begin
-        expected = pattern[c][bit_index] ^ logic'(length[c] % 2);
+        expected = pattern[c][bit_index] ^ logic'(inverted[c]);
         checked[c]++;
         if (scan_out[c] !== expected) begin
           if (bad[c] == 0) begin
@@ -132,7 +137,7 @@ module rbs_scan_shift_tb;
              $realtime, `SCAN_NAME(`SCAN_LEVEL), SHIFT_PERIOD, PATTERN_BITS, SCAN_CHAINS);
     for (int c = 0; c < SCAN_CHAINS; c++) begin
       $display("chain %0d: %0d flops, out after %0d edges, %s", c, length[c], length[c],
-               length[c] % 2 ? "inverted" : "not inverted");
+               inverted[c] ? "inverted" : "not inverted");
     end
   end
 
