@@ -3,14 +3,18 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_THREADS := 8
 
-# design rules, bench and mutants of every level
+# design rules, bench and mutants of every level, and coverage from the RTL freeze on
+# The top's bench runs the whole RTL, so its coverage covers every level.
 .PHONY: ci-signoff
 ci-signoff:
 	@for level in $(LEVELS); do \
-	  echo "ci: sign-off lock, design, bench and mutants of $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) \
+	  checks=lock,design,bench,mutants; \
+	  if [ $$level = $(CI_COVERAGE_LEVEL) ]; then checks=$$checks,coverage; fi; \
+	  echo "ci: sign-off $$checks of $$level"; \
+	  signoff run signoff/$$level.toml --only $$checks -j $(SIGNOFF_THREADS) \
 	    --out $(SIGNOFF_OUT)/ci-$$level || exit 1; \
 	done
+CI_COVERAGE_LEVEL := rbs_top
 
 # the pack placed and checked like the slice, and the top synthesized
 # The views that the top is placed on come from the routed partitions, which are
@@ -32,8 +36,8 @@ ci-early: ci-pack
 	@signoff run signoff/rbs_top.toml --early $(BUILD)/rbs_top/synth.v -j $(SIGNOFF_THREADS) \
 	  --out $(SIGNOFF_OUT)/early-rbs_top
 
-# the project's own reset check, and its failure on a bad copy
+# the project's own reset check, and the own checks that need no layout, each on its bad input
 .PHONY: ci-own
 ci-own:
-	@$(MAKE) --no-print-directory reset-x reset-x-fails
+	@$(MAKE) --no-print-directory reset-x reset-x-fails layout-check-fails scan-trace-fails
 ci: ci-own
