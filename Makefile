@@ -273,6 +273,16 @@ readme-image:
 	  tail -n 20 $(BUILD)/readme_image.log; false; }
 	@tail -n 1 $(BUILD)/readme_image.log
 
+# picture of the routed level with its wires, for the documents
+ROUTED_IMAGE := $(ROOT)/doc/images/$(patsubst rbs_%,%,$(LEVEL))_routed.png
+
+.PHONY: routed-image
+routed-image: $(OUT)/final.def
+	@IMAGE_LEFS='$(CELL_LEF_FILES) $(ADDITIONAL_LEFS)' IMAGE_DEF=$(OUT)/final.def IMAGE_FILE=$(ROUTED_IMAGE) \
+	  IMAGE_WIRES=1 $(IMAGE_CMD) $(ROOT)/flow/scripts/place_image.tcl > $(LOGS)/6_4_image.log 2>&1 || { \
+	  tail -n 20 $(LOGS)/6_4_image.log; false; }
+	@tail -n 1 $(LOGS)/6_4_image.log
+
 # checks of the placed design against its constraints, macros and supplies
 .PHONY: flow-checks
 flow-checks: $(RESULTS)/3_place.odb
@@ -338,3 +348,4 @@ include xsim.mk
 include scan.mk
 include layout_checks.mk
 include flat_timing.mk
+include signoff.mk
