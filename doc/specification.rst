@@ -225,4 +225,4 @@ The bench measures the drain at the trace port, since it sees only ports. ``drai
    * - SRAM clock to read data
      - 218 ps, 240 ps with the 10% derate
 
-Every SRAM input has a 50 ps hold check at every corner. Revision A0 repairs hold with at least 12 ps over its own 5 ps uncertainty. Revision B1's uncertainty of 10 ps then takes 5 ps of it, flat timing across a partition's edge reads hold 4 to 6 ps worse than the partition alone, and 1 ps remains. A0 repairs data nets to a transition well below 85 ps, so that B1's limit touches few of them.
+Every SRAM input has a 50 ps hold check at every corner. Revision A0 repairs hold in the partitions with at least 12 ps over its own 5 ps uncertainty. Revision B1's uncertainty of 10 ps then takes 5 ps of it, flat timing across a partition's edge reads hold 4 to 6 ps worse than the partition alone, and 1 ps remains. The top repairs with 10 ps, because its hold buffers sit on the 514 pass-through inputs, which take no minimum input delay and no partition edge, and B1's 5 ps still leaves 5 ps there. A0 repairs data nets to a transition well below 85 ps, so that B1's limit touches few of them.

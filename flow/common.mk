@@ -46,7 +46,7 @@ export SCAN_CHAINS = 16
 export SCAN_CHAIN_END_EXCLUDE = *first_stage*
 export SCAN_OUTPUT_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_CONTROL_PORTS = scan_en scan_mode
-export SCAN_CONTROL_SLEW_MARGIN = 40
+export SCAN_CONTROL_SLEW_MARGIN = 60
 
 # clock tree
 # The slice and the pack each build their own tree from their core_clk pin. The

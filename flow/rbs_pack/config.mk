@@ -31,9 +31,12 @@ export PLACE_DENSITY = 0.62
 export MAX_ROUTING_LAYER = M5
 
 # clock tree completion, with port buffers
+# The test control trees span the whole pack, and their routed wires reach the
+# slew limit at the slice's margin, so the pack repairs them with a wider one.
+export SCAN_CONTROL_SLEW_MARGIN = 75
 export POST_CTS_TCL = $(FLOW_DIR)/rbs_pack/post_cts.tcl
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 export PORT_TREE_PORTS = scan_mode
 export PORT_TREE_REACH = 30
 export PORT_TREE_CELL = BUFx12f_ASAP7_75t_L
-CTS_SCRIPTS = $(FLOW_DIR)/rbs_pack/post_cts.tcl $(addprefix $(FLOW_DIR)/scripts/,port_buffers.tcl keep_control_trees.tcl)
+CTS_SCRIPTS = $(FLOW_DIR)/rbs_pack/post_cts.tcl $(FLOW_DIR)/scripts/port_buffers.tcl

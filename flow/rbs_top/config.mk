@@ -83,10 +83,18 @@ export TRUNK_DELAY_MAX = 16
 export TRUNK_BALANCE_SAMPLE = 20
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 export HOLD_CELLS = */HB*xp67_ASAP7_75t_*
+# The pass-through inputs take most of the top's hold buffers, at no minimum input
+# delay, so the top repairs hold with 10 ps over the uncertainty, which still
+# leaves revision B1's extra 5 ps.
+export HOLD_SLACK_MARGIN = 10
+# The test control trees span the whole die, so the top repairs them with the
+# pack's wider slew margin.
+export SCAN_CONTROL_SLEW_MARGIN = 75
+export PORT_TREE_PORTS = scan_mode
 export PORT_TREE_REACH = 30
 export PORT_TREE_CELL = BUFx12f_ASAP7_75t_L
 CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/rbs_top/,pre_cts.tcl post_cts.tcl scan_partitions.tcl clock_trunk.tcl \
-  clock_balance.tcl) $(addprefix $(FLOW_DIR)/scripts/,port_buffers.tcl keep_control_trees.tcl)
+  clock_balance.tcl) $(FLOW_DIR)/scripts/port_buffers.tcl
 
 # timing views of the partitions at each layout corner
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_LIBS)

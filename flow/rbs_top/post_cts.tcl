@@ -12,6 +12,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 source $::env(FLOW_DIR)/rbs_top/clock_balance.tcl
+set ::port_buffer_pass trees
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 
 # free the hold cells
@@ -22,4 +23,5 @@ source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 source $::env(FLOW_DIR)/scripts/cts_finish.tcl
-source $::env(FLOW_DIR)/scripts/keep_control_trees.tcl
+set ::port_buffer_pass ports
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl

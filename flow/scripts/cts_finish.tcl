@@ -160,9 +160,39 @@ estimate_parasitics -placement
 # buffer the test controls
 # scan_en and scan_mode are constant in every mode, so no later repair sees slew on
 # their nets. Their case analysis is lifted for a last slew repair with a wider
-# margin, since routing adds to those wires and nothing repairs them again.
+# margin, since routing adds to those wires and nothing repairs them again. Every
+# net outside their trees is held meanwhile, so that the margin reaches only them.
+set control_nets {}
+foreach port $::env(SCAN_CONTROL_PORTS) {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    dict set control_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $control_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
 unset_case_analysis [get_ports $::env(SCAN_CONTROL_PORTS)]
 repair_design -slew_margin $::env(SCAN_CONTROL_SLEW_MARGIN) -verbose
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "scan: [llength $held] other nets held during the test control repair"
 
 # keep the test control trees
 # Later repairs resize the buffers of a constant net as they like, so the
@@ -175,7 +205,7 @@ foreach port $::env(SCAN_CONTROL_PORTS) {
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         continue
       }
       $inst setDoNotTouch 1

@@ -6,9 +6,10 @@
 # own net is kept, which leaves later repairs free to size the buffer but not to
 # remove it. A control that is constant in every mode, such as scan_mode, is seen
 # by no repair but the slew repair of the test controls after the clock tree, so
-# each port of PORT_TREE_PORTS also gets one buffer for each group of sinks within
-# PORT_TREE_REACH um of each other, for that repair to join. The test controls'
-# port buffers and these take the stronger PORT_TREE_CELL.
+# each port of PORT_TREE_PORTS gets a buffer of the stronger PORT_TREE_CELL and
+# one more for each group of sinks within PORT_TREE_REACH um of each other, ahead
+# of that repair (::port_buffer_pass trees). The other ports get theirs after it
+# (::port_buffer_pass ports), the test controls aside, whose trees it builds.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -81,6 +82,11 @@ foreach bterm [$block getBTerms] {
     }
   }
   set tree [expr {[lsearch -exact $tree_ports $name] >= 0}]
+
+  # The trees go in before the test controls' slew repair, the other ports after.
+  if {$::port_buffer_pass eq "trees" ? !$tree : ($tree || $name in $::env(SCAN_CONTROL_PORTS))} {
+    continue
+  }
   if {!$direct && !$tree} {
     # already buffered: keep the buffer from being removed
     $net setDoNotTouch 1
@@ -127,12 +133,12 @@ foreach bterm [$block getBTerms] {
 
   # the buffer beside the pin
   set pin_box [$bterm getBBox]
-  set master [expr {$tree || $name in $::env(SCAN_CONTROL_PORTS) ? $port_tree_master : $port_buffer_master}]
+  set master [expr {$tree ? $port_tree_master : $port_buffer_master}]
   set buffer [port_buffer_insert $block $master "port_buffer_$label" $net $sinks \
     [$pin_box xMin] [$pin_box yMin]]
   $net setDoNotTouch 1
   incr added
 }
-puts "ports: $added port buffers and $grouped local buffers added"
+puts "ports: $added port buffers and $grouped local buffers added, pass $::port_buffer_pass"
 
 detailed_placement
