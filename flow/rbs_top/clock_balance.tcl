@@ -134,24 +134,64 @@ dict for {group mean} $means {
   }
 }
 
-# delay the partition branches to the top's registers
-set probe [get_pins $::env(TRUNK_BALANCE_PIN)]
-set target [mean_clock_arrival $clock_name $corner]
-set arrival [expr {[late_arrival $probe $corner $clock_name] + $::env(TRUNK_PARTITION_INSERTION)}]
-puts [format "clock: top registers at %.1f ps, slice registers at %.1f ps" $target $arrival]
-set branches {}
+# balance the partitions and the top's registers
+# Each partition branch is measured at one partition pin, plus that partition's own
+# insertion delay. The top's registers, the weighted mean of their groups, and each
+# branch are delayed to the latest of them.
+proc top_register_mean {} {
+  upvar groups groups samples samples corner corner clock_name clock_name
+  set sum 0.0
+  set count 0
+  dict for {group names} $groups {
+    set sum [expr {$sum + [llength $names] * [mean_arrival [dict get $samples $group] $corner $clock_name]}]
+    incr count [llength $names]
+  }
+  return [expr {$sum / $count}]
+}
+
+proc branch_arrival {probe insertion} {
+  upvar corner corner clock_name clock_name
+  return [expr {[late_arrival [get_pins $probe] $corner $clock_name] + $insertion}]
+}
+
+set top [top_register_mean]
+set latest $top
+dict for {branch entry} $::env(TRUNK_BALANCE) {
+  lassign $entry probe insertion
+  set arrival [branch_arrival $probe $insertion]
+  puts [format "clock: %s branch registers at %.1f ps" $branch $arrival]
+  set latest [expr {max($latest, $arrival)}]
+}
+puts [format "clock: top registers at %.1f ps, latest group at %.1f ps" $top $latest]
+
+# the top's registers hang on the split beside the branches
+set register_side {}
 foreach iterm [[$block findNet clock_split_out] getITerms] {
-  if {[$iterm isInputSignal] && [string match clock_branch_* [[$iterm getInst] getName]]} {
-    lappend branches $iterm
+  if {[$iterm isInputSignal] && ![string match clock_branch_* [[$iterm getInst] getName]]} {
+    lappend register_side $iterm
   }
 }
 set count 0
-while {$count < $::env(TRUNK_DELAY_MAX) && $arrival < $target - 10} {
-  add_delay clock_delay_$count $branches
+while {$count < $::env(TRUNK_DELAY_MAX) && $top < $latest - 10} {
+  add_delay "clock_register_delay_[incr ::clock_delays]" $register_side
+  set register_side [list [[$block findInst "clock_register_delay_$::clock_delays"] findITerm A]]
   incr count
-  set arrival [expr {[late_arrival $probe $corner $clock_name] + $::env(TRUNK_PARTITION_INSERTION)}]
+  set top [top_register_mean]
 }
-puts [format "clock: %d delay buffers, slice registers at %.1f ps against %.1f ps" $count $arrival $target]
-if {$arrival < $target - 40} {
-  error "clock: the partition branches stay more than 40 ps early"
+puts [format "clock: top registers delayed by %d buffers to %.1f ps" $count $top]
+
+dict for {branch entry} $::env(TRUNK_BALANCE) {
+  lassign $entry probe insertion
+  set target [[$block findInst clock_branch_$branch] findITerm A]
+  set arrival [branch_arrival $probe $insertion]
+  set count 0
+  while {$count < $::env(TRUNK_DELAY_MAX) && $arrival < $latest - 10} {
+    add_delay "clock_branch_delay_[incr ::clock_delays]" [list $target]
+    incr count
+    set arrival [branch_arrival $probe $insertion]
+  }
+  puts [format "clock: %s branch delayed by %d buffers to %.1f ps against %.1f ps" $branch $count $arrival $latest]
+  if {$arrival < $latest - 40} {
+    error "clock: the $branch branch stays more than 40 ps early"
+  }
 }

@@ -73,11 +73,10 @@ export TRUNK_GATE_NET = top_gate_clock
 export TRUNK_BRANCHES = north {u_slice0 u_slice1} south {u_slice2 u_slice3} pack {u_pack}
 # The trunk script adds the nets to build on.
 export CTS_ARGS = -buf_list $(CTS_BUF_LIST)
-# The partition branches are delayed until a slice's registers meet the mean of
-# the top's own. The slice's insertion delay is its mean at SS from its own layout
-# check (180.0 ps).
-export TRUNK_BALANCE_PIN = u_slice0/core_clk
-export TRUNK_PARTITION_INSERTION = 180
+# The top's registers and each partition branch are delayed to the latest of them.
+# A branch is measured at one partition pin, plus the partition's mean insertion
+# delay at SS from its own layout check: 180 ps in a slice, 236 ps in the pack.
+export TRUNK_BALANCE = north {u_slice0/core_clk 180} south {u_slice3/core_clk 180} pack {u_pack/core_clk 236}
 export TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export TRUNK_DELAY_MAX = 16
 export TRUNK_BALANCE_SAMPLE = 20
