@@ -1,15 +1,29 @@
 name,figure,value
+rbs_pack,bench_drain_cycles,1023
+rbs_pack,cell_area_um2,7475.84
+rbs_pack,core_area_um2,18071.7
+rbs_pack,die_area_um2,18430
+rbs_pack,excepted_endpoints,16
+rbs_pack,exceptions,20
+rbs_pack,hold_slack_ns,0.010184
+rbs_pack,max_delays_ns,0.938
+rbs_pack,period_ns,0.938
+rbs_pack,power_mw,35.1383
+rbs_pack,setup_slack_ns,0.007205
+rbs_pack,synth_cells,35457
+rbs_pack,timed_endpoints,40426
+rbs_pack,wire_length_um,424575
 rbs_slice,bench_drain_cycles,1023
-rbs_slice,cell_area_um2,3799.65
+rbs_slice,cell_area_um2,3815.02
 rbs_slice,core_area_um2,14061.5
 rbs_slice,die_area_um2,14356
 rbs_slice,excepted_endpoints,4
 rbs_slice,exceptions,8
-rbs_slice,hold_slack_ns,0.014892
+rbs_slice,hold_slack_ns,0.015304
 rbs_slice,max_delays_ns,0.938
 rbs_slice,period_ns,0.938
-rbs_slice,power_mw,42.0888
-rbs_slice,setup_slack_ns,0.028006
+rbs_slice,power_mw,42.0872
+rbs_slice,setup_slack_ns,0.02532
 rbs_slice,synth_cells,17290
 rbs_slice,timed_endpoints,21484
-rbs_slice,wire_length_um,170275
+rbs_slice,wire_length_um,170299
