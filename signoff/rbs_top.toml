@@ -44,10 +44,10 @@ lib = { slow = "build/rbs_pack/views/rbs_pack_SS.lib", typical = "build/rbs_pack
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "rbs_slice/scan_in" = 0, "rbs_pack/scan_in" = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the scan flops and chains are added in the layout flow, after synthesis, and the RTL ties scan_out low"
+reason = "the scan flops and chains are added in the layout flow, after synthesis, and the RTL ties scan_out low; the layout threads every chain through the partitions, whose scan inputs the RTL ties to the top's scan_in and which scan_en = 0 leaves unread in every partition, as each partition's own equivalence run proves"
 
 [[allow]]
 what = "latch"
