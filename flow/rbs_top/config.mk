@@ -81,7 +81,7 @@ export TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export TRUNK_DELAY_MAX = 16
 export TRUNK_BALANCE_SAMPLE = 20
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
-export HOLD_CELLS = */HB*xp67_ASAP7_75t_*
+export CTS_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 # The pass-through inputs take most of the top's hold buffers, at no minimum input
 # delay, so the top repairs hold with 10 ps over the uncertainty, which still
 # leaves revision B1's extra 5 ps.

@@ -15,11 +15,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Add the mesh above the partitions. The vias from M6 to M7 and from M8 to M9 get a
-# wider cut pitch, because the default arrays break the cut spacing of the PDK.
+# wider cut pitch, because the default arrays break the cut spacing of the PDK; so
+# does the stack from the channel rails to M7, which holds a V6 too.
+# M8 and M9 carry no signals and are thin, and no strap may be wider than 2 um, so
+# they take their widest straps at the densest pitch. At a 21.6 um pitch the drop
+# to the partitions' supply pins was 5%.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.35
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -19,8 +19,9 @@ source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 # The pass-through takes its 514 inputs at the mean clock arrival with no minimum
 # delay, so each wants tens of ps of hold delay at the fast corner. The hold
 # buffer cells, kept out of synthesis as weak drivers, give it in less area than
-# plain buffers.
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+# plain buffers. The repair after routing does without them, since there it
+# sized a repeater of a long wire down to one of them.
+unset_dont_use [get_lib_cells $::env(CTS_HOLD_CELLS)]
 
 source $::env(FLOW_DIR)/scripts/cts_finish.tcl
 set ::port_buffer_pass ports
