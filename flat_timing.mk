@@ -119,14 +119,15 @@ flat-timing:
 
 # The check must also be seen to fail: with core_clk at 600 ps, setup fails flat.
 FLAT_FAILS_DIR := $(BUILD)/flat_timing_fails
+FLAT_FAILS_SDC := $(BUILD)/flat_timing_short_period.sdc
 
 .PHONY: flat-timing-fails
 flat-timing-fails:
 	@rm -rf $(FLAT_FAILS_DIR)
-	@mkdir -p $(FLAT_FAILS_DIR)
-	@sed '/create_clock -name core_clk/s/-period 938/-period 600/' $(FLAT_FUNC_SDC) > $(FLAT_FAILS_DIR)/short_period.sdc
+	@mkdir -p $(BUILD)
+	@sed '/create_clock -name core_clk/s/-period 938/-period 600/' $(FLAT_FUNC_SDC) > $(FLAT_FAILS_SDC)
 	@if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_FAILS_DIR) FLAT_CORNERS=SS FLAT_MODES=func \
-	    FLAT_FUNC_SDC=$(FLAT_FAILS_DIR)/short_period.sdc; then \
+	    FLAT_FUNC_SDC=$(FLAT_FAILS_SDC); then \
 	  echo "flat timing: passed a design that misses its period" >&2; false; \
 	elif grep -q '^SS func setup: .*: FAIL$$' $(FLAT_FAILS_DIR)/summary.txt 2>/dev/null; then \
 	  echo "flat timing: failed on setup at the short period, as it must"; \
