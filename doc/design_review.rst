@@ -68,8 +68,8 @@ First review of the plan
      - the top's grid and IR checks
    * - A clock trunk tapped in order down the die gives slice 3 about 120 ps more latency than slice 0 at SS.
      - minor
-     - A trunk to the pack's level, then balanced branches north and south.
-     - skew and insertion script at every corner, flat timing
+     - A trunk to the pack's level, then a branch buffer halfway between each pair of slice clock pins, so that the four legs match.
+     - ``make flat-timing``: the four slices' mean latency within 15.3 ps at SS and FF (limit 30 ps, run 12); ``make layout-check``
    * - The die heights added to 408 um against 410.
      - minor
      - Corrected to 416 um.
@@ -162,5 +162,5 @@ The specification changed the plan in several places, so it was reviewed in the 
      - bench ``config``
    * - A lane can write a row every four cycles, not eight, and a hold margin of 10 ps leaves revision B1 short by up to 1 ps in flat timing.
      - minor
-     - Both figures are corrected, and A0 repairs hold with 12 ps of margin.
-     - hold at FF in flat timing, the B1 count
+     - Both figures are corrected. A0 repairs hold with 12 ps of margin in the partitions and 10 ps at the top, whose hold buffers sit on the pass-through inputs; flat hold at FF is +10.7 ps (run 12), which leaves B1 5.7 ps.
+     - hold at FF in ``make flat-timing``, the B1 count of ``make layout-check``

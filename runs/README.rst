@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06 and from the sign-off command's own extraction in runs 07 and 08. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the figures of the recorded whole run of the slice. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the figures of the recorded whole runs of run 11. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,39 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - +7.6 ps at FF
      - 0 router violations, 0 DRC
      - 7,231 um2, 50,546 cells
+   * - `09 <09-pack-test-controls.rst>`_
+     - ``c400087``
+     - ``rbs_pack``
+     - routed, partial and whole sign-off
+     - +6.7 / +765.7 ps (flow)
+     - 0
+     - +12.1 ps at FF
+     - 0 router violations
+     - 7,476 um2, 51,530 cells
+   * - `10 <10-top-trunk-and-routing.rst>`_
+     - ``5c390a7``
+     - ``rbs_top``
+     - routed, partial sign-off
+     - +17.9 / +663.3 ps (flow)
+     - 0
+     - +12.8 ps at FF
+     - 0 router violations
+     - 3,064 um2, 22,387 cells of its own
+   * - `11 <11-whole-sign-off.rst>`_
+     - ``5c390a7``
+     - every level
+     - whole sign-off
+     - slice +25.3, pack +7.2, top +24.1 ps
+     - 0
+     - +15.3, +10.2, +12.9 ps at FF
+     - partitions 0 judged DRC markers; top 28,427
+     - slice and pack SIGNOFF PASS, top FAIL on 5 checks
+   * - `12 <12-top-rebuilt.rst>`_
+     - ``a64049a``
+     - ``rbs_top``
+     - routed, whole sign-off
+     - +18.8 / +684.4 ps (flow); flat +18.4 ps
+     - 0
+     - +10.7 ps at FF (flow and flat)
+     - 0 router violations
+     - 3,174 um2, 22,741 cells of its own
