@@ -29,7 +29,7 @@ Three changes answer run 11's failures of the top, and the sign-off configuratio
      - 3, worst 123.4 ps
    * - V6 spacing markers
      - 28,427
-     - TOP_DRC
+     - 0; the DRC check passes
    * - hold buffers
      - 3,611, 9.05% of the cell area
      - 4,048, 10.05%
@@ -44,6 +44,8 @@ The denser straps halved the drop, which now sits in the M7 straps (0.544 um at 
 
 The whole run::
 
-  TOP_VERDICT_LINE
+  SIGNOFF OPEN rbs_top (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its own figures: setup +20.6 ps at SS, hold +9.8 ps at FF, clock latency 465 ps, skew 37.0 ps, port skew 21.0 ps, clock slew 44.1 ps at TT, workload power 207.1 mW with the partitions, 98.9% of lines and 98.6% of branches covered, 96.7% and 100% of mutants caught, 109,977 cells over all levels. Its DRC ran on 198 of the die's 987 windows, with 229,017 markers in the 15 rules that stock blocks break too.
 
 ``make flat-timing`` passes (36 checks), ``make scan-shift LEVEL=rbs_top`` passes (16 of 16 chains) and its failing case fails on the crossed chains. ``make layout-check LEVEL=rbs_top`` passes every item but the hold-buffer share.

@@ -162,9 +162,9 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
    * - `12 <12-top-rebuilt.rst>`_
      - ``a64049a``
      - ``rbs_top``
-     - routed, whole sign-off
-     - +18.8 / +684.4 ps (flow); flat +18.4 ps
+     - routed, whole sign-off: SIGNOFF OPEN on static drop and slew
+     - +20.6 ps (sign-off); flat +18.4 ps
      - 0
-     - +10.7 ps at FF (flow and flat)
-     - 0 router violations
+     - +9.8 ps at FF (sign-off); flat +10.7 ps
+     - 0 router violations, 0 judged DRC markers
      - 3,174 um2, 22,741 cells of its own

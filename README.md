@@ -4,35 +4,32 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 <img src="doc/images/top_placed.png" alt="Placed top: four slices and the pack as strips, with the channels between them" width="144">
 
-The picture is the placed top of run 05 (slices 0 and 1, the pack, slices 2 and 3 from north to south), drawn by `make readme-image LEVEL=rbs_top`.
+The picture is the placed top of run 10 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make readme-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions (`make routed-image LEVEL=...`).
 
-**Status: revision A0 is not signed off.** The slice partition is routed and gives SIGNOFF PASS in a whole run of the sign-off command (run 07). The pack is routed and fails four checks, listed in `signoff/pending`. The top is placed on views of the placed partitions and not routed. Revision B1 has not been started. The RTL is not frozen.
+**Status: revision A0 is not signed off.** The slice and the pack each give SIGNOFF PASS in a whole run of the sign-off command (run 11). The top gives SIGNOFF OPEN in its whole run (run 12): 27 checks pass, DRC and LVS among them, and its static drop and three slew pins stay open, listed in `signoff/pending` with their figures. The project's own checks leave two more items open, the top's hold-buffer share (10.05%) and the pack's final utilization (53.76%). The RTL is frozen at commit `fc04857`: the runs of this pass called for no change to it. Revision B1 has not been started.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, named in the last column with their commit. Timing is at SS with 5% OCV and 28 ps setup uncertainty, with ideal clocks where the level is only placed.
+Figures come from the runs in `runs/`, named in the last column. Timing is at SS (setup) and FF (hold) with 5% OCV, 28 ps of setup and 5 ps of hold uncertainty, on the sign-off command's own extraction unless the row says otherwise.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 938 ps (1,066 MHz) | routed slice, sign-off: setup +28.0 ps at SS, hold +14.9 ps at FF | 07, `0f89f54` |
-| | | routed pack: -942.7 ps at SS on its step_clk scan chain, since re-constrained | 08, `1763fd9` |
-| | | placed WNS in func: slice +4.5 ps, pack -3.3 ps, top -39.6 ps | 05, `dfea822` |
-| Placed slack before the clock tree | no worse than -47 ps | met at every level; shift: +868.8, +782.2, +539.5 ps | 05, `dfea822` |
-| Drain of a half | at most 1,024 cycles | `drain_cycles 1023` | 06, `803af71` |
-| Slice cells | 21,000 planned (42,000 locked) | 17,298 | 05, `dfea822` |
-| Pack cells | 19,000 planned (38,000 locked) | 34,790 | 05, `dfea822` |
-| Top cells of its own | 10,000 planned (20,000 locked) | 6,729 at synthesis | 05, `dfea822` |
-| `RECORD_SAMPLES` | 16 to 32 | 32; 16 was not built | 01, `7a9afb9` |
-| Utilization | slice 48%, pack 52% | 47.5%, 50.8% | 05, `dfea822` |
-| Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | 04, `4af6845` |
-| Die | about twice as tall as wide | 210 x 462.7 um | 05, `dfea822` |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | 05, `dfea822` |
-| Setup and hold uncertainty, port budgets, derates | as locked | sign-off early run passes at every level | CI, `dfea822` |
-| Hold uncertainty 5 ps (A0) and repair margin | 12 ps over the uncertainty | slice +14.9 ps at FF; pack +7.6 ps | 07, 08 |
-| Transition, data and clock | 110 ps and 60 ps | slice: data 79.1 ps at SS, clock 36 ps at TT, electrical check passes; pack: scan_mode at 250 ps | 07, 08 |
-| Hold buffers | under 10% of cell area | slice 2.1%, pack 3.4% | 07, 08 |
-| Static IR drop | 2% top, 1% each partition | slice 0.74%, pack 0.34%; top not routed | 07, 08 |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; pack and top open, every unmet check in `signoff/pending` | 07, `0f89f54` |
+| Clock | 938 ps (1,066 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +20.6 ps; flat across every partition +18.4 ps | 11, 12 |
+| Hold, A0 | 5 ps uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.8 ps; flat +10.7 ps | 11, 12 |
+| Drain of a half | at most 1,024 cycles | `drain_cycles 1023` | 11, 12 |
+| Slice cells | 21,000 planned (42,000 locked) | 17,290 at synthesis, 25,311 placed | 11 |
+| Pack cells | 19,000 planned (38,000 locked) | 35,457 at synthesis, 51,530 placed | 11 |
+| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 22,741 placed | 12 |
+| Utilization | slice 48%, pack 52% | placed: 47.5%, 50.8%; final layout: slice 45.2%, **pack 53.76%** (open) | 05, 11 |
+| Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | 04 |
+| Die | about twice as tall as wide | 210 x 462.7 um | 05 |
+| Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 49.9 ps, pack 45.7 ps, top 58.3 ps | 11, 12 |
+| Data transition, A0 | 110 ps | passes at slice and pack; **top: 3 pins over, worst 123.4 ps** (open) | 11, 12 |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) at every level | 11 |
+| Hold buffers | under 10% of cell area | slice 2.1%, pack 2.3%, **top 10.05%** (open) | 11, 12 |
+| Static IR drop | 2% top, 1% each partition | slice 0.74%, pack 0.34%; **top 2.84% on VDD, 3.07% on VSS** (open) | 11, 12 |
+| Cells that B1 would add or resize | under 2% per level | slice 0, pack 2, top 1 | 11, 12 |
+| Sign-off | SIGNOFF PASS at every level | slice and pack: SIGNOFF PASS; **top: SIGNOFF OPEN** (static drop, slew) | 11, 12 |
 
 ## Running it
 
@@ -42,7 +39,20 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It places the slice and checks it (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and scan targets, and the floorplan check on its bad input in `tests/cases/`), proves the placed slice equal to the RTL, places and checks the pack, writes the partition views, runs the sign-off command's early checks on every level, and runs its lock, design, bench and mutant checks on every level. Other targets are listed in `flow/README.rst`: `make synth`, `make place`, `make timing`, `make congestion` with `LEVEL=rbs_slice`, `rbs_pack` or `rbs_top`, and for a partition `make cts`, `make route` and `make final`, which writes the DEF, netlist and GDS that `signoff run signoff/LEVEL.toml` reads. `make scan-shift LEVEL=rbs_slice` flushes a pattern through every chain of a routed partition, and `make reset-x` runs the four-state reset check.
+It places the slice and checks it (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and scan targets, and the floorplan check on its bad input in `tests/cases/`), proves the placed slice equal to the RTL, places and checks the pack, synthesizes the top, runs the sign-off command's early checks on every level, and its lock, design, bench and mutant checks on every level, with coverage on the top. It also runs the four-state reset check and the failing cases of the own checks that need no layout.
+
+    make signoff
+
+rebuilds every level to GDS, the partitions first and their views for the top, runs a whole sign-off of each level in turn, and then the project's own checks. In this pass its steps were run one by one (runs 11 and 12), not as the one command. Each level's flow took 15 to 25 minutes on 8 threads, and a whole sign-off run 20 minutes for a partition and over an hour for the top, most of it in DRC. The own checks also run alone:
+
+| Target | What it checks |
+|---|---|
+| `make layout-check LEVEL=...` | slew at every clock tree pin at every corner and mode (60 ps), skew and insertion, utilization, SLVT share, hold-buffer area and the cells that B1 would touch |
+| `make flat-timing` | setup and hold of the whole design at SS and FF, every partition's netlist and extracted wires linked in, and the spread of the four slices' clock latency |
+| `make scan-shift LEVEL=...` | a pattern shifted through every chain, at the top through every partition |
+| `make reset-x` | a four-state simulation in which no control output is unknown after reset |
+
+Each has a `-fails` target that runs it on a bad input and passes only when the check fails. Other targets are listed in `flow/README.rst`.
 
 ## Where things are
 
@@ -54,19 +64,21 @@ It places the slice and checks it (constraints that match nothing, unconstrained
 | `rtl/`, `models/` | the RTL, one module per file, and own models of the three SRAM macros and the clock gate cell |
 | `model/`, `tb/` | the reference model and the self-checking testbench (twelve runs) |
 | `constraints/` | SDC for each level in `func` and `shift` |
-| `flow/`, `scripts/` | the layout flow's settings and scripts, and the floorplan check |
+| `flow/`, `scripts/` | the layout flow's settings and scripts, and the project's own checks |
+| `tests/` | the benches of the own checks and their bad inputs |
 | `tools/` | the tools' command lines, the synthesis script and the tool notes |
 | `signoff/` | the sign-off configuration of each level, the locked limits and the open items |
 | `runs/` | the table of runs and a record of each |
 
 ## Open items
 
-- The pack's four failing checks (run 08): its step_clk scan chain, now re-constrained but not rerouted, the record inputs into its skids, the slew on `scan_mode` and two port buffers, and the RTL assertions under random starts.
-- The top's clock trunk, routing and GDS, views written from routed partitions, and a whole sign-off run of the top.
-- The own scripts not written yet: clock slew at every pin of every tree at every corner, flat timing across the hierarchy, skew and insertion, hold-buffer area, SLVT share and the count of cells that B1 would touch. The scan shift check (`make scan-shift`) and the four-state reset check (`make reset-x`) exist.
-- The top's global route overflows in the north and south channels, where the pass-through bus runs along the channel between its pins and its stages.
-- The slack of run 05 is with ideal clocks. The slice's answer into the configuration port (-39.6 ps at the top) and the pack's compaction lane (-3.3 ps) are the worst paths.
-- Mutant survivors, each within the sign-off bars: a compaction lane's stall and drain-end conditions (the top and the pack), which act only in a window of one or two cycles that the bench has not reached; the corner-turn's running flag, taken as equivalent in legal use; a lane's row request near a timeout, where the specification leaves the outcome free; and the reset gating of the pack's capture outputs, which the slice, in reset on the same edges, cannot observe in simulation.
-- RTL assertions can fire from a random two-state start in the first three cycles, before the synchronized reset acts. That fails the pack's gate-level check, whose bench simulates the slices as RTL.
-- The partitions' timing views come from placed databases, with ideal clock latency and without the shift mode's arcs.
-- Revision B1 (10 ps hold uncertainty, 85 ps data transition) and the count of the cells it would touch.
+- The top's static drop is 2.84% on VDD and 3.07% on VSS at the slices' supply pins, against its 2% (run 12). M8 and M9 at their densest pitch took it down from 5.07%; the M7 straps and their vias to the partitions' M6 straps come next.
+- Three data pins of the top are over 110 ps at SS (worst 123.4 ps): a buffer that drives 124 um from the west channel into the channel below slice 0, and the last channel repeater of `step_done`, which drives 92 um to the north edge.
+- The top's hold buffers are 10.05% of its cell area, just over the limit: without the hold buffer cells, which had caused a slew miss, the repair after routing puts plain buffers on the 514 pass-through inputs.
+- The pack's final layout holds 53.76% of its free core area against 52%. The placed design holds 50.8%, which the floorplan check judges; the clock tree and the hold repair add the rest.
+- `tools/post_route.tcl` still frees the hold buffer cells for a level that sets `HOLD_CELLS`, which no level does since run 12. It goes with the next rebuild of the partitions, whose routed layouts it would otherwise move for nothing.
+- Revision B1 (10 ps hold uncertainty, 85 ps data transition) is not started. The layout check counts the cells it would touch: 0 in the slice, 2 in the pack and 1 at the top.
+- Flat timing restates the pack's two synchronizer exceptions and the scan crossings at the pack in its own script, and the top's reset exceptions name partition pins, which a flat netlist does not take as endpoints, so the reset paths into the partitions are not bounded there.
+- `make signoff` has not been run as one command; its steps were run one by one in runs 11 and 12.
+- Mutant survivors, each within the sign-off bars: a compaction lane's stall and drain-end conditions, which act only in a window of one or two cycles that the bench has not reached; the corner-turn's running flag, taken as equivalent in legal use; a lane's row request near a timeout, where the specification leaves the outcome free; and the reset gating of the pack's capture outputs, which the slice, in reset on the same edges, cannot observe in simulation.
+- The SRAM timing views are typical only, so every path through an SRAM is an estimate with a 10% derate.
