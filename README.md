@@ -17,9 +17,9 @@ Figures come from the runs in `runs/`, named in the last column. Timing is at SS
 | Clock | 938 ps (1,066 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +20.6 ps; flat across every partition +18.4 ps | 11, 12 |
 | Hold, A0 | 5 ps uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.8 ps; flat +10.7 ps | 11, 12 |
 | Drain of a half | at most 1,024 cycles | `drain_cycles 1023` | 11, 12 |
-| Slice cells | 21,000 planned (42,000 locked) | 17,290 at synthesis, 25,311 placed | 11 |
-| Pack cells | 19,000 planned (38,000 locked) | 35,457 at synthesis, 51,530 placed | 11 |
-| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 22,741 placed | 12 |
+| Slice cells | 21,000 planned (42,000 locked) | 17,290 at synthesis, 25,311 in the final layout | 11 |
+| Pack cells | 19,000 planned (38,000 locked) | 35,457 at synthesis, 51,530 in the final layout | 11 |
+| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 22,741 in the final layout | 12 |
 | Utilization | slice 48%, pack 52% | placed: 47.5%, 50.8%; final layout: slice 45.2%, **pack 53.76%** (open) | 05, 11 |
 | Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | 04 |
 | Die | about twice as tall as wide | 210 x 462.7 um | 05 |
