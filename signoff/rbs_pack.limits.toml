@@ -34,3 +34,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.005, 0.028]
+
+[[goal]]
+figure = "die_area_um2"           # the outline fixed at RTL freeze, 194 x 95 um
+min = 18429
+max = 18431

@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.005, 0.028]
+
+[[goal]]
+figure = "die_area_um2"           # the outline fixed at RTL freeze, 194 x 74 um
+min = 14355
+max = 14357

@@ -84,3 +84,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_drain_cycles"     # sustained workload: one half through the slowest slice
 max = 1024
+
+[[goal]]
+figure = "die_area_um2"           # the outline fixed at RTL freeze, 210 x 462.7 um
+min = 97166
+max = 97168
