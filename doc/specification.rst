@@ -184,7 +184,7 @@ The partitions are strips across the die's width, from north to south slice 0, s
 
 In a slice the eight SRAMs (16.72 x 42 um each) stand in one row along the edge away from the pack, in back-to-back pairs that share one pin channel. The lane receivers sit at the west end and the corner-turn below the middle of the SRAM row, next to the record pins. In the pack the two beat FIFO SRAMs (33.25 x 46.8 um) stand side by side at the east end beside the trace pins, each with a band of about 17 um for the buses that pass it, and the mapping and frame list SRAMs sit near the record pins.
 
-Utilization is placed standard-cell area, taps included, over the core area less the macros and their halos: 48% in a slice and 52% in the pack. The plan's first outlines were 194 x 70 um and 194 x 64 um. At the first synthesis the slice came to 15,963 cells of 2,615 um2 and the pack to 34,849 cells of 5,204 um2. After the timing fixes of the first placements the slice holds 17,298 cells, and at the planned utilization it needs 74 um of height (47.5% placed) and the pack 95 um (50.8% placed). The die is then 210 um wide (194 um and two 8 um channels) and 462.7 um tall (four slices, the pack and six channels of at most 12 um: north, four between the strips and south), still about twice as tall as wide. The outline is fixed at RTL freeze from the measured cell area.
+Utilization is placed standard-cell area, taps included, over the core area less the macros and their halos: 48% in a slice and 52% in the pack. It is measured on the placed design, before the clock tree, because the outline is sized from it, and the floorplan check judges it there. The clock tree, the hold buffers and the repairs after placement add to the final layout, whose figure the README gives beside the placed one. In the pack they add 16,486 cells to the 35,044 that remain of synthesis: 9,895 buffers of the setup repair, 2,960 of the slew repair, 2,124 hold buffers, 1,077 port buffers, 414 clock tree buffers and 16 others. The plan's first outlines were 194 x 70 um and 194 x 64 um. At the first synthesis the slice came to 15,963 cells of 2,615 um2 and the pack to 34,849 cells of 5,204 um2. After the timing fixes of the first placements the slice holds 17,298 cells, and at the planned utilization it needs 74 um of height (47.5% placed) and the pack 95 um (50.8% placed). The die is then 210 um wide (194 um and two 8 um channels) and 462.7 um tall (four slices, the pack and six channels of at most 12 um: north, four between the strips and south), still about twice as tall as wide. The outline is fixed at RTL freeze from the measured cell area.
 
 The pack came to nearly twice its planned 19,000 cells because about 9,400 of its registers are set by the design (the open and finished beat of each compaction lane, the 64-entry queue beside the FIFO, the trace register and the record skids), and each ASAP7 register with an enable takes a multiplexer and often an inverter. Record length does not move it, so ``RECORD_SAMPLES`` stays at 32, and 16 was not built. Within a mirrored slice (2 and 3) the lane pins run from lane 7 in the north to lane 0 in the south, so the top's lane pins follow that order there.
 

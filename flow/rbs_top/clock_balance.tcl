@@ -120,8 +120,23 @@ dict for {group names} $groups {
 
 # delay each group to the latest
 # A clock gate is delayed at its clock pin, and the ungated registers at their root.
-set latest [tcl::mathfunc::max {*}[dict values $means]]
+# The groups that take the pass-through inputs stay at their own arrival, before the
+# mean that the input budget counts from, since every ps that they are clocked after
+# it is a ps of hold delay on each of the 514 inputs.
+proc is_early_group {group} {
+  foreach pattern $::env(TRUNK_EARLY_GROUPS) {
+    if {[string match $pattern $group]} {
+      return 1
+    }
+  }
+  return 0
+}
+set latest [tcl::mathfunc::max {*}[lmap {group mean} $means {expr {[is_early_group $group] ? [continue] : $mean}}]]
 dict for {group mean} $means {
+  if {[is_early_group $group]} {
+    puts [format "clock: %s kept at %.1f ps" $group $mean]
+    continue
+  }
   set target [expr {$group eq "ungated" ? [$plain_root findITerm A] : [[$block findInst $group] findITerm CLK]}]
   set count 0
   while {$count < $::env(TRUNK_DELAY_MAX) && $mean < $latest - 10} {

@@ -77,6 +77,8 @@ export CTS_ARGS = -buf_list $(CTS_BUF_LIST)
 # A branch is measured at one partition pin, plus the partition's mean insertion
 # delay at SS from its own layout check: 180 ps in a slice, 236 ps in the pack.
 export TRUNK_BALANCE = north {u_slice0/core_clk 180} south {u_slice3/core_clk 180} pack {u_pack/core_clk 236}
+# The clock gates of the first pass-through stage keep their own arrival.
+export TRUNK_EARLY_GROUPS = u_host_pipe.u_stage1.*
 export TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export TRUNK_DELAY_MAX = 16
 export TRUNK_BALANCE_SAMPLE = 20
@@ -86,9 +88,12 @@ export CTS_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 # delay, so the top repairs hold with 10 ps over the uncertainty, which still
 # leaves revision B1's extra 5 ps.
 export HOLD_SLACK_MARGIN = 10
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rbs_top/pre_global_route.tcl
 # The test control trees span the whole die, so the top repairs them with the
 # pack's wider slew margin.
 export SCAN_CONTROL_SLEW_MARGIN = 75
+# The channel repeaters stand up to 80 um apart, and routing lengthens a hop.
+export SCAN_CONTROL_MAX_WIRE = 60
 export PORT_TREE_PORTS = scan_mode
 export PORT_TREE_REACH = 30
 export PORT_TREE_CELL = BUFx12f_ASAP7_75t_L

@@ -397,10 +397,11 @@ foreach plan $plans {
 puts "repeaters: $count repeaters inserted"
 
 # size the repeaters
-# Each repeater takes the smallest buffer that keeps the slew at its loads within 75% of
-# the limit, which leaves room for wires that leave the straight line. At 90% a few
-# routed chains, which no later repair may change, ended over the limit. The cells among the
-# loads stand at their estimated places while the repeaters are sized.
+# Each repeater takes the smallest buffer that keeps the slew at its loads, ports
+# included, within 60% of the limit, which leaves room for wires that leave the
+# straight line. At 75% a routed chain, which no later repair may change, ended at
+# 116 ps on a port, and revision B1 allows 85 ps. The cells among the loads stand at
+# their estimated places while the repeaters are sized.
 set unplaced {}
 foreach item $late_loads {
   lassign $item term x y
@@ -413,7 +414,7 @@ foreach item $late_loads {
     }
   }
 }
-set slew_target [expr {0.75 * [sta::max_slew_check_limit]}]
+set slew_target [expr {0.6 * [sta::max_slew_check_limit]}]
 set sizes [dict create]
 foreach item $repeaters {
   dict set sizes [[lindex $item 0] getName] 0
@@ -424,11 +425,16 @@ for {set round 0} {$round < [llength $::buffers]} {incr round} {
   foreach item $repeaters {
     set inst [lindex $item 0]
     set worst 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getInst] isPlaced]} {
         set slew [get_property [sta::find_pin [sta_name $iterm]] slew_max]
         set worst [expr {max($worst, $slew)}]
       }
+    }
+    foreach bterm [$output getBTerms] {
+      set slew [get_property [sta::find_pin [$bterm getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
     }
     set size [dict get $sizes [$inst getName]]
     if {$worst > $slew_target && $size < [llength $::buffers] - 1} {
