@@ -2,11 +2,11 @@
 
 # folders, corners and modes
 FLAT_DIR ?= $(BUILD)/flat_timing
-FLAT_RESULTS ?= $(BUILD)
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 FLAT_FUNC_SDC ?= $(ROOT)/constraints/rbs_top.func.sdc
 FLAT_SHIFT_SDC ?= $(ROOT)/constraints/rbs_top.shift.sdc
+FLAT_OVERLAY_SDC ?=
 FLAT_SCRIPT := $(ROOT)/flow/scripts/flat_timing.tcl
 FLAT_THREADS := 4
 FLAT_PATH_COUNT := 5
@@ -30,22 +30,40 @@ FLAT_ESTIMATED = $(foreach level,$(FLAT_LEVELS),$(if $(filter-out final,$(FLAT_S
 FLAT_ROOT_TRANSITION_SS := 25
 FLAT_ROOT_TRANSITION_FF := 13
 
+# result folders of each level
+FLAT_RESULTS ?= $(BUILD)
+FLAT_TOP_RESULTS ?= $(FLAT_RESULTS)/rbs_top/results
+FLAT_SLICE_RESULTS ?= $(FLAT_RESULTS)/rbs_slice/results
+FLAT_PACK_RESULTS ?= $(FLAT_RESULTS)/rbs_pack/results
+FLAT_RESULTS_rbs_top = $(FLAT_TOP_RESULTS)
+FLAT_RESULTS_rbs_slice = $(FLAT_SLICE_RESULTS)
+FLAT_RESULTS_rbs_pack = $(FLAT_PACK_RESULTS)
+
+# names of a routed level's netlist and wires
+# A % in the name of the wires stands for the corner, for levels extracted at each corner.
+FLAT_FINAL_NETLIST ?= 6_final.v
+FLAT_FINAL_SPEF ?= 6_final.spef
+
 # files of each level, copied first, so that every session times the same ones
 # The netlist of a level after the clock tree is written from its database.
 flat_stem = $(if $(filter place,$(1)),3_place,$(if $(filter cts,$(1)),4_cts,6_final))
 flat_kinds = $(if $(filter place,$(1)),v odb,$(if $(filter cts,$(1)),odb,v spef))
-flat_result = $(FLAT_RESULTS)/$(1)/results/$(call flat_stem,$(FLAT_STAGE_$(1))).$(2)
-flat_copy = $(FLAT_DIR)/inputs/$(1)_$(FLAT_STAGE_$(1)).$(2)
+flat_final = $(if $(filter v,$(1)),$(FLAT_FINAL_NETLIST),$(subst %,$(2),$(FLAT_FINAL_SPEF)))
+flat_name = $(if $(filter final,$(FLAT_STAGE_$(1))),$(call flat_final,$(2),$(3)),$(call flat_stem,$(FLAT_STAGE_$(1))).$(2))
+flat_result = $(FLAT_RESULTS_$(1))/$(call flat_name,$(1),$(2),$(3))
+flat_corner_tag = $(if $(and $(filter spef,$(1)),$(findstring %,$(FLAT_FINAL_SPEF))),_$(2))
+flat_copy = $(FLAT_DIR)/inputs/$(1)_$(FLAT_STAGE_$(1))$(call flat_corner_tag,$(2),$(3)).$(2)
 flat_netlist = $(if $(filter cts,$(FLAT_STAGE_$(1))),$(FLAT_DIR)/$(1)_cts.v,$(call flat_copy,$(1),v))
-flat_spef = $(if $(filter final,$(FLAT_STAGE_$(1))),$(call flat_copy,$(1),spef),$(FLAT_DIR)/$(1)_$(FLAT_STAGE_$(1)).spef)
-FLAT_COPIES = $(foreach level,$(FLAT_LEVELS),$(foreach kind,$(call flat_kinds,$(FLAT_STAGE_$(level))), \
-  $(call flat_result,$(level),$(kind)):$(call flat_copy,$(level),$(kind))))
+flat_spef = $(if $(filter final,$(FLAT_STAGE_$(1))),$(call flat_copy,$(1),spef,$(2)),$(FLAT_DIR)/$(1)_$(FLAT_STAGE_$(1)).spef)
+FLAT_COPIES = $(sort $(foreach corner,$(FLAT_CORNERS),$(foreach level,$(FLAT_LEVELS), \
+  $(foreach kind,$(call flat_kinds,$(FLAT_STAGE_$(level))), \
+  $(call flat_result,$(level),$(kind),$(corner)):$(call flat_copy,$(level),$(kind),$(corner))))))
 FLAT_NETLISTS = $(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level)))
 
-# parts of the design, each with its stage and wires
-flat_part = $(1) $(FLAT_STAGE_$(2)) $(call flat_spef,$(2))
-FLAT_PARTS = $(call flat_part,rbs_top,rbs_top) $(foreach slice,$(FLAT_SLICES),$(call flat_part,$(slice),rbs_slice)) \
-  $(call flat_part,u_pack,rbs_pack)
+# parts of the design at a corner, each with its stage and wires
+flat_part = $(1) $(FLAT_STAGE_$(2)) $(call flat_spef,$(2),$(3))
+flat_parts = $(call flat_part,rbs_top,rbs_top,$(1)) \
+  $(foreach slice,$(FLAT_SLICES),$(call flat_part,$(slice),rbs_slice,$(1))) $(call flat_part,u_pack,rbs_pack,$(1))
 flat_sdc = $(if $(filter func,$(1)),$(FLAT_FUNC_SDC),$(FLAT_SHIFT_SDC))
 
 # the limit on the spread of the slices' mean latency
@@ -69,8 +87,7 @@ endef
 
 # the script on the router, with a fixed thread count
 FLAT_TOOL = $(ROUTER_EXE) -threads $(FLAT_THREADS) -no_init -no_splash -exit $(FLAT_SCRIPT)
-FLAT_ENV = FLAT_REPORTS=$(FLAT_DIR) FLAT_TOP=rbs_top FLAT_PARTS='$(FLAT_PARTS)' FLAT_NETLISTS='$(FLAT_NETLISTS)' \
-  FLAT_PATH_COUNT=$(FLAT_PATH_COUNT)
+FLAT_ENV = FLAT_REPORTS=$(FLAT_DIR) FLAT_TOP=rbs_top FLAT_NETLISTS='$(FLAT_NETLISTS)' FLAT_PATH_COUNT=$(FLAT_PATH_COUNT)
 
 # wires of a level before routing, estimated from its placement
 define flat_estimate
@@ -87,12 +104,17 @@ endef
 # A session that fails leaves no summary, which the judgement counts as a failure.
 define flat_session
 	@echo "flat timing: $(1) $(2)"
-	@FLAT_STEP=time FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(call flat_sdc,$(2)) \
-	  FLAT_ROOT_TRANSITION=$(FLAT_ROOT_TRANSITION_$(1)) FLAT_LIBS="$$(cat $(FLAT_DIR)/libraries_$(1).txt)" $(FLAT_ENV) \
+	@FLAT_STEP=time FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(call flat_sdc,$(2)) FLAT_OVERLAYS='$(FLAT_OVERLAY_SDC)' \
+	  FLAT_PARTS='$(call flat_parts,$(1))' FLAT_ROOT_TRANSITION=$(FLAT_ROOT_TRANSITION_$(1)) \
+	  FLAT_LIBS="$$(cat $(FLAT_DIR)/libraries_$(1).txt)" $(FLAT_ENV) \
 	  $(FLAT_TOOL) > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || { grep -v '^read ' $(FLAT_DIR)/$(1)_$(2).log | tail -n 20; \
 	  echo "flat timing: the $(1) $(2) session failed, see $(FLAT_DIR)/$(1)_$(2).log" >&2; }
 
 endef
+
+# checks before the sessions start
+FLAT_UNROOTED = $(strip $(foreach corner,$(FLAT_CORNERS),$(if $(FLAT_ROOT_TRANSITION_$(corner)),,$(corner))))
+FLAT_TOP_FINAL = $(sort $(foreach corner,$(FLAT_CORNERS),$(foreach kind,v spef,$(call flat_result,rbs_top,$(kind),$(corner)))))
 
 .PHONY: flat-timing
 flat-timing:
@@ -101,15 +123,18 @@ flat-timing:
 	  cts or place and not $(filter-out final cts place,$(FLAT_TOP_STAGE) $(FLAT_PACK_STAGE))" >&2; false)
 	@$(if $(and $(filter-out place,$(FLAT_TOP_STAGE)),$(filter place,$(FLAT_PACK_STAGE))),echo "flat timing: a top \
 	  with a tree is timed with a pack that has one" >&2; false)
-	@$(if $(filter final,$(FLAT_TOP_STAGE)),test -f $(call flat_result,rbs_top,v) -a -f $(call flat_result,rbs_top,spef) || { \
-	  echo "flat timing: the top has no routed netlist and wires (results/6_final.v and 6_final.spef) yet;" \
-	  "FLAT_TOP_STAGE=place times its placed netlist with estimated wires instead" >&2; false; })
+	@$(if $(and $(filter place,$(FLAT_TOP_STAGE)),$(FLAT_UNROOTED)),echo "flat timing: a placed top has no clock \
+	  root transition at $(FLAT_UNROOTED)" >&2; false)
+	@$(if $(filter final,$(FLAT_TOP_STAGE)),for file in $(FLAT_TOP_FINAL); do test -f $$file || { \
+	  echo "flat timing: the top has no routed netlist and wires yet ($$file is missing);" \
+	  "FLAT_TOP_STAGE=place times its placed netlist with estimated wires instead" >&2; exit 1; }; done)
 	@for file in $(foreach copy,$(FLAT_COPIES),$(firstword $(subst :, ,$(copy)))) \
-	  $(foreach mode,$(FLAT_MODES),$(call flat_sdc,$(mode))); do test -f $$file || { \
+	  $(foreach mode,$(FLAT_MODES),$(call flat_sdc,$(mode))) $(FLAT_OVERLAY_SDC); do test -f $$file || { \
 	  echo "flat timing: $$file is missing" >&2; exit 1; }; done
 	@mkdir -p $(FLAT_DIR)/inputs
 	@for copy in $(FLAT_COPIES); do cp $${copy%%:*} $${copy#*:} || exit 1; done
-	@echo "flat timing: top at $(FLAT_TOP_STAGE), pack at $(FLAT_PACK_STAGE), slices at final"
+	@echo "flat timing: top at $(FLAT_TOP_STAGE), pack at $(FLAT_PACK_STAGE), slices at final, at $(FLAT_CORNERS)"
+	@$(if $(FLAT_OVERLAY_SDC),echo "flat timing: the constraints of each mode are followed by $(FLAT_OVERLAY_SDC)")
 	$(foreach corner,$(sort SS $(FLAT_CORNERS)),$(call flat_libraries,$(corner)))
 	$(foreach level,$(FLAT_ESTIMATED),$(call flat_estimate,$(level)))
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(corner),$(mode))))
@@ -134,3 +159,46 @@ flat-timing-fails:
 	else \
 	  echo "flat timing: failed, but not on setup at the short period" >&2; false; \
 	fi
+
+# The reset paths must also be seen to fail: with both resets declared false, no path
+# into a partition's first synchronizer stage is bounded.
+FLAT_RESET_FAILS_DIR := $(BUILD)/flat_timing_reset_fails
+FLAT_RESET_FAILS_SDC := $(ROOT)/tests/cases/flat_timing/unbounded_resets.sdc
+
+.PHONY: flat-timing-reset-fails
+flat-timing-reset-fails:
+	@if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_RESET_FAILS_DIR) FLAT_CORNERS=SS FLAT_MODES=func \
+	    FLAT_OVERLAY_SDC=$(FLAT_RESET_FAILS_SDC); then \
+	  echo "flat timing: passed a design whose reset paths are unbounded" >&2; false; \
+	elif grep -q '^SS func reset .* unbounded .*: FAIL$$' $(FLAT_RESET_FAILS_DIR)/summary.txt 2>/dev/null && \
+	    ! grep -q '^SS func reset .*: pass$$' $(FLAT_RESET_FAILS_DIR)/summary.txt; then \
+	  echo "flat timing: failed on the unbounded reset paths, as it must"; \
+	else \
+	  echo "flat timing: failed, but not on every reset path" >&2; false; \
+	fi
+
+# revision B1, routed at every level and extracted at each corner
+# Its hold uncertainty is read after the constraints of each mode.
+FLAT_B1_DIR ?= $(BUILD)/flat_timing_b1
+FLAT_B1_CORNERS ?= SS TT FF
+FLAT_B1_TOP_RESULTS ?= $(BUILD)/rbs_top_b1
+FLAT_B1_SLICE_RESULTS ?= $(BUILD)/rbs_slice_b1
+FLAT_B1_PACK_RESULTS ?= $(BUILD)/rbs_pack_b1
+FLAT_B1_NETLIST ?= final.v
+FLAT_B1_SPEF ?= final_%.spef
+FLAT_B1_HOLD_SDC ?= $(ROOT)/constraints/b1_hold.sdc
+FLAT_B1_INPUTS = $(FLAT_B1_HOLD_SDC) $(sort $(foreach results,$(FLAT_B1_TOP_RESULTS) $(FLAT_B1_SLICE_RESULTS) \
+  $(FLAT_B1_PACK_RESULTS),$(results)/$(FLAT_B1_NETLIST) \
+  $(foreach corner,$(FLAT_B1_CORNERS),$(results)/$(subst %,$(corner),$(FLAT_B1_SPEF)))))
+
+.PHONY: flat-timing-b1
+flat-timing-b1:
+	@missing=0; for file in $(FLAT_B1_INPUTS); do test -f $$file || { \
+	  echo "flat timing: $$file is missing" >&2; missing=1; }; done; \
+	  if [ $$missing = 1 ]; then echo "flat timing: revision B1 is not timed, since the files above are missing" >&2; \
+	  exit 1; fi
+	@echo "flat timing: revision B1 from $(FLAT_B1_TOP_RESULTS), $(FLAT_B1_SLICE_RESULTS) and $(FLAT_B1_PACK_RESULTS)"
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_B1_DIR) FLAT_CORNERS='$(FLAT_B1_CORNERS)' \
+	  FLAT_TOP_STAGE=final FLAT_PACK_STAGE=final FLAT_TOP_RESULTS=$(FLAT_B1_TOP_RESULTS) \
+	  FLAT_SLICE_RESULTS=$(FLAT_B1_SLICE_RESULTS) FLAT_PACK_RESULTS=$(FLAT_B1_PACK_RESULTS) \
+	  FLAT_FINAL_NETLIST=$(FLAT_B1_NETLIST) FLAT_FINAL_SPEF=$(FLAT_B1_SPEF) FLAT_OVERLAY_SDC=$(FLAT_B1_HOLD_SDC)

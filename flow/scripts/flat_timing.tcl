@@ -68,6 +68,8 @@ if {$step eq "judge"} {
       set annotation [dict create]
       set latency [dict create]
       set paths {}
+      set resets {}
+      set overlays {}
       set clock_kind ""
       set ended 0
       foreach line [split [string trimright $text \n] \n] {
@@ -82,6 +84,13 @@ if {$step eq "judge"} {
             $line -> part clock low mean high count origin] && [string is double -strict $mean]} {
           dict set latency $part $clock [list $low $mean $high $count $origin]
         } elseif {[regexp {^clocks (propagated|ideal)$} $line -> clock_kind]} {
+        } elseif {[regexp {^overlay (\S+)$} $line -> overlay]} {
+          lappend overlays [file tail $overlay]
+        } elseif {[regexp {^reset (\S+) (\S+) (\S+) ps to (\S+)$} $line -> port part slack pin]
+            && [string is double -strict $slack]} {
+          lappend resets [list $port $part $slack $pin]
+        } elseif {[regexp {^reset (\S+) (\S+) unbounded to (\S+)$} $line -> port part pin]} {
+          lappend resets [list $port $part "" $pin]
         } elseif {[regexp {^(path|inside|crossing) (setup|hold) (\S+) ps from (.+)$} $line -> kind check slack route]
             && [string is double -strict $slack]} {
           set label [dict get {path "" inside " inside a part" crossing " between parts"} $kind]
@@ -97,6 +106,9 @@ if {$step eq "judge"} {
       }
       if {![info exists header] && $clock_kind ne ""} {
         set header "Flat timing of [join [dict values $parts] {, }], on $clock_kind clocks"
+        if {[llength $overlays]} {
+          append header ", with [join $overlays {, }] after the constraints"
+        }
       }
 
       # slack of both checks
@@ -149,6 +161,20 @@ if {$step eq "judge"} {
         set high [tcl::mathfunc::max {*}$means]
         verdict [format "%s spread of the slices' mean latency on %s from %s: %.1f ps (%.1f to %.1f ps), limit %s ps" \
           $session $spread_clock $origin [expr {$high - $low}] $low $high $limit] [expr {$high - $low <= $limit}]
+      }
+
+      # reset paths into the partitions
+      if {![llength $resets]} {
+        verdict "$session: no reset paths into the partitions" 0
+      }
+      foreach reset $resets {
+        lassign $reset port part slack pin
+        if {$slack eq ""} {
+          verdict "$session reset $port into $part: unbounded at $pin" 0
+        } else {
+          verdict [format "%s reset %s into %s: setup slack %.1f ps at %s, no hold check" $session $port $part $slack \
+            $pin] [expr {$slack >= 0}]
+        }
       }
       lappend lines {*}$paths
     }
@@ -256,6 +282,10 @@ if {$top_built} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLAT_SDC)
+foreach overlay $::env(FLAT_OVERLAYS) {
+  read_sdc $overlay
+  puts $summary "overlay $overlay"
+}
 if {$top_built} {
   set_propagated_clock [all_clocks]
   puts $summary "clocks propagated"
@@ -281,6 +311,29 @@ foreach {sync from} {u_stop_sync step_clk u_done_sync core_clk} {
   }
   set_max_delay 938 -ignore_clock_latency -from [get_clocks $from] -to $first_stage
   set_false_path -hold -from [get_clocks $from] -to $first_stage
+}
+
+# bound the resets into the partitions
+# The top's constraints bound core_rst_n and step_rst_n at the partition pins, which
+# are no endpoints in a flat netlist. As in the partitions' own constraints, each reset
+# is asynchronous to both clocks and reaches only its partition's synchronizer, so the
+# path into the first stage is bounded by one core period and takes no hold check.
+set reset_ends {}
+foreach {port instance sync} {
+  core_rst_n u_slice0 rst_sync
+  core_rst_n u_slice1 rst_sync
+  core_rst_n u_slice2 rst_sync
+  core_rst_n u_slice3 rst_sync
+  core_rst_n u_pack u_core_rst_sync
+  step_rst_n u_pack u_step_rst_sync
+} {
+  set first_stage [get_pins -of_objects [get_cells $instance/*${sync}*first_stage*] -filter "name == D"]
+  if {[llength $first_stage] != 1} {
+    error "flat timing: expected one first stage flop in $instance's $sync, found [llength $first_stage]"
+  }
+  set_max_delay 938 -ignore_clock_latency -from [get_ports $port] -to $first_stage
+  set_false_path -hold -from [get_ports $port] -to $first_stage
+  lappend reset_ends $port $instance $first_stage
 }
 
 # Scan chain 15 crosses between the clocks at the pack, which the top's constraints
@@ -315,6 +368,22 @@ foreach {check delay} {setup max hold min} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+
+# write the reset paths into the partitions
+utl::redirectFileAppendBegin $name.txt
+puts "Reset paths into the partitions"
+foreach {port instance pin} $reset_ends {
+  set path [lindex [find_timing_paths -from [get_ports $port] -to $pin -path_delay max] 0]
+  if {$path eq ""} {
+    puts $summary "reset $port $instance unbounded to [get_full_name $pin]"
+    puts "No bound from $port to [get_full_name $pin]"
+    report_checks -unconstrained -from [get_ports $port] -to $pin -path_delay max -format full -digits 1
+  } else {
+    puts $summary [format "reset %s %s %.1f ps to %s" $port $instance [get_property $path slack] [get_full_name $pin]]
+    report_checks -from [get_ports $port] -to $pin -path_delay max -format full_clock_expanded -digits 1
+  }
+}
+utl::redirectFileEnd
 
 # sort the registers by part
 set registers [dict create]
