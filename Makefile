@@ -349,3 +349,5 @@ include scan.mk
 include layout_checks.mk
 include flat_timing.mk
 include signoff.mk
+include eco_checks.mk
+include handoff.mk

@@ -1,6 +1,11 @@
 # Final layout checks
 
 LAYOUT_CHECK_DIR = $(OUT)/checks
+LAYOUT_ODB = $(RESULTS)/6_final.odb
+# A % in the SPEF path stands for the corner.
+LAYOUT_SPEF = $(RESULTS)/6_final.spef
+LAYOUT_FUNC_SDCS = $(FUNC_SDC)
+LAYOUT_SHIFT_SDCS = $(SHIFT_SDC)
 LAYOUT_CHECK_THREADS := 4
 LAYOUT_CHECK_CORNERS := SS TT FF
 LAYOUT_TARGETS = $(ROOT)/flow/$(LEVEL)/targets.toml
@@ -20,7 +25,8 @@ define layout_measure
 	@echo "layout-check: $(LEVEL) at $(1) in $(2)"
 	$(call orfs_script,measure_layout,6_3_measure_$(1)_$(2),CORNER=$(call platform_corner,$(1)) \
 	  NUM_CORES=$(LAYOUT_CHECK_THREADS) MEASURE_CORNER=$(1) MEASURE_MODE=$(2) \
-	  MEASURE_SDC=$(if $(filter func,$(2)),$(FUNC_SDC),$(SHIFT_SDC)) MEASURE_CLOCK_SLEW_PS=$(CLOCK_SLEW_LIMIT) \
+	  MEASURE_ODB=$(LAYOUT_ODB) MEASURE_SPEF=$(subst %,$(1),$(LAYOUT_SPEF)) \
+	  MEASURE_SDC='$(if $(filter func,$(2)),$(LAYOUT_FUNC_SDCS),$(LAYOUT_SHIFT_SDCS))' MEASURE_CLOCK_SLEW_PS=$(CLOCK_SLEW_LIMIT) \
 	  MEASURE_OUT=$(LAYOUT_CHECK_DIR)/$(1)_$(2).tsv MEASURE_B1_LIST=$(LAYOUT_CHECK_DIR)/b1_$(1)_$(2).txt \
 	  B1_DATA_SLEW_PS=$(B1_DATA_SLEW_PS) B1_HOLD_SLACK_PS=$(B1_HOLD_SLACK_PS))
 	@grep '^measure:' $(LOGS)/6_3_measure_$(1)_$(2).log
@@ -30,7 +36,8 @@ endef
 # the final layout of the level, measured at every corner in both modes and judged
 .PHONY: layout-check
 layout-check:
-	@for file in $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FUNC_SDC) $(SHIFT_SDC); do \
+	@for file in $(LAYOUT_ODB) $(foreach corner,$(LAYOUT_CHECK_CORNERS),$(subst %,$(corner),$(LAYOUT_SPEF))) \
+	  $(LAYOUT_FUNC_SDCS) $(LAYOUT_SHIFT_SDCS); do \
 	  test -f $$file || { echo "layout-check: $$file is missing, so $(LEVEL) is not measured" >&2; exit 1; }; \
 	done
 	@test -n "$(CLOCK_SLEW_LIMIT)" || { echo "layout-check: $(LAYOUT_TARGETS) has no [clock_tree] max_slew_ps" >&2; false; }
@@ -44,7 +51,7 @@ layout-check:
 	@printf '%s\tb1_cells\tSS,FF\tfunc,shift\t%d\tdrivers=%d hold=%d\n' $(LEVEL) \
 	  $$(wc -l < $(LAYOUT_CHECK_DIR)/b1_cells.txt) $$(grep -c '^driver ' $(LAYOUT_CHECK_DIR)/b1_cells.txt) \
 	  $$(grep -c '^hold ' $(LAYOUT_CHECK_DIR)/b1_cells.txt) >> $(LAYOUT_CHECK_DIR)/layout.tsv
-	@$(LAYOUT_JUDGE) $(LAYOUT_CHECK_DIR)/layout.tsv --level $(LEVEL) --targets $(LAYOUT_TARGETS)
+	@$(LAYOUT_JUDGE) $(LAYOUT_CHECK_DIR)/layout.tsv --level $(LEVEL) --targets $(LAYOUT_TARGETS) $(LAYOUT_JUDGE_OPTIONS)
 
 # The check must also be seen to fail. The slice's bad figures break every limit,
 # and the clock slews of TT in shift are left out.

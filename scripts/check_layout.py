@@ -60,6 +60,8 @@ def main():
     parser.add_argument("figures", help="measured figures of the level, layout.tsv")
     parser.add_argument("--level", required=True, help="level that the figures must be of")
     parser.add_argument("--targets", required=True, help="floorplan and clock tree targets of the level")
+    parser.add_argument("--report-only", action="append", default=[], choices=["b1_cells"],
+                        help="item that is printed but not judged")
     arguments = parser.parse_args()
 
     targets = tomllib.load(open(arguments.targets, "rb"))
@@ -152,7 +154,13 @@ def main():
     parts = [figure("b1_slew_drivers", "SS", mode) for mode in MODES] + \
         [figure("b1_hold_endpoints", "FF", mode) for mode in MODES]
     limit = "under %g%% of the cells" % MAX_B1_SHARE
-    if None in parts or changes is None or cells is None or cells[0] == 0:
+    if "b1_cells" in arguments.report_only:
+        if None in parts or changes is None or cells is None:
+            print("layout-check: b1_cells not measured, and not judged")
+        else:
+            print("layout-check: b1_cells %d of %d cells, %s, reported and not judged" % (
+                changes[0], cells[0], " ".join("%s=%s" % pair for pair in changes[1].items())))
+    elif None in parts or changes is None or cells is None or cells[0] == 0:
         check.report("b1_cells", False, "not measured", limit)
     else:
         share = 100 * changes[0] / cells[0]

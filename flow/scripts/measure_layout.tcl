@@ -20,10 +20,12 @@ if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-18} {
 # read the routed layout and its wires
 # The port budgets take their reference register from the clock latencies, so the
 # wires are read before the constraints.
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $::env(MEASURE_ODB)
+read_spef $::env(MEASURE_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(MEASURE_SDC)
+foreach sdc $::env(MEASURE_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # write one line for each figure
