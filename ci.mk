@@ -39,5 +39,6 @@ ci-early: ci-pack
 # the project's own reset check, and the own checks that need no layout, each on its bad input
 .PHONY: ci-own
 ci-own:
-	@$(MAKE) --no-print-directory reset-x reset-x-fails layout-check-fails scan-trace-fails
+	@$(MAKE) --no-print-directory reset-x reset-x-fails layout-check-fails scan-trace-fails eco-check-fails \
+	  pin-order-check-fails
 ci: ci-own

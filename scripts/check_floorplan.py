@@ -2,10 +2,13 @@
 """Floorplan and scan check of a placed level."""
 
 import argparse
+import bisect
 import fnmatch
 import re
 import sys
 import tomllib
+
+from pin_order import pin_rows, read_order_file, read_pins
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -179,6 +182,71 @@ def hold_room(check, room, design, masters, macros, cells, box, halos, core):
                  "%d pin channels, %d short%s" % (len(channels), len(short), (": " + short[0]) if short else ""))
 
 
+def longest_rising_run(values):
+    """Indices of a longest rising subsequence of the values."""
+    tails, tail_indices, previous = [], [], []
+    for index, value in enumerate(values):
+        length = bisect.bisect_left(tails, value)
+        if length == len(tails):
+            tails.append(value)
+            tail_indices.append(index)
+        else:
+            tails[length] = value
+            tail_indices[length] = index
+        previous.append(tail_indices[length - 1] if length else -1)
+    kept = set()
+    index = tail_indices[-1] if tail_indices else -1
+    while index >= 0:
+        kept.add(index)
+        index = previous[index]
+    return kept
+
+
+def check_pin_order(check, def_file, order_file):
+    """Every signal pin on the edge, in the order, on the layer and at the place of the pin order file."""
+    try:
+        wanted = read_order_file(order_file)
+        found = pin_rows(*read_pins(def_file))
+    except (OSError, ValueError) as error:
+        check.report("pin order", False, str(error))
+        return
+
+    # Judge the order only among the pins that keep their edge, and blame the fewest
+    # pins whose move explains it, so that one moved pin does not fail its neighbours.
+    out_of_order = set()
+    for edge in {row["edge"] for row in wanted.values()}:
+        common = [name for name, row in wanted.items()
+                  if row["edge"] == edge and found.get(name, {}).get("edge") == edge]
+        by_design = sorted(common, key=lambda name: found[name]["order"])
+        kept = longest_rising_run([wanted[name]["order"] for name in by_design])
+        out_of_order.update(name for index, name in enumerate(by_design) if index not in kept)
+
+    failures = 0
+    for name in sorted(set(wanted) | set(found)):
+        if name not in found:
+            differences = ["not in the design"]
+        elif name not in wanted:
+            differences = ["not in %s" % order_file]
+        else:
+            have, want = found[name], wanted[name]
+            differences = []
+            if have["edge"] != want["edge"]:
+                differences.append("edge %s (%s wanted)" % (have["edge"], want["edge"]))
+            if name in out_of_order:
+                differences.append("order %d (%d wanted)" % (have["order"], want["order"]))
+            if have["layer"] != want["layer"]:
+                differences.append("layer %s (%s wanted)" % (have["layer"], want["layer"]))
+            if (have["x_um"], have["y_um"]) != (want["x_um"], want["y_um"]):
+                differences.append("place %s, %s um (%s, %s wanted)" % (
+                    have["x_um"], have["y_um"], want["x_um"], want["y_um"]))
+        if differences:
+            failures += 1
+            check.report("pin order", False, "%s: %s" % (name, ", ".join(differences)))
+    if not failures:
+        check.report("pin order", True, "%d signal pins keep the edge, order, layer and place of %s" % (
+            len(wanted), order_file))
+
+
 class Check:
     def __init__(self):
         self.results = []
@@ -192,11 +260,24 @@ class Check:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
-    parser.add_argument("--config", required=True, help="flow settings of the level")
-    parser.add_argument("--targets", required=True, help="floorplan and scan targets of the level")
-    parser.add_argument("--limits", required=True, help="locked limits of the level")
-    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--config", help="flow settings of the level")
+    parser.add_argument("--targets", help="floorplan and scan targets of the level")
+    parser.add_argument("--limits", help="locked limits of the level")
+    parser.add_argument("--lef", nargs="+", help="technology, cell and macro LEF files")
+    parser.add_argument("--pin-order", help="pin order file; given alone, only the pins are checked")
     arguments = parser.parse_args()
+
+    # check only the pin order when no other input is given
+    floorplan_inputs = {"--config": arguments.config, "--targets": arguments.targets,
+                        "--limits": arguments.limits, "--lef": arguments.lef}
+    missing_inputs = [option for option, value in floorplan_inputs.items() if not value]
+    if missing_inputs and not (arguments.pin_order and len(missing_inputs) == len(floorplan_inputs)):
+        parser.error("the following arguments are required: %s" % ", ".join(missing_inputs))
+    if missing_inputs:
+        check = Check()
+        print("floorplan check: %s against %s" % (arguments.def_file, arguments.pin_order))
+        check_pin_order(check, arguments.def_file, arguments.pin_order)
+        return finish(check)
 
     settings = read_make_settings(arguments.config)
     targets = tomllib.load(open(arguments.targets, "rb"))
@@ -402,6 +483,9 @@ def main():
     high += [layer for layer in supply_layers if rank.get(layer, 99) > rank.get(grid_wanted, -1)]
     check.report("pin layers", not high, "signal pins on %s, none above %s; supply pins on %s, none above %s" % (
         ", ".join(sorted(pin_layers)), top, ", ".join(sorted(supply_layers)) or "no layer", grid_wanted))
+
+    if arguments.pin_order:
+        check_pin_order(check, arguments.def_file, arguments.pin_order)
 
     return finish(check)
 

@@ -1,0 +1,283 @@
+Lislethread-RBS integration guide
+=================================
+
+``rbs_top`` is a hard block of 210 x 462.7 um on ASAP7. It holds four slices (``u_slice0`` to ``u_slice3``) and the pack (``u_pack``) as strips from north to south, with the pass-through stages in the north and south channels. You place it as one macro and clock it at 1,066 MHz. Its signal wires use M1 to M7, and its supply grid ends in straps on M9. The behaviour at the ports is in ``doc/interface.rst`` and ``doc/specification.rst``. This guide gives what you need to place, connect and time the block.
+
+Figures name the run that gave them (``runs/``). The partitions' figures come from run 11 and the top's from run 12. Revision A0 of the top is not signed off, because its static drop and three data pins over the transition limit are still open (run 12).
+
+Hand-off files
+--------------
+
+``make handoff-a0`` writes the files of every level of revision A0 under ``build/handoff/A0/<level>/``, and ``make handoff-b1`` those of revision B1 under ``build/handoff/B1/<level>/``. ``make handoff`` writes both. Each folder also holds ``SHA256SUMS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - layout, with the pin shapes also on the drawn metal
+   * - ``<level>.lef``
+     - abstract, with every layer from M1 to M9 blocked over the whole block
+   * - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views, one for each corner
+   * - ``<level>.v``
+     - routed netlist, without fill and tap cells
+   * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted wires, one file for each corner
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - constraints of the functional and the shift mode
+
+You instantiate ``rbs_top``. The partitions' files are only needed to time the whole design flat. You then link ``rbs_top.v`` with ``rbs_slice.v`` and ``rbs_pack.v``, and read each partition's wires for each of its instances (``u_slice0`` to ``u_slice3``, ``u_pack``).
+
+The constraints source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so that file must be present where you read them.
+
+Placing the block
+-----------------
+
+Edges and places in this guide are those of the block in the orientation of its LEF (``N``). Routes of your own cannot cross it, so every signal must reach its pin from outside the edge that holds it. The pins are fixed on M4 on the west and east edges and on M5 on the north and south edges, and their places do not change between revisions. ``pins/rbs_top.pins.csv`` gives the edge, the order along the edge, the layer and the place of every signal pin. ``make LEVEL=rbs_top pin-order-check`` holds a final layout to that file. Order counts from the west end of the north and south edges and from the north end of the west and east edges, and places are in um from the block's lower left corner.
+
+.. list-table:: Ports by edge
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place along the edge
+   * - north
+     - M5
+     - ``cfg_in_*``, ``cfg_out_*``
+     - 6.3 to 49.7 um
+   * - north
+     - M5
+     - ``host_in_data``, ``host_in_ready``, ``host_in_valid``
+     - 54.1 to 203.8 um, on both sides of the clock and reset pins
+   * - north
+     - M5
+     - ``core_rst_n``, ``core_clk``, ``step_clk``, ``step_rst_n``, ``step_stop``, ``step_done``
+     - 103.0 to 112.2 um, ``core_clk`` at 104.988 um
+   * - east
+     - M4
+     - ``trace_*``
+     - 185.0 to 277.8 um from the south, ``trace_addr`` northmost
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``
+     - 6.5 to 39.5 um
+   * - south
+     - M5
+     - ``host_out_data``, ``host_out_ready``, ``host_out_valid``
+     - 54.1 to 203.8 um, at the places of the ``host_in`` pins
+   * - west
+     - M4
+     - ``lane_ready``, ``lane_valid``, ``lane_data``
+     - 12.1 to 450.8 um from the south, each lane level with its slice, lane 0 northmost
+
+Bit ``k`` of ``host_out_data`` lies straight below bit ``k`` of ``host_in_data``.
+
+Clocks
+------
+
+``core_clk`` (938 ps) and ``step_clk`` (4 ns) are asynchronous to each other. In shift mode both ports carry the same 100 MHz shift clock. The block builds its own clock trees, so its registers are clocked well after the clock pin.
+
+.. list-table:: Clock latency from the clock pin to the registers
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS
+     - TT
+     - FF
+     - Source
+   * - ``core_clk``
+     - the top's own, mean
+     - 465.4 ps
+     - 356.9 ps
+     - 295.8 ps
+     - sign-off, run 12
+   * - ``core_clk``
+     - each level's mean, flat
+     - 440.1 to 470.8 ps
+     - not timed
+     - 273.7 to 295.0 ps
+     - flat timing, run 12
+   * - ``step_clk``
+     - the top's own (the lockup latch), mean
+     - 108.4 ps
+     - 85.3 ps
+     - 72.5 ps
+     - sign-off, run 12
+   * - ``step_clk``
+     - the pack's six registers, flat
+     - 153.1 ps
+     - not timed
+     - 97.7 ps
+     - flat timing, run 12
+
+The skew of the top's own registers is 37.0 ps and the spread of the four slices' mean latency is 15.3 ps at SS (run 12).
+
+Every port budget counts from the mean clock arrival at the top's own registers of its clock (the sign-off rows above), not from the clock pin. The timing views carry that latency in their arcs, so a timer that reads them sees it. If you time with your own budgets instead, the registers that face the block must be clocked at that arrival, or you must count the difference into your paths.
+
+.. list-table:: Port budgets in the functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay, maximum
+   * - ``lane_*``
+     - ``core_clk``
+     - 420 ps
+   * - ``trace_*``
+     - ``core_clk``
+     - 330 ps
+   * - ``cfg_*``, ``scan_*``
+     - ``core_clk``
+     - 375 ps
+   * - ``host_*``
+     - ``core_clk``
+     - 470 ps
+   * - ``step_stop``, ``step_done``
+     - ``step_clk``
+     - 2,000 ps
+
+The minimum outside delay is 0 at every port. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. In shift mode every budget is 2,000 ps of the 10 ns period. ``scan_en`` and ``scan_mode`` must be 0 in the functional mode.
+
+Resets
+------
+
+``core_rst_n`` and ``step_rst_n`` are asynchronous and active low. Each level synchronizes ``core_rst_n`` on ``core_clk`` with two flops and one more register, so its core reset asserts and releases three edges after the port changes, and can take one edge more when the first flop resolves late. The pack synchronizes ``step_rst_n`` on ``step_clk`` in the same way. A reset takes effect only while its clock runs, and ``core_rst_n`` needs ``step_clk`` too, because the step side must see the walker's done bit fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles, with both clocks running
+   * - ``step_rst_n``
+     - 4 ``step_clk`` cycles
+
+A core reset empties the pass-through, which discards the up to four beats that it holds, so you should assert ``core_rst_n`` only while the host link is idle or is reset too. The specification gives what each port does on each edge around a reset.
+
+Host pass-through
+-----------------
+
+The pass-through carries ``host_in`` to ``host_out`` through two registered skid stages, one in the north channel and one in the south channel. A beat accepted on ``host_in`` at one ``core_clk`` edge can leave on ``host_out`` two edges later, so the latency is two cycles. The pipe takes one beat a cycle and keeps the order of the beats. ``host_in_ready`` comes from a register.
+
+Supplies and static drop
+------------------------
+
+``VDD`` and ``VSS`` are the M9 straps of the block, 1.6 um wide and 5.4 um apart for each net, over the whole height. The supply is 0.63 V at SS. The static drop limit of 3% is shared as 2% for the top and 1% for each partition. The sign-off takes every M9 strap as an ideal supply over its whole length, so you must connect every strap of both nets, and the drop of your own grid comes on top of the figures below.
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - ``rbs_top``, at the slices' supply pins
+     - 2%
+     - 2.84% (17.9 mV)
+     - 3.07% (19.4 mV)
+     - 12, open
+   * - ``rbs_slice``
+     - 1%
+     - 0.74% (4.68 mV)
+     - 0.74% (4.66 mV)
+     - 11
+   * - ``rbs_pack``
+     - 1%
+     - 0.32% (2.01 mV)
+     - 0.34% (2.14 mV)
+     - 11
+
+The top is over its budget on both nets. A slice's cells therefore see up to about 3.8% on ``VSS`` (3.07% + 0.74%) instead of 3%.
+
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` runs through chain ``k`` of ``u_slice3``, ``u_slice2``, ``u_pack``, ``u_slice1`` and ``u_slice0`` in that order, and then through the top's own flops. The pack's chain 15 holds its six ``step_clk`` flops, so a lockup latch on ``step_clk`` (``scan_lockup_u_pack_15``, transparent while the clock is low) follows it. To shift, you hold ``scan_en`` and ``scan_mode`` at 1 and drive the shift clock on both ``core_clk`` and ``step_clk``. ``scan_mode`` holds every clock gate open.
+
+Every scan flop shifts the inverse of the flop before it, so a chain keeps or inverts the data according to its length and the inverters on it. The first bit reaches ``scan_out[k]`` after as many edges as the chain holds flops.
+
+.. list-table:: Scan chains (``make scan-shift LEVEL=rbs_top``, run 12)
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Data at ``scan_out``
+   * - 0
+     - 2,045
+     - inverted
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - 2,047
+     - inverted
+   * - 2, 5, 10, 12
+     - 2,046
+     - as shifted in
+   * - 7
+     - 2,050
+     - as shifted in
+   * - 15
+     - 1,430
+     - as shifted in
+
+Timing views and corners
+------------------------
+
+Each view is written from the routed layout with the functional constraints, without their input drivers, and with the clock trees propagated. Each corner is written in a session of its own. The views leave out path exceptions that name ``-through`` or ``-to`` points, such as the bounds on the reset paths, so they can be tighter than the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Wires
+   * - SS
+     - 0.63 V, 100 C
+     - typical (0.7 V, 25 C), 10% derate
+     - the kit's one set of RC rules
+   * - TT
+     - 0.70 V, 25 C
+     - typical, 10% derate
+     - the same
+   * - FF
+     - 0.77 V, 0 C
+     - typical, 10% derate
+     - the same
+
+The kit has one set of RC rules, so the corners differ only by their cell libraries, and the three wire files of a level hold the same extraction. The sign-off also reads one set of wires at every corner (run 12).
+
+The 36 SRAMs have timing views at the typical corner only. Every figure that rests on a path into or out of an SRAM is therefore an estimate with a 10% derate: the setup and hold of those paths in both partitions, the SRAM read time of 218 ps (240 ps derated), and flat paths such as those into the beat FIFO (+20.0 ps at SS, run 12). The top's own ports meet no SRAM within a cycle, since every partition port is registered.
+
+.. list-table:: Timing of revision A0 (worst slack)
+   :header-rows: 1
+
+   * - Figure
+     - ``rbs_top``
+     - Flat, every partition linked
+     - Run
+   * - setup, SS
+     - +20.6 ps
+     - +18.4 ps
+     - 12
+   * - hold, FF
+     - +9.8 ps
+     - +10.7 ps
+     - 12
+   * - data pins over 110 ps at SS
+     - 3, worst 123.4 ps (open)
+     -
+     - 12
+
+Revision B1
+-----------
+
+Revision B1 raises the hold uncertainty from 5 ps to 10 ps and lowers the data transition limit from 110 ps to 85 ps. Every other figure is that of A0. B1 is made by ECO on the routed A0 layouts only. It adds hold buffers and resizes cells in place, moves no cell by more than 5 um, and keeps the pins and their order, the SRAMs, the power grid, the clock trees and the outline of A0. You can therefore place B1 in the place of A0 with the same LEF outline, pins and supply straps.
+
+The B1 constraints are those of A0 with ``constraints/b1_hold.sdc`` read after them in each mode. The B1 files come from ``build/<level>_b1/``, whose wires the ECO extracts at each corner, and ``make handoff-b1`` fails until they are all there. ``make LEVEL=<level> pin-order-check`` also holds the B1 layout to the pin order files once it exists.
+
+The layout check of A0 counts the cells that B1 would have to add or resize: none in the slice, 2 in the pack and 1 at the top (runs 11 and 12). B1 has not yet been through sign-off, so its timing, slew and drop figures are not given here.
