@@ -48,11 +48,14 @@ proc mean_arrival {pins corner clock_name} {
 }
 
 # Put one more delay buffer between the net that feeds the given pins and them.
+# It stands beside the first of the pins, so that the trunk buffer, not the weaker
+# delay buffer, drives the wire to them: a delay buffer beside the split drove the
+# 97 um down to the south branch in 65.7 ps at SS.
 proc add_delay {name targets} {
   set block [ord::get_db_block]
   set first [lindex $targets 0]
   set input [$first getNet]
-  set box [[[$input getFirstOutput] getInst] getBBox]
+  set box [[$first getInst] getBBox]
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TRUNK_DELAY_CELL)] $name]
   set output [odb::dbNet_create $block "${name}_out"]
   $output setSigType CLOCK

@@ -11,6 +11,58 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# split the long clock nets of the register trees
+# The tree builder prices clock wires on M5, but the channels route them lower, and a
+# buffer that drove two legs of 70 um into two channels reached 73.5 ps at SS. A net
+# between buffers of the trees, with more than one load and more wire than a buffer
+# drives within the clock slew limit, gets a buffer beside its driver for each load.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set split_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {$driver eq "NULL" || [llength $loads] < 2} {
+    continue
+  }
+  set inner 1
+  foreach load $loads {
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+      set inner 0
+    }
+  }
+  if {!$inner} {
+    continue
+  }
+  set driver_box [[$driver getInst] getBBox]
+  set wire 0
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    set wire [expr {$wire + abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])}]
+  }
+  if {$wire <= $::env(CTS_SPLIT_WIRE) * $micron} {
+    continue
+  }
+  foreach load $loads {
+    set name "clock_leg_[incr split]"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $load disconnect
+    $load connect $output
+    $buffer setLocation [$driver_box xMin] [$driver_box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "clock: %s split into %d legs of %.1f um in all" [$net getName] [llength $loads] [expr {$wire / double($micron)}]]
+}
+detailed_placement
+
 source $::env(FLOW_DIR)/rbs_top/clock_balance.tcl
 set ::port_buffer_pass trees
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
@@ -70,8 +122,14 @@ foreach object [concat $control_nets $control_buffers] {
   $object setDoNotTouch 0
 }
 unset_case_analysis [get_ports $::env(SCAN_CONTROL_PORTS)]
-estimate_parasitics -placement
-repair_design -max_wire_length $::env(SCAN_CONTROL_MAX_WIRE) -slew_margin $::env(SCAN_CONTROL_SLEW_MARGIN) -verbose
+
+# Repair, legalize and repair again. A buffer that repair puts over a partition is
+# legalized into the nearest channel, which can leave a hop of 90 um beside it.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(SCAN_CONTROL_MAX_WIRE) -slew_margin $::env(SCAN_CONTROL_SLEW_MARGIN) -verbose
+  detailed_placement
+}
 foreach net $held {
   $net setDoNotTouch 0
 }
