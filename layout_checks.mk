@@ -53,7 +53,7 @@ layout-check:
 	  $$(grep -c '^hold ' $(LAYOUT_CHECK_DIR)/b1_cells.txt) >> $(LAYOUT_CHECK_DIR)/layout.tsv
 	@$(LAYOUT_JUDGE) $(LAYOUT_CHECK_DIR)/layout.tsv --level $(LEVEL) --targets $(LAYOUT_TARGETS) $(LAYOUT_JUDGE_OPTIONS)
 
-# The check must also be seen to fail. The slice's bad figures break every limit,
+# The check must also be seen to fail. The slice's bad figures break every judged limit,
 # and the clock slews of TT in shift are left out.
 LAYOUT_BAD_FIGURES = $(ROOT)/tests/cases/check_layout/bad_slice.tsv
 LAYOUT_BAD_LOG = $(BUILD)/layout_check_fails.log
@@ -68,8 +68,8 @@ layout-check-fails:
 	@! grep -q '^layout-check: PASS' $(LAYOUT_BAD_LOG) || { \
 	  echo "layout-check: passed an item of the bad figures, see $(LAYOUT_BAD_LOG)" >&2; false; }
 	@grep -q '^layout-check: FAIL clock_slew TT shift not measured' $(LAYOUT_BAD_LOG) && \
-	  grep -q '^layout-check: 16 of 16 items failed$$' $(LAYOUT_BAD_LOG) || { \
-	  echo "layout-check: the bad figures failed, but not on the 16 items, see $(LAYOUT_BAD_LOG)" >&2; false; }
+	  grep -q '^layout-check: 15 of 15 items failed$$' $(LAYOUT_BAD_LOG) || { \
+	  echo "layout-check: the bad figures failed, but not on the 15 items, see $(LAYOUT_BAD_LOG)" >&2; false; }
 	@echo "layout-check: no figures at all"
 	@if $(LAYOUT_BAD_JUDGE) $(BUILD)/no_such_folder/layout.tsv > /dev/null; then \
 	  echo "layout-check: passed with no figures" >&2; false; fi
