@@ -226,3 +226,38 @@ The bench measures the drain at the trace port, since it sees only ports. ``drai
      - 218 ps, 240 ps with the 10% derate
 
 Every SRAM input has a 50 ps hold check at every corner. Revision A0 repairs hold in the partitions with at least 12 ps over its own 5 ps uncertainty. Revision B1's uncertainty of 10 ps then takes 5 ps of it, flat timing across a partition's edge reads hold 4 to 6 ps worse than the partition alone, and 1 ps remains. The top repairs with 10 ps, because its hold buffers sit on the 514 pass-through inputs, which take no minimum input delay and no partition edge, and B1's 5 ps still leaves 5 ps there. A0 repairs data nets to a transition well below 85 ps, so that B1's limit touches few of them.
+
+Revision B1
+-----------
+
+Revision B1 is the next stepping of the same design for a long-life data-center emulator. It tightens two limits and keeps every other figure of A0, so it is made by an ECO on each level's routed A0 layout, with the RTL, the outline, the pins and their order, the macros, the power grid and the clock tree unchanged.
+
+.. list-table:: Limits of the two revisions
+   :header-rows: 1
+
+   * - Limit
+     - A0
+     - B1
+   * - Hold uncertainty, every clock
+     - 5 ps
+     - 10 ps
+   * - Setup uncertainty, every clock
+     - 28 ps
+     - 28 ps
+   * - Data-net transition
+     - 110 ps
+     - 85 ps
+   * - Clock-net transition
+     - 60 ps
+     - 60 ps
+   * - Core clock period
+     - 938 ps
+     - 938 ps
+   * - Static drop, top and each partition
+     - 2% and 1%
+     - 2% and 1%
+   * - Hold buffers
+     - under 10% of cell area
+     - under 10% of cell area
+
+The ECO may add or resize at most 3% of a level's standard cells and move none by more than 5 um. The partitions are changed first, and their B1 views carry the top's ECO.
