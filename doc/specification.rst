@@ -89,7 +89,7 @@ In the active state a lane counts the frame ``f`` and the word ``w`` within it. 
 Step timeout
 ~~~~~~~~~~~~
 
-``TIMEOUT`` counts core cycles from the walker's start of the step. If it is not 0 and it expires before every lane is done, the walker sends ``cap_abort``. Every enabled lane that is not done then has its ``LANE_EN`` bit cleared and its ``FAILED`` bit set, and goes to disabled, where it discards all further words. The walker logs each stopped lane and completes the step. Configuration enables the lane again, and it takes part from the first step that starts after the next ``cap_end``, as above. A late frame is therefore never stored as a later step's data. A lane that finishes within the few cycles around the expiry may end either way, and ``FAILED`` and the log tell which. Rows that a lane did not write in a step (a stopped or disabled lane, pairs beyond a short list) keep their earlier contents, which are unknown after power-up. The error log names the half, step and lane of a timeout, so that you can discard those samples.
+``TIMEOUT`` counts core cycles from the walker's start of the step. If it is not 0 and it expires before every lane is done, the walker sends ``cap_abort``. Every enabled lane that is not done then has its ``LANE_EN`` bit cleared and its ``FAILED`` bit set, and goes to disabled, where it discards all further words. The walker logs each stopped lane and completes the step. Configuration enables the lane again, and it takes part from the first step that starts after the next ``cap_end``, as above. A late frame is therefore never stored as a later step's data. A lane that finishes within the few cycles around the expiry may end either way, and ``FAILED`` and the log tell which. So may a pair whose second word arrives within those cycles, or within the few cycles before ``LANE_EN`` is cleared or a core reset begins: it may or may not be written. Rows that a lane did not write in a step (a stopped or disabled lane, pairs beyond a short list) keep their earlier contents, which are unknown after power-up. The error log names the half, step and lane of a timeout, so that you can discard those samples.
 
 Error log
 ~~~~~~~~~
@@ -203,7 +203,7 @@ Sizes and margins
 
 A slice's half is 4 SRAMs of 256 rows, which is 32 steps of 8 lanes of 4 pairs. A half drains in 32 block periods of 32 cycles plus one period for the last block, and its records leave in 1,024 cycles, which is the locked goal. At full probe a slice gives 64 records a block and 2,048 a half, or 128 beats, and four slices give 512 beats a half. The FIFO takes one every two cycles, which is 1,024 cycles, so the pack keeps pace with no stall when the bases of each slice start on a window.
 
-Signal IDs of a half span 8,192, which holds four slices of 2,048 records. With a slice's first base not a multiple of 16, the slice gives 129 beats a half, the FIFO's slots then add up to more than 1,024 cycles, and the drain takes up to eight cycles longer.
+Signal IDs of a half span 8,192, which holds four slices of 2,048 records. With a slice's first base not a multiple of 16, the slice gives 129 beats a half, the FIFO's slots then add up to more than 1,024 cycles, and the drain takes up to eight cycles longer. A pair of records on either side of a window boundary opens two beats, and each such pair can cost the compaction lane up to two more cycles, one FIFO slot. A half in which one slice alone has records, all of them in such split pairs, therefore drains in at most 1,024 cycles plus two for each split pair plus eight.
 
 The bench measures the drain at the trace port, since it sees only ports. ``drain_cycles`` is the number of cycles from the transfer of the first beat of a half to that of its last beat, plus one, in the sustained workload (every bit probed, each slice's first base a multiple of 16, ``trace_ready`` high). The FIFO is then saturated, so a stall anywhere upstream lengthens it. The trace address holds 12 bits of ``TRACE_BASE``, the 7-bit half sequence number and the 9-bit window.
 

@@ -78,19 +78,17 @@ package rbs_tb_env_pkg;
       cfg.settle();
     endtask
 
-    // Write the mapping table, setting MAP_HI before each run of entries that share it
-    task load_mapping();
+    // Write the mapping table, or the entries from first to last, setting MAP_HI before each run of entries that share it
+    task load_mapping(int first = 0, int last = TABLE_SIZE - 1);
       logic [31:0] data [$];
       logic [31:0] upper [$];
-      int          first;
-      first = 0;
-      while (first < TABLE_SIZE) begin
+      while (first <= last) begin
         upper.delete();
         upper.push_back(maps[first][63:32]);
         cfg.post(cfg.head(OP_WRITE, 1, ADDR_MAP_HI), upper);
         data.delete();
         data.push_back(maps[first][31:0]);
-        while (first + data.size() < TABLE_SIZE && maps[first + data.size()][63:32] == maps[first][63:32])
+        while (first + data.size() <= last && maps[first + data.size()][63:32] == maps[first][63:32])
           data.push_back(maps[first + data.size()][31:0]);
         cfg.post(cfg.head(OP_WRITE, data.size(), ADDR_MAPPING + 16'(first)), data);
         first += data.size();

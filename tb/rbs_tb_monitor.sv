@@ -156,3 +156,77 @@ module rbs_tb_monitor
   end
 
 endmodule
+
+// Lislethread-RBS pack port monitor
+module rbs_tb_pack_monitor
+  import rbs_tb_pkg::*;
+(
+  input logic       core_clk,
+  input logic       core_rst_n,
+  input logic [3:0] rec_ready,
+  input logic [3:0] cap_valid,
+  input logic [3:0] cap_start,
+  input logic [3:0] cap_end,
+  input logic [3:0] cap_abort,
+  input logic [3:0] cap_drain,
+  input logic       reg_ack,
+  input logic       trace_valid
+);
+
+  bit fall_seen;
+  bit rise_seen;
+  bit started;
+  int after_fall;
+  int after_rise;
+
+  // The reset port is low from time 0
+  initial begin
+    fall_seen  = 1'b1;
+    rise_seen  = 1'b0;
+    started    = 1'b0;
+    after_fall = 0;
+    after_rise = 0;
+  end
+
+  always @(negedge core_rst_n) begin
+    fall_seen  = 1'b1;
+    rise_seen  = 1'b0;
+    after_fall = 0;
+  end
+
+  always @(posedge core_rst_n) begin
+    rise_seen  = 1'b1;
+    after_rise = 0;
+  end
+
+  // Count edges from each reset change
+  always @(posedge core_clk) begin
+    if (fall_seen) after_fall++;
+    if (rise_seen) begin
+      after_rise++;
+      if (after_rise >= 4) begin
+        fall_seen = 1'b0;
+        rise_seen = 1'b0;
+        started   = 1'b1;
+      end
+    end
+  end
+
+  // Check that no pack port offers a transfer to an edge of the reset window, nor is unknown outside it
+  always @(negedge core_clk) begin
+    if (fall_seen && after_fall + 1 >= 4 && !(rise_seen && after_rise + 1 >= 4)) begin
+      if (rec_ready !== '0) fail("pack rec_ready", $sformatf("%b during core reset", rec_ready));
+      if (cap_valid !== '0) fail("pack cap_valid", $sformatf("%b during core reset", cap_valid));
+      if (cap_start !== '0) fail("pack cap_start", $sformatf("%b during core reset", cap_start));
+      if (cap_end !== '0) fail("pack cap_end", $sformatf("%b during core reset", cap_end));
+      if (cap_abort !== '0) fail("pack cap_abort", $sformatf("%b during core reset", cap_abort));
+      if (cap_drain !== '0) fail("pack cap_drain", $sformatf("%b during core reset", cap_drain));
+      if (reg_ack !== 1'b0) fail("pack reg_ack", "high during core reset");
+      if (trace_valid !== 1'b0) fail("pack trace_valid", "high during core reset");
+    end else if (started && !fall_seen) begin
+      if ($isunknown({rec_ready, cap_valid, cap_start, cap_end, cap_abort, cap_drain, reg_ack, trace_valid}))
+        fail("pack ports", "a ready, valid or capture pulse toward a slice is unknown");
+    end
+  end
+
+endmodule

@@ -10,6 +10,9 @@ package rbs_tb_reset_tests_pkg;
   localparam int CORE_MIN = 32;
   localparam int STEP_MIN = 4;
 
+  // A step timeout that expires after the capture lists have been delivered
+  localparam int ABORT_CYCLES = 300;
+
   typedef enum int {RESET_CORE, RESET_STEP, RESET_BOTH} reset_kind_t;
 
   class rbs_reset_tests;
@@ -274,7 +277,105 @@ package rbs_tb_reset_tests_pkg;
         env.check_registers();
         env.write_ctrl(1'b1, 1'b0);
       end
+
+      capture_pulse_sweeps();
       env.run_steps(4);
+      env.check_registers();
+    endtask
+
+    // One handshake with a core reset started at a time counted from its own step_stop fall
+    task released_handshake(realtime delay);
+      realtime start;
+      fork
+        begin
+          env.run_step(1);
+        end
+        begin
+          @(negedge env.bus.step_stop);
+          start = $realtime;
+          core_reset_at(start + delay);
+        end
+      join
+      env.resets.wait_core_free();
+      repeat (2) @(negedge env.bus.step_clk);
+    endtask
+
+    // A FLUSH of one stored step with a core reset started at a time counted from the transfer of its data word
+    task flush_with_reset(realtime delay);
+      longint words;
+      env.run_step(1);
+      words = env.cfg.words_in;
+      fork
+        env.write_ctrl(1'b1, 1'b1);
+        begin
+          while (env.cfg.words_in < words + 2) @(negedge env.bus.core_clk);
+          #(delay);
+          env.resets.core_low(CORE_MIN * core_period + 0.05);
+        end
+      join
+      env.resets.wait_core_free();
+      env.cfg.settle();
+      repeat (2) @(negedge env.bus.step_clk);
+    endtask
+
+    // A step in which lane 0 sends nothing, so that the timeout stops it, with a core reset started at a time counted
+    // from the step_stop rise. The lane's words wait until the reset has ended, and the disabled lane then discards them.
+    task timed_out_handshake(realtime delay);
+      realtime start;
+      env.cfg.write1(ADDR_TIMEOUT, 32'(ABORT_CYCLES));
+      env.cfg.write1(slice_addr(0, OFFSET_LANE_EN_SET), 32'h1);
+      env.write_ctrl(1'b1, 1'b0);
+      env.step.handshake();
+      env.lanes.hold[0] = 1'b1;
+      fork
+        begin
+          env.run_step(1);
+        end
+        begin
+          @(posedge env.bus.step_stop);
+          start = $realtime;
+          core_reset_at(start + delay);
+          env.resets.wait_core_free();
+          env.lanes.hold[0] = 1'b0;
+        end
+      join
+      repeat (2) @(negedge env.bus.step_clk);
+    endtask
+
+    // Core resets whose third edge meets each capture pulse of the walker and the pack's register acknowledge, which
+    // only the pack's own ports show. The sweeps step by less than half a core cycle.
+    task capture_pulse_sweeps();
+      realtime delay;
+      int      points;
+      points = 0;
+      progress("core reset swept in fine steps across the walker's start of the step, for cap_start");
+      for (delay = 0.0; delay < 2.0 * step_period + 2.0 * core_period; delay += 0.41 * core_period) begin
+        swept_handshake(RESET_CORE, delay);
+        env.write_ctrl(1'b1, 1'b0);
+        points++;
+      end
+
+      progress("core reset swept in fine steps after the step_stop fall, for cap_end");
+      for (delay = 0.0; delay < 2.0 * step_period + 2.0 * core_period; delay += 0.41 * core_period) begin
+        released_handshake(delay);
+        env.write_ctrl(1'b1, 1'b0);
+        points++;
+      end
+
+      progress("core reset swept in fine steps after a FLUSH write, for reg_ack and cap_drain");
+      for (delay = 0.0; delay < 12.0 * core_period; delay += 0.41 * core_period) begin
+        flush_with_reset(delay);
+        env.write_ctrl(1'b1, 1'b0);
+        points++;
+      end
+
+      progress("core reset swept in fine steps across a step timeout, for cap_abort");
+      for (delay = 0.0; delay < 2.0 * step_period + 2.0 * core_period; delay += 0.41 * core_period) begin
+        timed_out_handshake(ABORT_CYCLES * core_period + delay);
+        env.write_ctrl(1'b1, 1'b0);
+        points++;
+      end
+      progress($sformatf("%0d core resets swept across capture pulses", points));
       env.check_registers();
     endtask
 

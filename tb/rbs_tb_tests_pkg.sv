@@ -103,7 +103,52 @@ package rbs_tb_tests_pkg;
       env.run_steps(5);
       env.flush_and_drain();
       env.check_registers();
+
+      progress("blocks that fill two windows from every offset, with the FIFO held full while the lanes close beats");
+      window_mapping();
+      env.load_mapping();
+      env.run_steps(8);
+      env.trace.stalled = 1'b1;
+      env.write_ctrl(1'b1, 1'b1);
+      env.wait_flush();
+      repeat (400) @(negedge env.bus.core_clk);
+
+      // Take about one beat in 16 cycles, so that each lane waits longer for the FIFO than for its next close
+      env.trace.ready_percent = 6;
+      env.trace.stalled       = 1'b0;
+      env.wait_beats();
+      env.trace.ready_percent = 100;
+      env.check_registers();
     endtask
+
+    // Each block keeps 32 - offset records from the given offset, so that its last window is full and the next block
+    // opens its own window at that offset. The first records of the blocks cover every slot, with both records of bit 0
+    // kept in blocks 0 to 15 and only the odd one in blocks 16 to 31.
+    function void window_mapping();
+      int          lane;
+      int          offset;
+      int          records;
+      int          base;
+      logic [31:0] even;
+      logic [31:0] odd;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int block = 0; block < 32; block++) begin
+          lane    = SLICE_LANES * s + block / PAIRS;
+          offset  = (block + s) % 16;
+          records = 32 - offset;
+          base    = 2048 * s + 32 * block + offset;
+          if (block < 16) begin
+            even = (32'h1 << ((records + 1) / 2)) - 1;
+            odd  = (32'h1 << (records / 2)) - 1;
+          end else begin
+            odd  = (32'h1 << ((records + 1) / 2)) - 1;
+            even = ((32'h1 << (records / 2)) - 1) << 1;
+          end
+          env.maps[ENTRIES * lane + 2 * (block % PAIRS)]     = map_entry(base, even);
+          env.maps[ENTRIES * lane + 2 * (block % PAIRS) + 1] = map_entry(base, odd);
+        end
+      end
+    endfunction
 
     // Trace back-pressure, with a stall that holds the next swap
     task backpressure();
@@ -681,6 +726,53 @@ package rbs_tb_tests_pkg;
       env.wait_beats();
       env.check_registers();
       env.read_log();
+
+      late_drains();
+    endtask
+
+    // Blocks of the late slice keep the records of bit 0 on either side of a window boundary, each block in windows of
+    // its own, so that every pair after the first opens two windows while another is open. Its last blocks keep nothing.
+    localparam int SPLIT_BLOCKS = 30;
+
+    function void split_mapping(int late);
+      int lane;
+      for (int s = 0; s < SLICES; s++) stimulus::map_none(env.maps, s);
+      for (int block = 0; block < SPLIT_BLOCKS; block++) begin
+        lane = SLICE_LANES * late + block / PAIRS;
+        env.maps[ENTRIES * lane + 2 * (block % PAIRS)]     = map_entry(2048 * late + 32 * block + 15, 32'h1);
+        env.maps[ENTRIES * lane + 2 * (block % PAIRS) + 1] = map_entry(2048 * late + 32 * block + 15, 32'h1);
+      end
+    endfunction
+
+    // Each slice in turn drains alone and last, while a flush waits for the end of its drain
+    task late_drains();
+      int     seq;
+      longint span;
+      longint limit;
+      progress("drains that end behind a waiting flush, each slice in turn the only one with records");
+
+      // Allow each split pair two cycles for the FIFO to write the first of its beats
+      limit = 1024 + 2 * (SPLIT_BLOCKS - 1) + 8;
+      for (int late = 0; late < SLICES; late++) begin
+        split_mapping(late);
+        if (late == 0) env.load_mapping();
+        else env.load_mapping(SLICE_LANES * ENTRIES * (late - 1), SLICE_LANES * ENTRIES * (late + 1) - 1);
+        env.run_step();
+        seq = int'(model.half_seq);
+        env.write_ctrl(1'b1, 1'b1);
+        env.wait_flush();
+        env.run_step();
+        env.write_ctrl(1'b1, 1'b1);
+        env.wait_flush();
+        env.wait_beats();
+        for (int half = 0; half < 2; half++) begin
+          span = env.trace.last_cycle[seq + half] - env.trace.first_cycle[seq + half] + 1;
+          progress($sformatf("slice %0d, half %0d: %0d beats in %0d cycles", late, seq + half,
+                             env.trace.half_beats[seq + half], span));
+          if (span > limit)
+            fail("trace_valid", $sformatf("slice %0d took %0d cycles for a half of split pairs, more than %0d", late, span, limit));
+        end
+      end
     endtask
 
   endclass
