@@ -351,3 +351,4 @@ include flat_timing.mk
 include signoff.mk
 include eco_checks.mk
 include handoff.mk
+include eco.mk
