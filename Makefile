@@ -62,7 +62,8 @@ endef
 
 # Each stage keeps a record of the hashes of its inputs and settings. The record is
 # rewritten only when they change, so a stage reruns on new content, not on new dates.
-SETTINGS = $(filter-out LEVEL=% MODES=%,$(MAKEOVERRIDES))
+# The ECO's files are hashed as its own inputs, so naming them reruns no A0 stage.
+SETTINGS = $(filter-out LEVEL=% MODES=% ECO_PARASITICS=% ECO_BASE=%,$(MAKEOVERRIDES))
 define record_inputs
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(SETTINGS) $(1)' | sha256sum; } > $@.new
