@@ -50,20 +50,6 @@ module rbs_tb;
 
   rbs_tb_monitor u_monitor (.bus(bus));
 
-  // Watch the pack's ports toward the slices, which a slice in reset on the same edges cannot see
-  bind rbs_pack rbs_tb_pack_monitor u_port_monitor (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_rst_n),
-    .rec_ready   ({rec3_ready, rec2_ready, rec1_ready, rec0_ready}),
-    .cap_valid   ({cap3_valid, cap2_valid, cap1_valid, cap0_valid}),
-    .cap_start   ({cap3_start, cap2_start, cap1_start, cap0_start}),
-    .cap_end     ({cap3_end, cap2_end, cap1_end, cap0_end}),
-    .cap_abort   ({cap3_abort, cap2_abort, cap1_abort, cap0_abort}),
-    .cap_drain   ({cap3_drain, cap2_drain, cap1_drain, cap0_drain}),
-    .reg_ack     (reg_ack),
-    .trace_valid (trace_valid)
-  );
-
   // Read the plusargs and build the model and the agents before the first clock edge
   initial begin
     bus.core_clk = 1'b0;

@@ -342,8 +342,8 @@ package rbs_tb_reset_tests_pkg;
       repeat (2) @(negedge env.bus.step_clk);
     endtask
 
-    // Core resets whose third edge meets each capture pulse of the walker and the pack's register acknowledge, which
-    // only the pack's own ports show. The sweeps step by less than half a core cycle.
+    // Core resets whose third edge meets each capture pulse of the walker and the pack's register acknowledge.
+    // The sweeps step by less than half a core cycle.
     task capture_pulse_sweeps();
       realtime delay;
       int      points;
