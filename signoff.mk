@@ -1,11 +1,15 @@
 # Whole sign-off
 
-# Every level is rebuilt to GDS, the partitions first, and the sign-off command
-# runs on each in turn, then the project's own checks. A failure of one step
-# does not stop the others, and any failure fails the target.
+# Every level of revision A0 is rebuilt to GDS, the partitions first, and the
+# sign-off command runs on each in turn. Revision B1 is then made by ECO on each A0
+# layout, the partitions first and the top on the parasitics of its own A0 run, and
+# signed off the same way. The project's own checks of both revisions follow. A
+# failure of one step does not stop the others, and any failure fails the target.
 SIGNOFF_RUN_THREADS := 4
-OWN_CHECKS_PER_LEVEL := layout-check scan-shift
+OWN_CHECKS_PER_LEVEL := layout-check scan-shift pin-order-check
 OWN_CHECKS := flat-timing reset-x
+B1_CHECKS_PER_LEVEL := eco-check layout-check-b1
+B1_CHECKS := flat-timing-b1
 
 .PHONY: signoff
 signoff:
@@ -18,14 +22,22 @@ signoff:
 	  echo "signoff: whole run of $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_THREADS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
+	for level in $(PARTITIONS); do \
+	  $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level eco eco-views || status=1; \
+	done; \
+	$(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=rbs_top eco ECO_PARASITICS=$(SIGNOFF_OUT)/rbs_top/parasitics || status=1; \
 	for level in $(LEVELS); do \
-	  for check in $(OWN_CHECKS_PER_LEVEL); do \
+	  echo "signoff: whole run of $${level}_b1"; \
+	  signoff run signoff/$${level}_b1.toml -j $(SIGNOFF_RUN_THREADS) --out $(SIGNOFF_OUT)/$${level}_b1 || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  for check in $(OWN_CHECKS_PER_LEVEL) $(B1_CHECKS_PER_LEVEL); do \
 	    $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level $$check || status=1; \
 	  done; \
 	done; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(B1_CHECKS); do \
 	  $(CLEAN_ENV) $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "signoff: every level and every own check passed"; \
+	if [ $$status -eq 0 ]; then echo "signoff: every level of both revisions and every own check passed"; \
 	else echo "signoff: some runs or checks failed, see above" >&2; fi; \
 	exit $$status
