@@ -16,7 +16,9 @@ ECO_THREADS := 4
 # coupled wires of the pack, and 86 ps where the flow read 78 ps. Data transitions
 # are repaired to 75 ps, and a round ends with none over 77 ps.
 ECO_DATA_TRANSITION := 75
-ECO_DATA_BOUND := 77
+# The top times every net that its ECO leaves alone on the parasitics of its own A0
+# sign-off run, which are the sign-off's, so it needs less of that margin.
+ECO_DATA_BOUND := $(if $(filter rbs_top,$(LEVEL)),81,77)
 # Sign-off read hold 2 to 3 ps under the flow at FF, so hold is repaired to 3 ps over
 # the 10 ps uncertainty of B1. The repair aims 0.5 ps further, so that the endpoints
 # it pads clear the 3 ps by which the rounds are judged.

@@ -45,10 +45,32 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![eco_met $figures]} {incr ro
   repair_design
   eco_keep $released
 
-  # widen the hops that stay over the target
-  foreach name [eco_widen_slow_nets $nets] {
-    dict set touched $name 1
+  # size up the drivers of the hops that stay over the bound
+  # A hop across a partition has no room for a buffer, and repair left the BUFx16f
+  # that drives 98 um across the pack at 93.5 ps. Such a driver takes the
+  # strongest buffer of its Vt.
+  foreach entry [lindex [eco_worst_slew] 2] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $entry 0]]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_property $driver instance]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([LR])$} $master -> vt] || $master eq "BUFx24_ASAP7_75t_$vt"} {
+        continue
+      }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_$vt]
+      $inst setDoNotTouch $kept
+      eco_log "sized [$inst getName] from $master to BUFx24_ASAP7_75t_$vt, [lindex $entry 1] ps at [lindex $entry 0]"
+    }
   }
+
+  # Untouched hops are left as routed. Routed wide, the hop from channel_repeater_369
+  # across the pack went from 76.6 to 92.6 ps, because the wide rule found no room
+  # on M7 there and took 186 pieces of M6 between the pack's supply straps.
 
   # repair hold in both modes
   # The hold margin is added to the uncertainty, and the repair is given a margin
