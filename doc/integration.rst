@@ -3,7 +3,7 @@ Lislethread-RBS integration guide
 
 ``rbs_top`` is a hard block of 210 x 462.7 um on ASAP7. It holds four slices (``u_slice0`` to ``u_slice3``) and the pack (``u_pack``) as strips from north to south, with the pass-through stages in the north and south channels. You place it as one macro and clock it at 1,066 MHz. Its signal wires use M1 to M7, and its supply grid ends in straps on M9. The behaviour at the ports is in ``doc/interface.rst`` and ``doc/specification.rst``. This guide gives what you need to place, connect and time the block.
 
-Figures name the run that gave them (``runs/``). The partitions' figures come from run 11 and the top's from run 12. Revision A0 of the top is not signed off, because its static drop and three data pins over the transition limit are still open (run 12).
+Figures name the run that gave them (``runs/``). The partitions' figures come from run 11 and the top's from run 13, in which revision A0 of every level is signed off. Revision B1 is made by ECO (run 14) and is not signed off.
 
 Hand-off files
 --------------
@@ -91,30 +91,30 @@ Clocks
      - Source
    * - ``core_clk``
      - the top's own, mean
-     - 465.4 ps
-     - 356.9 ps
-     - 295.8 ps
-     - sign-off, run 12
+     - 479.8 ps
+     - 365.4 ps
+     - 301.3 ps
+     - sign-off, run 13
    * - ``core_clk``
      - each level's mean, flat
-     - 440.1 to 470.8 ps
+     - 466.5 to 478.6 ps
      - not timed
-     - 273.7 to 295.0 ps
-     - flat timing, run 12
+     - 289.3 to 301.7 ps
+     - flat timing, run 13
    * - ``step_clk``
      - the top's own (the lockup latch), mean
-     - 108.4 ps
-     - 85.3 ps
-     - 72.5 ps
-     - sign-off, run 12
+     - 110.4 ps
+     - 87.3 ps
+     - 74.5 ps
+     - sign-off, run 13
    * - ``step_clk``
      - the pack's six registers, flat
-     - 153.1 ps
+     - 154.4 ps
      - not timed
-     - 97.7 ps
-     - flat timing, run 12
+     - 98.5 ps
+     - flat timing, run 13
 
-The skew of the top's own registers is 37.0 ps and the spread of the four slices' mean latency is 15.3 ps at SS (run 12).
+The skew of the top's own registers is 23.1 ps and the spread of the four slices' mean latency is 1.9 ps at SS (run 13).
 
 Every port budget counts from the mean clock arrival at the top's own registers of its clock (the sign-off rows above), not from the clock pin. The timing views carry that latency in their arcs, so a timer that reads them sees it. If you time with your own budgets instead, the registers that face the block must be clocked at that arrival, or you must count the difference into your paths.
 
@@ -177,11 +177,11 @@ Supplies and static drop
      - ``VDD``
      - ``VSS``
      - Run
-   * - ``rbs_top``, at the slices' supply pins
+   * - ``rbs_top``, at the pack's supply pins
      - 2%
-     - 2.84% (17.9 mV)
-     - 3.07% (19.4 mV)
-     - 12, open
+     - 1.82% (11.5 mV)
+     - 1.71% (10.8 mV)
+     - 13
    * - ``rbs_slice``
      - 1%
      - 0.74% (4.68 mV)
@@ -193,7 +193,7 @@ Supplies and static drop
      - 0.34% (2.14 mV)
      - 11
 
-The top is over its budget on both nets. A slice's cells therefore see up to about 3.8% on ``VSS`` (3.07% + 0.74%) instead of 3%.
+With the partition's own drop added, the worst rail is the pack's ``VDD`` at 2.15% (1.83% + 0.32%), and a slice's worst is 1.84% (1.10% + 0.74%), all within 3%.
 
 Scan
 ----
@@ -202,7 +202,7 @@ The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain ``k`
 
 Every scan flop shifts the inverse of the flop before it, so a chain keeps or inverts the data according to its length and the inverters on it. The first bit reaches ``scan_out[k]`` after as many edges as the chain holds flops.
 
-.. list-table:: Scan chains (``make scan-shift LEVEL=rbs_top``, run 12)
+.. list-table:: Scan chains (``make scan-shift LEVEL=rbs_top``, run 13)
    :header-rows: 1
 
    * - Chains
@@ -249,9 +249,9 @@ Each view is written from the routed layout with the functional constraints, wit
      - typical, 10% derate
      - the same
 
-The kit has one set of RC rules, so the corners differ only by their cell libraries, and the three wire files of a level hold the same extraction. The sign-off also reads one set of wires at every corner (run 12).
+The kit has one set of RC rules, so the corners differ only by their cell libraries, and the three wire files of a level hold the same extraction. The sign-off also reads one set of wires at every corner (run 13).
 
-The 36 SRAMs have timing views at the typical corner only. Every figure that rests on a path into or out of an SRAM is therefore an estimate with a 10% derate: the setup and hold of those paths in both partitions, the SRAM read time of 218 ps (240 ps derated), and flat paths such as those into the beat FIFO (+20.0 ps at SS, run 12). The top's own ports meet no SRAM within a cycle, since every partition port is registered.
+The 36 SRAMs have timing views at the typical corner only. Every figure that rests on a path into or out of an SRAM is therefore an estimate with a 10% derate: the setup and hold of those paths in both partitions, the SRAM read time of 218 ps (240 ps derated), and flat paths such as those into the beat FIFO. The top's own ports meet no SRAM within a cycle, since every partition port is registered.
 
 .. list-table:: Timing of revision A0 (worst slack)
    :header-rows: 1
@@ -261,23 +261,23 @@ The 36 SRAMs have timing views at the typical corner only. Every figure that res
      - Flat, every partition linked
      - Run
    * - setup, SS
-     - +20.6 ps
-     - +18.4 ps
-     - 12
+     - +15.5 ps
+     - +18.1 ps
+     - 13
    * - hold, FF
-     - +9.8 ps
-     - +10.7 ps
-     - 12
-   * - data pins over 110 ps at SS
-     - 3, worst 123.4 ps (open)
+     - +9.7 ps
+     - +10.1 ps
+     - 13
+   * - worst data transition at SS
+     - 96.6 ps (limit 110 ps)
      -
-     - 12
+     - 13
 
 Revision B1
 -----------
 
-Revision B1 raises the hold uncertainty from 5 ps to 10 ps and lowers the data transition limit from 110 ps to 85 ps. Every other figure is that of A0. B1 is made by ECO on the routed A0 layouts only. It adds hold buffers and resizes cells in place, moves no cell by more than 5 um, and keeps the pins and their order, the SRAMs, the power grid, the clock trees and the outline of A0. You can therefore place B1 in the place of A0 with the same LEF outline, pins and supply straps.
+Revision B1 raises the hold uncertainty from 5 ps to 10 ps and lowers the data transition limit from 110 ps to 85 ps. Every other figure is that of A0. B1 is made by ECO on the routed A0 layouts only. It adds buffers and resizes cells in place, moves no cell by more than 5 um, and keeps the pins and their order, the SRAMs, the power grid, the clock trees and the outline of A0. You can therefore place B1 in the place of A0 with the same LEF outline, pins and supply straps.
 
 The B1 constraints are those of A0 with ``constraints/b1_hold.sdc`` read after them in each mode. The B1 files come from ``build/<level>_b1/``, whose wires the ECO extracts at each corner, and ``make handoff-b1`` fails until they are all there. ``make LEVEL=<level> pin-order-check`` also holds the B1 layout to the pin order files once it exists.
 
-The layout check of A0 counts the cells that B1 would have to add or resize: none in the slice, 2 in the pack and 1 at the top (runs 11 and 12). B1 has not yet been through sign-off, so its timing, slew and drop figures are not given here.
+B1 needs no hold buffer at any level, since every A0 endpoint keeps at least 4.7 ps of hold slack at FF with 10 ps of uncertainty. Its ECO repairs slew to 75 ps: it adds 3 and resizes 12 cells in the slice, adds 194 and resizes 138 in the pack, and moves none by more than 3.4 um (run 14). The top's ECO adds 43 and resizes 21 cells, four of them drivers of hops across the pack sized to the strongest buffer. B1 of the top has had no whole sign-off run, so B1's figures are not given here as signed off.

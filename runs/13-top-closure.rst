@@ -1,7 +1,14 @@
 Run 13: the top closed on drop, slew and hold buffers
 =====================================================
 
-Commits ``aa56223`` and ``32affd7``, ``make final LEVEL=rbs_top`` on the partitions of run 11, each layout judged by ``signoff run signoff/rbs_top.toml --only slack,electrical,clocks,ir`` and ``make layout-check LEVEL=rbs_top``, then a whole run of the sign-off command on ``32affd7``.
+Commits ``aa56223`` and ``32affd7``, ``make final LEVEL=rbs_top`` on the partitions of run 11, each layout judged by ``signoff run signoff/rbs_top.toml --only slack,electrical,clocks,ir`` and ``make layout-check LEVEL=rbs_top``, then whole runs of the sign-off command on the layout of ``32affd7``.
+
+Verdicts::
+
+  32affd7: SIGNOFF FAIL rbs_top (not signed off): 28 passed; failed: record
+  1ce87bc, --record: SIGNOFF PASS rbs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first whole run passed every check but ``record``, because the top's figures had been taken out of ``runs/signoff.csv`` to be written anew, which only ``--record`` does. The second ran on the same layout with the final bench (commit ``1ce87bc``) and wrote them. A whole run of the slice started by mistake in between, on a bench that bound a checker inside the pack, failed the design check (``bench/inside``), and that checker was taken out. The partitions' whole runs of run 11 stand, on the same GDS and RTL; with the final bench their design, bench, mutant, coverage and gate-level checks were run again (``--only``) and pass: the pack's mutants are now 30 of 30 and 20 of 20 caught, the slice's 29 of 30 and 18 of 20 as before.
 
 Static drop
 -----------
@@ -90,11 +97,18 @@ Figures
      - 1
      - 0
 
+Its own figures: clock latency 479.8 ps, skew 23.1 ps, port skew 11.6 ps and clock slew 50.0 ps at SS, 207.4 mW of workload power with the partitions, 98.9% of lines and 98.6% of branches covered, 96.7% and 100% of mutants caught, and DRC on 258 rules with no judged marker.
+
 ``make flat-timing`` passes its 60 checks and ``make scan-shift LEVEL=rbs_top`` its 16 chains, now with the six reset paths into the partitions bounded: the worst, ``core_rst_n`` into ``u_slice3``, keeps +634.1 ps at SS. ``make layout-check LEVEL=rbs_top`` fails none of its 15 items.
 
 The own check counts no B1 cell, but it times the test controls under their case analysis, as the flow does. The sign-off command does not, and it reads ``scan_en`` buffers and a channel repeater input at 90 to 97 ps at SS and TT. Those pins are over B1's 85 ps, and the B1 ECO repairs them with the case analysis lifted.
 
+Fresh clone
+-----------
+
+A fresh clone of ``32affd7``, with the routed repair's unused hold cell switch taken out of ``tools/post_route.tcl``, was built from an empty folder with an empty home: ``make final views`` for each partition and ``make final`` for the top, in about 30 minutes on 8 threads. Every level's final DEF and netlist and the partitions' views are equal byte for byte to the signed-off ones. The GDS files differ only in their time stamps.
+
 Not done
 --------
 
-The pack's M5 straps were not given a closer M7 strap of their own.
+The pack's M5 straps were not given a closer M7 strap of their own. ``make signoff`` was not run as one command.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the figures of the recorded whole runs of run 11. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the figures of the recorded whole runs of the partitions in run 11 and of the top in run 13. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,21 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - +9.8 ps at FF (sign-off); flat +10.7 ps
      - 0 router violations, 0 judged DRC markers
      - 3,174 um2, 22,741 cells of its own
+   * - `13 <13-top-closure.rst>`_
+     - ``1ce87bc``
+     - ``rbs_top``
+     - rebuilt three times, whole sign-off: SIGNOFF PASS
+     - +15.5 / +742.2 ps (sign-off); flat +18.1 ps
+     - 0
+     - +9.7 ps at FF (sign-off); flat +10.1 ps
+     - 0 router violations, 0 judged DRC markers
+     - 3,371 um2, 21,432 cells of its own
+   * - `14 <14-b1-eco.rst>`_
+     - ``b4cb13b``, ``a5334af``
+     - B1, every level
+     - ECO, every target met (the top at the third attempt)
+     - flow: slice +25.9, pack +5.2, top +14.6 ps
+     - 0
+     - flow, 10 ps uncertainty: +12.7, +7.2, +4.7 ps at FF
+     - worst slew: 75.9, 75.2, 80.0 ps (flow)
+     - cells changed: 0.06%, 0.64%, 0.30%

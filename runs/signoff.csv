@@ -27,3 +27,17 @@ rbs_slice,setup_slack_ns,0.02532
 rbs_slice,synth_cells,17290
 rbs_slice,timed_endpoints,21484
 rbs_slice,wire_length_um,170299
+rbs_top,bench_drain_cycles,1023
+rbs_top,cell_area_um2,3370.59
+rbs_top,core_area_um2,96379.8
+rbs_top,die_area_um2,97167
+rbs_top,excepted_endpoints,32
+rbs_top,exceptions,16
+rbs_top,hold_slack_ns,0.009692
+rbs_top,max_delays_ns,0.938
+rbs_top,period_ns,0.938
+rbs_top,power_mw,207.353
+rbs_top,setup_slack_ns,0.015548
+rbs_top,synth_cells,6724
+rbs_top,timed_endpoints,16434
+rbs_top,wire_length_um,447185
