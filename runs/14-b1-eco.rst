@@ -85,11 +85,21 @@ The top took three attempts:
      - 1 pin over 81 ps after 6 rounds: ``load_slew12013/A`` at 93.5 ps, at the end of 98 um across the pack from a BUFx16f (``wire7841``) that repair did not size
    * - 3
      - give the driver of every hop still over the bound the strongest buffer of its Vt
-     - four drivers sized to BUFx24, every target met in one round
+     - four drivers sized to BUFx24, every target met in one round; the sign-off then read two pins over 85 ps (below)
+   * - 4
+     - repair to 72 ps and judge at 78 ps, to leave room for the gap between the flow's extraction and the sign-off's
+     - 4 pins over 78 ps after 6 rounds, untouched hops across partitions at 78 to 80 ps whose drivers are already BUFx24; not kept
 
 The wide rule failed where a hop crosses the pack: it found no room on M7 there and took 186 pieces of M6 between the pack's supply straps, where the A0 hop had one M7 segment. A hop across a partition has no room for a buffer, so its driver's size is the only remedy.
+
+The B1 top of attempt 3 in the sign-off (``--only slack,electrical,clocks,frozen,equiv,placement,routing,ir``)::
+
+  PASS frozen, equiv, rtl, placement, routing, ir, slack, clocks
+  FAIL electrical: slew/func/SS: 2 pins over; worst load_slew5858/A 0.0888 ns (at most 0.085), load_slew5941/A 0.0856 ns
+
+Both pins end 87 to 89 um hops from the north channel across slice 0, each driven by a BUFx6f that the ECO did not touch, on nets whose wires are unchanged. Their drivers' input slew grew, because the ECO changed the stage ahead of them, and the ECO timed that stage on the flow's extraction, which reads less than the sign-off's. B1 of the top therefore stays open. Sizing those two BUFx6f drivers, or repairing the changed stages to the sign-off's parasitics by extracting them with its rules, is the next step.
 
 Not done
 --------
 
-The B1 levels had no whole sign-off run when this record was written. The partitions' B1 layouts passed ``signoff run ... --only slack,electrical,drc`` and ``--only frozen,placement,routing,clocks`` in the ECO's development runs, with the pack's worst slew at 84.7 ps against 85 ps. The top's B1 own checks (``eco-check``, ``layout-check-b1``, ``flat-timing-b1``) were not run.
+The B1 levels had no whole sign-off run when this record was written. The partitions' B1 layouts passed ``signoff run ... --only slack,electrical,drc`` and ``--only frozen,placement,routing,clocks`` in the ECO's development runs, with the pack's worst slew at 84.7 ps against 85 ps. The top's B1 own checks (``eco-check``, ``layout-check-b1``, ``flat-timing-b1``) were not run, and neither were its DRC, LVS and power checks.

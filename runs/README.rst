@@ -180,9 +180,9 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
    * - `14 <14-b1-eco.rst>`_
      - ``b4cb13b``, ``a5334af``
      - B1, every level
-     - ECO, every target met (the top at the third attempt)
+     - ECO: partitions met; the top met its own bound but not the sign-off's 85 ps
      - flow: slice +25.9, pack +5.2, top +14.6 ps
      - 0
      - flow, 10 ps uncertainty: +12.7, +7.2, +4.7 ps at FF
-     - worst slew: 75.9, 75.2, 80.0 ps (flow)
+     - worst slew: 75.9, 75.2, 80.0 ps (flow); top 88.8 ps (sign-off)
      - cells changed: 0.06%, 0.64%, 0.30%
