@@ -99,7 +99,16 @@ The B1 top of attempt 3 in the sign-off (``--only slack,electrical,clocks,frozen
 
 Both pins end 87 to 89 um hops from the north channel across slice 0, each driven by a BUFx6f that the ECO did not touch, on nets whose wires are unchanged. Their drivers' input slew grew, because the ECO changed the stage ahead of them, and the ECO timed that stage on the flow's extraction, which reads less than the sign-off's. B1 of the top therefore stays open. Sizing those two BUFx6f drivers, or repairing the changed stages to the sign-off's parasitics by extracting them with its rules, is the next step.
 
+Sign-off of B1
+--------------
+
+Whole runs, one at a time after the top's A0 run, in the fresh clone at ``b4cb13b``, each with ``--record``::
+
+  SIGNOFF PASS rbs_slice_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The slice's B1 run holds setup at +23.6 ps at SS and hold at +10.1 ps at FF with 10 ps of uncertainty, and its ``frozen`` check finds ports, pins, pin order, outline, clock tree and logic as in A0. ``make eco-check`` passes at every level, the top included, and ``make layout-check-b1`` at the slice and the pack. ``make flat-timing-b1`` on the B1 netlists of every level passes its 90 checks: setup +18.8 ps at SS, +150.2 ps at TT and +216.2 ps at FF, hold +26.0, +15.5 and +5.1 ps with 10 ps of uncertainty, in both modes.
+
 Not done
 --------
 
-The B1 levels had no whole sign-off run when this record was written. The partitions' B1 layouts passed ``signoff run ... --only slack,electrical,drc`` and ``--only frozen,placement,routing,clocks`` in the ECO's development runs, with the pack's worst slew at 84.7 ps against 85 ps. The top's B1 own checks (``eco-check``, ``layout-check-b1``, ``flat-timing-b1``) were not run, and neither were its DRC, LVS and power checks.
+The pack's and the top's B1 levels had no whole sign-off run when the first version of this record was written. The partitions' B1 layouts passed ``signoff run ... --only slack,electrical,drc`` and ``--only frozen,placement,routing,clocks`` in the ECO's development runs, with the pack's worst slew at 84.7 ps against 85 ps. The top's B1 own checks (``eco-check``, ``layout-check-b1``, ``flat-timing-b1``) were not run, and neither were its DRC, LVS and power checks.
