@@ -280,4 +280,4 @@ Revision B1 raises the hold uncertainty from 5 ps to 10 ps and lowers the data t
 
 The B1 constraints are those of A0 with ``constraints/b1_hold.sdc`` read after them in each mode. The B1 files come from ``build/<level>_b1/``, whose wires the ECO extracts at each corner, and ``make handoff-b1`` fails until they are all there. ``make LEVEL=<level> pin-order-check`` also holds the B1 layout to the pin order files once it exists.
 
-B1 needs no hold buffer at any level, since every A0 endpoint keeps at least 4.7 ps of hold slack at FF with 10 ps of uncertainty. Its ECO repairs slew to 75 ps: it adds 3 and resizes 12 cells in the slice, adds 194 and resizes 138 in the pack, and moves none by more than 3.4 um (run 14). The top's ECO adds 43 and resizes 21 cells, four of them drivers of hops across the pack sized to the strongest buffer. The sign-off still reads two of the top's B1 data pins over 85 ps (88.8 ps at most), so B1 is not signed off and its figures are not given here.
+B1 needs no hold buffer at any level, since every A0 endpoint keeps at least 4.7 ps of hold slack at FF with 10 ps of uncertainty. Its ECO repairs slew to 75 ps: it adds 3 and resizes 12 cells in the slice, adds 194 and resizes 138 in the pack, and moves none by more than 3.4 um (run 14). The top's ECO adds 43 and resizes 21 cells, four of them drivers of hops across the pack sized to the strongest buffer. The B1 slice and pack give SIGNOFF PASS (run 14). The sign-off still reads two of the top's B1 data pins over 85 ps (88.8 ps at most), so B1 of the top is not signed off and its figures are not given here.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the figures of the recorded whole runs of the partitions in run 11 and of the top in run 13. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the figures of the recorded whole runs: the partitions of A0 in run 11, the top of A0 in run 13 and the partitions of B1 in run 14. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +180,7 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
    * - `14 <14-b1-eco.rst>`_
      - ``b4cb13b``, ``a5334af``
      - B1, every level
-     - ECO: partitions met; the top met its own bound but not the sign-off's 85 ps
+     - ECO and whole sign-off: slice and pack SIGNOFF PASS; the top met its own bound but not the sign-off's 85 ps
      - flow: slice +25.9, pack +5.2, top +14.6 ps
      - 0
      - flow, 10 ps uncertainty: +12.7, +7.2, +4.7 ps at FF

@@ -41,3 +41,31 @@ rbs_top,setup_slack_ns,0.015548
 rbs_top,synth_cells,6724
 rbs_top,timed_endpoints,16434
 rbs_top,wire_length_um,447185
+rbs_pack_b1,bench_drain_cycles,1023
+rbs_pack_b1,cell_area_um2,7486.44
+rbs_pack_b1,core_area_um2,18071.7
+rbs_pack_b1,die_area_um2,18430
+rbs_pack_b1,excepted_endpoints,16
+rbs_pack_b1,exceptions,20
+rbs_pack_b1,hold_slack_ns,0.005111
+rbs_pack_b1,max_delays_ns,0.938
+rbs_pack_b1,period_ns,0.938
+rbs_pack_b1,power_mw,35.1437
+rbs_pack_b1,setup_slack_ns,0.006082
+rbs_pack_b1,synth_cells,35457
+rbs_pack_b1,timed_endpoints,40426
+rbs_pack_b1,wire_length_um,423528
+rbs_slice_b1,bench_drain_cycles,1023
+rbs_slice_b1,cell_area_um2,3815.24
+rbs_slice_b1,core_area_um2,14061.5
+rbs_slice_b1,die_area_um2,14356
+rbs_slice_b1,excepted_endpoints,4
+rbs_slice_b1,exceptions,8
+rbs_slice_b1,hold_slack_ns,0.010131
+rbs_slice_b1,max_delays_ns,0.938
+rbs_slice_b1,period_ns,0.938
+rbs_slice_b1,power_mw,42.0881
+rbs_slice_b1,setup_slack_ns,0.023595
+rbs_slice_b1,synth_cells,17290
+rbs_slice_b1,timed_endpoints,21484
+rbs_slice_b1,wire_length_um,170310

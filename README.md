@@ -6,7 +6,7 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 11, which are still the final ones.
 
-**Status: revision A0 is signed off at every level; revision B1 is not.** A0: the slice and the pack give SIGNOFF PASS in their whole runs of run 11, and the top gives SIGNOFF PASS in its whole run of run 13 (commit `1ce87bc`), with every own check passing. B1: the ECO meets its own targets at every level (run 14), the top's at the third of four attempts, but the sign-off reads two of the top's data pins over 85 ps (88.8 ps and 85.6 ps), so B1 is not signed off. The partitions' whole B1 runs are recorded below. The RTL is frozen at `fc04857`. Release 1.0 is not declared.
+**Status: revision A0 is signed off at every level; revision B1 is signed off in the partitions, not at the top.** A0: the slice and the pack give SIGNOFF PASS in their whole runs of run 11, and the top gives SIGNOFF PASS in its whole run of run 13 (commit `1ce87bc`), with every own check passing. B1: the ECO meets its own targets at every level (run 14). The B1 slice and pack give SIGNOFF PASS in whole runs. At the top the sign-off reads two data pins over 85 ps (88.8 ps and 85.6 ps) after the fourth ECO attempt, so B1 of the top is not signed off. The RTL is frozen at `fc04857`. Release 1.0 is not declared.
 
 ## Targets and results
 
@@ -14,11 +14,11 @@ Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty
 
 | Target | Limit | A0 | B1 | Runs |
 |---|---|---|---|---|
-| Clock | 938 ps (1,066 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +15.5 ps; flat +18.1 ps | flow: slice +25.9 ps, pack +5.2 ps, top +14.6 ps | 11, 13, 14 |
-| Hold | A0 5 ps, B1 10 ps of uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.7 ps; flat +10.1 ps | flow: slice +12.7 ps, pack +7.2 ps, top +4.7 ps; no hold buffer needed | 11, 13, 14 |
-| Data transition | A0 110 ps, B1 85 ps | every level passes; top worst 96.6 ps | flow: slice 75.9 ps, pack 75.2 ps (sign-off 84.7 ps); **top: sign-off 88.8 ps (open)** | 11, 13, 14 |
+| Clock | 938 ps (1,066 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +15.5 ps; flat +18.1 ps | slice +23.6 ps, pack +6.1 ps; top +14.6 ps (flow); flat +18.8 ps | 11, 13, 14 |
+| Hold | A0 5 ps, B1 10 ps of uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.7 ps; flat +10.1 ps | slice +10.1 ps, pack +5.1 ps; top +4.7 ps (flow); flat +5.1 ps; no hold buffer needed | 11, 13, 14 |
+| Data transition | A0 110 ps, B1 85 ps | every level passes; top worst 96.6 ps | slice 74.9 ps, pack 84.7 ps; **top 88.8 ps (open)** | 11, 13, 14 |
 | Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 49.9 ps, pack 45.7 ps, top 54.5 ps | slice 50.1 ps, pack 45.9 ps; top not measured | 11, 13, 14 |
-| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | grid unchanged; not run | 11, 13 |
+| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | slice 0.74%, pack 0.34%; top grid unchanged | 11, 13, 14 |
 | Hold buffers | under 10% of cell area | slice 2.1%, pack 2.3%, top 4.82% | slice 2.09%, pack 2.29%; the top's ECO adds none | 11, 13, 14 |
 | SLVT share | at most 32% of cells | 0% at every level | 0% | 11, 13, 14 |
 | Cells changed by the ECO | at most 3% of A0's, none moved over 5 um | | slice 0.06% (0.05 um), pack 0.64% (3.40 um), top 0.30% (0.16 um) | 14 |
@@ -29,7 +29,7 @@ Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty
 | Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,432 in the final layout | 21,475 | 13, 14 |
 | Die | 210 x 462.7 um, fixed at RTL freeze | 210 x 462.7 um | the same | 13 |
 | Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | the same | 04 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **not signed off**: the top fails electrical in a partial run | 11, 13, 14 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice and pack; **top open**, it fails electrical in a partial run | 11, 13, 14 |
 
 Static drop per rail, the top's share at each partition's supply pins with that partition's own drop added:
 
@@ -87,7 +87,8 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 ## Open items
 
 - B1 of the top fails the sign-off's slew limit at two pins, `load_slew5858/A` (88.8 ps) and `load_slew5941/A` (85.6 ps), the ends of two hops across slice 0 whose untouched drivers took a slower input edge from the ECO's changes (run 14, four attempts). It is listed in `signoff/pending`. Its own B1 checks and a whole run were not made.
-- The pack's worst B1 slew reads 84.7 ps in the sign-off against 85 ps.
+- The pack's worst B1 slew reads 84.7 ps in the sign-off against 85 ps, so B1 leaves it almost no margin.
+- Release 1.0 is not declared, since B1 of the top is not signed off.
 - `make signoff` has not been run as one command; see above.
 - Mutant survivors, all in the slice and within the bars: the corner-turn's running flag, equivalent because no row is queued between a drain's last record and the next `cap_drain`; a lane's row request when the lane is stopped, where a pair completed within a few cycles of the stop may or may not be written; and the reset of a lane's capture-list valid bits, which are read only after `cap_start` has cleared them. The reset gating of the pack's capture outputs is not in the current draw, and the bench cannot assert it, because the sign-off bench may not reach inside the design and every partition takes the same reset.
 - The SRAM timing views are typical only, so every path through an SRAM is an estimate with a 10% derate.
