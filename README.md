@@ -6,7 +6,7 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 11, which are still the final ones.
 
-**Status: revision A0 is signed off at every level; revision B1 is signed off in the partitions, not at the top.** A0: the slice and the pack give SIGNOFF PASS in their whole runs of run 11, and the top gives SIGNOFF PASS in its whole run of run 13 (commit `1ce87bc`), with every own check passing. B1: the ECO meets its own targets at every level (run 14). The B1 slice and pack give SIGNOFF PASS in whole runs. At the top the sign-off reads two data pins over 85 ps (88.8 ps and 85.6 ps) after the fourth ECO attempt, so B1 of the top is not signed off. The RTL is frozen at `fc04857`. Release 1.0 is not declared.
+**Status: revision A0 is signed off at every level; revision B1 is signed off in the partitions, not at the top.** A0: the slice and the pack give SIGNOFF PASS in their whole runs of run 11, and the top gives SIGNOFF PASS in its whole run of run 13 (commit `1ce87bc`), with every own check passing. B1: the ECO meets its own targets at every level (run 14). The B1 slice and pack give SIGNOFF PASS in whole runs. At the top the sign-off reads two data pins over 85 ps (88.8 ps and 85.6 ps) after four ECO attempts, so B1 of the top is not signed off. The RTL is frozen at `fc04857`. Release 1.0 is not declared.
 
 ## Targets and results
 
