@@ -10,7 +10,7 @@ The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 with 10 ps. The run records are in `runs/`; their commits are in `runs/README.rst`.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 with 10 ps. The runs and their commits: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the B1 ECO of `b4cb13b` (partitions) and `a5334af` (top), whose partitions' whole runs were made on `b4cb13b`. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
 | Target | Limit | A0 | B1 | Runs |
 |---|---|---|---|---|
@@ -86,7 +86,7 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 
 ## Open items
 
-- B1 of the top fails the sign-off's slew limit at two pins, `load_slew5858/A` (88.8 ps) and `load_slew5941/A` (85.6 ps), the ends of two hops across slice 0 whose untouched drivers took a slower input edge from the ECO's changes (run 14, four attempts). It is listed in `signoff/pending`. Its own B1 checks and a whole run were not made.
+- B1 of the top (the one row of `signoff/pending`) fails the sign-off's slew limit at two pins, `load_slew5858/A` (88.8 ps) and `load_slew5941/A` (85.6 ps), the ends of two hops across slice 0 whose untouched drivers took a slower input edge from the ECO's changes (run 14, four attempts). It is listed in `signoff/pending`. Its own B1 checks and a whole run were not made.
 - The pack's worst B1 slew reads 84.7 ps in the sign-off against 85 ps, so B1 leaves it almost no margin.
 - Release 1.0 is not declared, since B1 of the top is not signed off.
 - `make signoff` has not been run as one command; see above.
