@@ -68,6 +68,7 @@ $(RESULTS)/6_final.odb: $(OUT)/final.def
 ECO_SETTINGS = $(ECO_DATA_TRANSITION) $(ECO_DATA_BOUND) $(ECO_HOLD_MARGIN) $(ECO_HOLD_REPAIR_UNCERTAINTY) \
   $(ECO_SETUP_MARGIN) $(ECO_LONG_NET) $(ECO_MAX_DISPLACEMENT) $(ECO_MAX_CHANGE_PCT) $(ECO_ROUNDS) $(ECO_THREADS)
 ECO_INPUTS = $(ECO_BASE) $(ROOT)/eco/$(LEVEL).tcl $(ROOT)/eco/eco_common.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+  $(if $(filter rbs_top,$(LEVEL)),$(ROOT)/eco/top_extract.tcl) \
   $(ECO_OVERLAY_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk $(ROOT)/flow/scripts/gds_pins.py \
   $(ROOT)/tools/tools.mk $(ECO_PARTITION_FILES) \
   $(if $(ECO_PARASITICS),$(foreach corner,$(VIEW_CORNERS),$(ECO_PARASITICS)/$(corner).spef))

@@ -15,8 +15,67 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 eco_extract {}
 eco_read_signoff_parasitics
-set touched [dict create]
-set figures [eco_timing before]
+# time the routed rounds on the extraction that sign-off uses
+# The router's own extraction splits a long wire into pieces of 50 ohms and spreads
+# its capacitance along them. Sign-off's, by OpenROAD on the routed DEF, keeps each
+# wire shape as one piece, with its capacitance at the piece's ends, and read up to
+# 1.4 times the router's slew on the hops across the partitions. Sign-off's A0 parasitics
+# serve only while no wire moves: the rerouted nets took the tracks beside
+# untouched hops across slice 0, whose capacitance rose from 13 to 23 fF, and whose
+# ends sign-off read at 88.8 ps. So after each round the whole layout is written
+# out and extracted by OpenROAD, and every net is timed on that.
+proc top_extract {} {
+  set def $::eco_results/eco_round.def
+  set spef $::eco_results/eco_round.spef
+  write_def $def
+  set ::env(TOP_EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set ::env(TOP_EXTRACT_DEF) $def
+  set ::env(TOP_EXTRACT_SPEF) $spef
+  exec openroad -no_splash -no_init -threads 1 -exit $::top_extract_script >& $::eco_results/eco_round_extract.log
+  foreach corner $::eco_corners {
+    read_spef -corner $corner $spef
+  }
+  file delete $def $spef
+  set ::top_bound $::top_extracted_bound
+}
+
+# data pins over the bound
+# On the A0 layout the bound is ECO_DATA_BOUND, on sign-off's own parasitics. Once
+# the rounds are timed on OpenROAD's extraction of the routed DEF, it is lower:
+# on the routed B1 top, sign-off read up to 1.09 times that extraction's slew on
+# the pins over 70 ps, through its own via resistances.
+proc top_slew_over {} {
+  set over {}
+  foreach pin [eco_data_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::top_bound} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  return $over
+}
+
+# judge a round: eco_met on timing, and the data slew against the bound in use
+proc top_met {figures over} {
+  expr {[eco_met [dict replace $figures slew 0.0]] && [llength $over] == 0}
+}
+
+proc top_timing {label} {
+  set figures [eco_timing $label]
+  eco_lift_controls
+  set over [top_slew_over]
+  eco_log [format "%s: %d data pins over %.0f ps" $label [llength $over] $::top_bound]
+  foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
+    eco_log [format "  %-72s slew %6.1f" {*}$entry]
+  }
+  eco_read_mode func
+  return [list $figures $over]
+}
+
+set top_extract_script [file join [file dirname [info script]] top_extract.tcl]
+set top_bound $::env(ECO_DATA_BOUND)
+set top_extracted_bound 77.0
+lassign [top_timing before] figures over
 set a0_cells [lindex [eco_snapshot] 0]
 set a0_clock_wires [eco_clock_wires]
 
@@ -25,7 +84,7 @@ set a0_clock_wires [eco_clock_wires]
 # round is timed on extracted wires and the next one repairs what it broke.
 create_ndr -name eco_wide -width *2 -spacing *2
 set rounds 0
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![eco_met $figures]} {incr round} {
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![top_met $figures $over]} {incr round} {
   eco_log "round $round"
   set rounds $round
 
@@ -49,7 +108,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![eco_met $figures]} {incr ro
   # A hop across a partition has no room for a buffer, and repair left the BUFx16f
   # that drives 98 um across the pack at 93.5 ps. Such a driver takes the
   # strongest buffer of its Vt.
-  foreach entry [lindex [eco_worst_slew] 2] {
+  foreach entry [top_slew_over] {
     set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $entry 0]]]
     if {$net eq ""} {
       continue
@@ -122,23 +181,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![eco_met $figures]} {incr ro
   }
 
   # route the changes
-  foreach name [eco_route $cells $nets $wires] {
-    dict set touched $name 1
-  }
-  eco_extract [dict keys $touched]
-  set figures [eco_timing "round $round"]
+  eco_route $cells $nets $wires
+  top_extract
+  lassign [top_timing "round $round"] figures over
 }
 
 # fill the rows and connect the supplies
 if {$rounds > 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
-  eco_extract [dict keys $touched]
+  top_extract
+  # the router's own extraction of the final layout, for the SPEF files of B1
+  eco_extract {}
 }
 
 # report and write B1
-set figures [eco_timing after]
-if {![eco_met $figures]} {
+lassign [top_timing after] figures over
+if {![top_met $figures $over]} {
   eco_fail "timing or slew targets missed after $::env(ECO_ROUNDS) rounds"
 }
 eco_changes $a0_cells $a0_clock_wires
