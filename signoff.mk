@@ -5,6 +5,8 @@
 # layout, the partitions first and the top on the parasitics of its own A0 run, and
 # signed off the same way. The project's own checks of both revisions follow. A
 # failure of one step does not stop the others, and any failure fails the target.
+# A level that has no figures in runs/signoff.csv yet is run with --record, which
+# writes them there, for the next runs to be compared with, and to be committed.
 SIGNOFF_RUN_THREADS := 4
 OWN_CHECKS_PER_LEVEL := layout-check scan-shift pin-order-check
 OWN_CHECKS := flat-timing reset-x
@@ -20,7 +22,8 @@ signoff:
 	@status=0; \
 	for level in $(LEVELS); do \
 	  echo "signoff: whole run of $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_THREADS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_THREADS) --out $(SIGNOFF_OUT)/$$level \
+	    $$(grep -q "^$$level," runs/signoff.csv || echo --record) || status=1; \
 	done; \
 	for level in $(PARTITIONS); do \
 	  $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level eco eco-views || status=1; \
@@ -28,7 +31,8 @@ signoff:
 	$(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=rbs_top eco ECO_PARASITICS=$(SIGNOFF_OUT)/rbs_top/parasitics || status=1; \
 	for level in $(LEVELS); do \
 	  echo "signoff: whole run of $${level}_b1"; \
-	  signoff run signoff/$${level}_b1.toml -j $(SIGNOFF_RUN_THREADS) --out $(SIGNOFF_OUT)/$${level}_b1 || status=1; \
+	  signoff run signoff/$${level}_b1.toml -j $(SIGNOFF_RUN_THREADS) --out $(SIGNOFF_OUT)/$${level}_b1 \
+	    $$(grep -q "^$${level}_b1," runs/signoff.csv || echo --record) || status=1; \
 	done; \
 	for level in $(LEVELS); do \
 	  for check in $(OWN_CHECKS_PER_LEVEL) $(B1_CHECKS_PER_LEVEL); do \
