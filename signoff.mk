@@ -5,9 +5,11 @@
 # layout, the partitions first and the top on the parasitics of its own A0 run, and
 # signed off the same way. The project's own checks of both revisions follow. A
 # failure of one step does not stop the others, and any failure fails the target.
-# A level that has no figures in runs/signoff.csv yet is run with --record, which
-# writes them there, for the next runs to be compared with, and to be committed.
-SIGNOFF_RUN_THREADS := 4
+# Each configuration is run with --release: every check, nothing open, and the
+# figures compared with runs/signoff.csv. A level's first figures are recorded in a
+# run of its own (signoff run ... --record) and committed, since a release run
+# cannot record.
+SIGNOFF_RUN_THREADS := 8
 OWN_CHECKS_PER_LEVEL := layout-check scan-shift pin-order-check
 OWN_CHECKS := flat-timing reset-x
 B1_CHECKS_PER_LEVEL := eco-check layout-check-b1
@@ -22,8 +24,7 @@ signoff:
 	@status=0; \
 	for level in $(LEVELS); do \
 	  echo "signoff: whole run of $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_THREADS) --out $(SIGNOFF_OUT)/$$level \
-	    $$(grep -q "^$$level," runs/signoff.csv || echo --record) || status=1; \
+	  signoff run signoff/$$level.toml --release -j $(SIGNOFF_RUN_THREADS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	for level in $(PARTITIONS); do \
 	  $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level eco eco-views || status=1; \
@@ -31,8 +32,7 @@ signoff:
 	$(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=rbs_top eco ECO_PARASITICS=$(SIGNOFF_OUT)/rbs_top/parasitics || status=1; \
 	for level in $(LEVELS); do \
 	  echo "signoff: whole run of $${level}_b1"; \
-	  signoff run signoff/$${level}_b1.toml -j $(SIGNOFF_RUN_THREADS) --out $(SIGNOFF_OUT)/$${level}_b1 \
-	    $$(grep -q "^$${level}_b1," runs/signoff.csv || echo --record) || status=1; \
+	  signoff run signoff/$${level}_b1.toml --release -j $(SIGNOFF_RUN_THREADS) --out $(SIGNOFF_OUT)/$${level}_b1 || status=1; \
 	done; \
 	for level in $(LEVELS); do \
 	  for check in $(OWN_CHECKS_PER_LEVEL) $(B1_CHECKS_PER_LEVEL); do \
