@@ -3,7 +3,7 @@ Lislethread-RBS integration guide
 
 ``rbs_top`` is a hard block of 210 x 462.7 um on ASAP7. It holds four slices (``u_slice0`` to ``u_slice3``) and the pack (``u_pack``) as strips from north to south, with the pass-through stages in the north and south channels. You place it as one macro and clock it at 1,066 MHz. Its signal wires use M1 to M7, and its supply grid ends in straps on M9. The behaviour at the ports is in ``doc/interface.rst`` and ``doc/specification.rst``. This guide gives what you need to place, connect and time the block.
 
-Figures name the run that gave them (``runs/``). The partitions' figures come from run 11 and the top's from run 13, in which revision A0 of every level is signed off. Revision B1 is made by ECO (run 14) and is not signed off.
+Figures name the run that gave them (``runs/``). The partitions' A0 figures come from run 11 and the top's from run 13. Revision B1 is made by ECO (runs 14 and 15). Both revisions of every level are signed off in the release run of run 15.
 
 Hand-off files
 --------------
@@ -24,11 +24,13 @@ Hand-off files
    * - ``<level>.v``
      - routed netlist, without fill and tap cells
    * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - extracted wires, one file for each corner
+     - extracted wires, one file for each corner, by the flow's own extraction (see below)
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - constraints of the functional and the shift mode
 
 You instantiate ``rbs_top``. The partitions' files are only needed to time the whole design flat. You then link ``rbs_top.v`` with ``rbs_slice.v`` and ``rbs_pack.v``, and read each partition's wires for each of its instances (``u_slice0`` to ``u_slice3``, ``u_pack``).
+
+The SPEF files are the flow's extraction. On long wires it spreads the capacitance along the wire, and it read up to 1.4 times less slew than the sign-off's extraction at the ends of the top's hops across the partitions (run 15). The sign-off's own SPEF files of each level, made with the same rules, are in ``build/signoff/<level>/parasitics/`` and ``build/signoff/<level>_b1/parasitics/`` after ``make signoff``; time slew on those.
 
 The constraints source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so that file must be present where you read them.
 
@@ -280,4 +282,4 @@ Revision B1 raises the hold uncertainty from 5 ps to 10 ps and lowers the data t
 
 The B1 constraints are those of A0 with ``constraints/b1_hold.sdc`` read after them in each mode. The B1 files come from ``build/<level>_b1/``, whose wires the ECO extracts at each corner, and ``make handoff-b1`` fails until they are all there. ``make LEVEL=<level> pin-order-check`` also holds the B1 layout to the pin order files once it exists.
 
-B1 needs no hold buffer at any level, since every A0 endpoint keeps at least 4.7 ps of hold slack at FF with 10 ps of uncertainty. Its ECO repairs slew to 75 ps: it adds 3 and resizes 12 cells in the slice, adds 194 and resizes 138 in the pack, and moves none by more than 3.4 um (run 14). The top's ECO adds 43 and resizes 21 cells, four of them drivers of hops across the pack sized to the strongest buffer. The B1 slice and pack give SIGNOFF PASS (run 14). The sign-off still reads two of the top's B1 data pins over 85 ps (88.8 ps at most), so B1 of the top is not signed off and its figures are not given here.
+B1 needs no hold buffer at any level, since every A0 endpoint keeps at least 4.7 ps of hold slack at FF with 10 ps of uncertainty. Its ECO repairs slew to 75 ps: it adds 3 and resizes 12 cells in the slice, adds 194 and resizes 138 in the pack, and moves none by more than 3.4 um (run 14). The top's ECO adds 56 and resizes 30 cells (0.40%) and moves none by more than 1.08 um; four of the resized cells are drivers of hops across the pack given the strongest buffer (run 15). Every level of B1 gives SIGNOFF PASS. At the top, setup is +14.2 ps at SS and hold +4.7 ps at FF with 10 ps of uncertainty, and the worst data transition 80.1 ps (run 15).

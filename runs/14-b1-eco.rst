@@ -99,6 +99,8 @@ The B1 top of attempt 3 in the sign-off (``--only slack,electrical,clocks,frozen
 
 Both pins end 87 to 89 um hops from the north channel across slice 0, each driven by a BUFx6f that the ECO did not touch, on nets whose wires are unchanged. Their drivers' input slew grew, because the ECO changed the stage ahead of them, and the ECO timed that stage on the flow's extraction, which reads less than the sign-off's. B1 of the top therefore stays open. Sizing those two BUFx6f drivers, or repairing the changed stages to the sign-off's parasitics by extracting them with its rules, is the next step.
 
+Run 15 found this reading wrong: the drivers' input slew was as in A0, and rerouted nets beside those hops had raised their capacitance from 13 to 23 fF, which the ECO, timing them on the A0 parasitics, did not see.
+
 Sign-off of B1
 --------------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the figures of the recorded whole runs: the partitions of A0 in run 11, the top of A0 in run 13 and the partitions of B1 in run 14. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the partitions of A0 in run 11, the top of A0 in run 13, the partitions of B1 in run 14 and the top of B1 in run 15. The release run of run 15 compared every level's figures with them. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +186,12 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - flow, 10 ps uncertainty: +12.7, +7.2, +4.7 ps at FF
      - worst slew: 75.9, 75.2, 80.0 ps (flow); top 88.8 ps (sign-off)
      - cells changed: 0.06%, 0.64%, 0.30%
+   * - `15 <15-top-b1-and-release.rst>`_
+     - ``fe9d659``, ``7fc34c3``
+     - B1 top; then every level of both revisions
+     - ECO timed on OpenROAD's extraction; ``make signoff`` from a clean checkout: SIGNOFF PASS in a release run of all six configurations
+     - sign-off: top B1 +14.2 ps; flat B1 +18.3 ps
+     - 0
+     - sign-off, 10 ps uncertainty: top B1 +4.7 ps at FF; flat B1 +5.1 ps
+     - worst B1 slew at the top 80.1 ps (sign-off)
+     - top cells changed: 0.40%

@@ -6,30 +6,30 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 11, which are still the final ones.
 
-**Status: revision A0 is signed off at every level; revision B1 is signed off in the partitions, not at the top.** A0: the slice and the pack give SIGNOFF PASS in their whole runs of run 11, and the top gives SIGNOFF PASS in its whole run of run 13 (commit `1ce87bc`), with every own check passing. B1: the ECO meets its own targets at every level (run 14). The B1 slice and pack give SIGNOFF PASS in whole runs. At the top the sign-off reads two data pins over 85 ps (88.8 ps and 85.6 ps) after four ECO attempts, so B1 of the top is not signed off. The RTL is frozen at `fc04857`. Release 1.0 is not declared.
+**Status: release 1.0. Revisions A0 and B1 are signed off at every level.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. `signoff/pending` is empty. The RTL is frozen at `fc04857`.
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 with 10 ps. The runs and their commits: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the B1 ECO of `b4cb13b` (partitions) and `a5334af` (top), whose partitions' whole runs were made on `b4cb13b`. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 with 10 ps. The rows name the runs that first gave each figure, and the release run of run 15 (`make signoff` on a clean checkout of `7fc34c3`) rebuilt every layout equal byte for byte and found the recorded figures (slack, areas, power, wire length, cells) within its 2% record check: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the partitions' B1 ECO of `b4cb13b`; run 15, the top's B1 ECO of `fe9d659` and the release run. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
 | Target | Limit | A0 | B1 | Runs |
 |---|---|---|---|---|
-| Clock | 938 ps (1,066 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +15.5 ps; flat +18.1 ps | slice +23.6 ps, pack +6.1 ps; top +14.6 ps (flow); flat +18.8 ps | 11, 13, 14 |
-| Hold | A0 5 ps, B1 10 ps of uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.7 ps; flat +10.1 ps | slice +10.1 ps, pack +5.1 ps; top +4.7 ps (flow); flat +5.1 ps; no hold buffer needed | 11, 13, 14 |
-| Data transition | A0 110 ps, B1 85 ps | every level passes; top worst 96.6 ps | slice 74.9 ps, pack 84.7 ps; **top 88.8 ps (open)** | 11, 13, 14 |
-| Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 49.9 ps, pack 45.7 ps, top 54.5 ps | slice 50.1 ps, pack 45.9 ps; top not measured | 11, 13, 14 |
-| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | slice 0.74%, pack 0.34%; top grid unchanged | 11, 13, 14 |
-| Hold buffers | under 10% of cell area | slice 2.1%, pack 2.3%, top 4.82% | slice 2.09%, pack 2.29%; the top's ECO adds none | 11, 13, 14 |
-| SLVT share | at most 32% of cells | 0% at every level | 0% | 11, 13, 14 |
-| Cells changed by the ECO | at most 3% of A0's, none moved over 5 um | | slice 0.06% (0.05 um), pack 0.64% (3.40 um), top 0.30% (0.16 um) | 14 |
+| Clock | 938 ps (1,066 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +15.5 ps; flat +18.1 ps | slice +23.6 ps, pack +6.1 ps, top +14.2 ps; flat +18.3 ps | 11, 13, 14, 15 |
+| Hold | A0 5 ps, B1 10 ps of uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.7 ps; flat +10.1 ps | slice +10.1 ps, pack +5.1 ps, top +4.7 ps; flat +5.1 ps; no hold buffer needed | 11, 13, 14, 15 |
+| Data transition | A0 110 ps, B1 85 ps | every level passes; top worst 96.6 ps | slice 74.9 ps, pack 84.7 ps, top 80.1 ps | 11, 13, 14, 15 |
+| Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 49.9 ps, pack 45.7 ps, top 54.5 ps | slice 50.1 ps, pack 45.9 ps, top 54.5 ps | 11, 13, 14, 15 |
+| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | slice 0.74%, pack 0.34%, top 1.83% (VDD) and 1.71% (VSS) | 11, 13, 14, 15 |
+| Hold buffers | under 10% of cell area | slice 2.1%, pack 2.3%, top 4.82% | slice 2.09%, pack 2.29%, top 4.81%; the ECOs add none | 11, 13, 14, 15 |
+| SLVT share | at most 32% of cells | 0% at every level | 0% | 11, 13, 14, 15 |
+| Cells changed by the ECO | at most 3% of A0's, none moved over 5 um | | slice 0.06% (0.05 um), pack 0.64% (3.40 um), top 0.40% (1.08 um) | 14, 15 |
 | Drain of a half | at most 1,024 cycles | `drain_cycles 1023` | same RTL | 11, 13 |
 | Utilization, placed | slice 48%, pack 52% | 47.5%, 50.8% (final layout 45.2%, 53.76%) | placement unchanged | 05, 11 |
 | Slice cells | 21,000 planned (42,000 locked) | 17,290 at synthesis, 25,311 in the final layout | 25,314 | 11, 14 |
 | Pack cells | 19,000 planned (38,000 locked) | 35,457 at synthesis, 51,530 in the final layout | 51,724 | 11, 14 |
-| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,432 in the final layout | 21,475 | 13, 14 |
+| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,432 in the final layout | 21,488 | 13, 15 |
 | Die | 210 x 462.7 um, fixed at RTL freeze | 210 x 462.7 um | the same | 13 |
 | Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | the same | 04 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice and pack; **top open**, it fails electrical in a partial run | 11, 13, 14 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | 11, 13, 14, 15 |
 
 Static drop per rail, the top's share at each partition's supply pins with that partition's own drop added:
 
@@ -50,7 +50,7 @@ It places the slice and checks it (constraints that match nothing, unconstrained
 
     make signoff
 
-rebuilds every level of A0 to GDS, the partitions first and their views for the top, and runs a whole sign-off of each level in turn. It then makes B1 by ECO, the partitions first and the top on the parasitics of its A0 run, signs off each B1 level, and runs the project's own checks of both revisions. It has not been run as one command. Its steps were run one by one in runs 11, 13 and 14, and a fresh clone with an empty home rebuilt the A0 layouts of every level equal byte for byte to the signed-off ones (run 13). The three levels' flows took about 30 minutes together on 8 threads in that clone, an ECO takes 1 to 20 minutes, and a whole sign-off run 20 minutes for a partition and about 70 minutes for the top, most of it in DRC.
+rebuilds every level of A0 to GDS, the partitions first and their views for the top, and runs a release sign-off (`signoff run --release`) of each level in turn. It then makes B1 by ECO, the partitions first and the top on the parasitics of its A0 run, gives each B1 level a release sign-off, and runs the project's own checks of both revisions. It fails if any of them fails. On a fresh clone of `7fc34c3` with an empty home it passed as one command in 141 minutes (run 15): the three levels' flows took 9 minutes, the ECOs 6, the whole runs 10 to 15 minutes for a partition and 33 to 39 for the top, on 8 threads each. A release run compares the figures with `runs/signoff.csv` and cannot record, so a level's first figures are recorded by a run of its own with `--record`.
 
 | Target | What it checks |
 |---|---|
@@ -86,9 +86,10 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 
 ## Open items
 
-- B1 of the top (the one row of `signoff/pending`) fails the sign-off's slew limit at two pins, `load_slew5858/A` (88.8 ps) and `load_slew5941/A` (85.6 ps), the ends of two hops across slice 0 whose untouched drivers took a slower input edge from the ECO's changes (run 14, four attempts). It is listed in `signoff/pending`. Its own B1 checks and a whole run were not made.
+No target is open, and `signoff/pending` is empty. What remains weak:
+
 - The pack's worst B1 slew reads 84.7 ps in the sign-off against 85 ps, so B1 leaves it almost no margin.
-- Release 1.0 is not declared, since B1 of the top is not signed off.
-- `make signoff` has not been run as one command; see above.
+- The top's ECO judges its rounds on OpenROAD's extraction of its DEF against 77 ps, because the sign-off read up to 1.09 times that extraction's slew on the pins over 70 ps. That ratio was measured on one layout, that of run 14.
+- The hand-off SPEF files are the flow's own extraction, which reads up to 1.4 times less slew than the sign-off's on the top's long hops; the sign-off's SPEF files of each level are in `build/signoff/` after `make signoff` (see `doc/integration.rst`).
 - Mutant survivors, all in the slice and within the bars: the corner-turn's running flag, equivalent because no row is queued between a drain's last record and the next `cap_drain`; a lane's row request when the lane is stopped, where a pair completed within a few cycles of the stop may or may not be written; and the reset of a lane's capture-list valid bits, which are read only after `cap_start` has cleared them. The reset gating of the pack's capture outputs is not in the current draw, and the bench cannot assert it, because the sign-off bench may not reach inside the design and every partition takes the same reset.
 - The SRAM timing views are typical only, so every path through an SRAM is an estimate with a 10% derate.
