@@ -18,13 +18,16 @@ handoff_database = $(call handoff_source,$(1),$(2))/$(if $(filter A0,$(1)),resul
 handoff_views = $(if $(filter $(2),$(PARTITIONS)),$(addprefix $(call handoff_source,$(1),$(2))/views/$(2), \
   .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)))
 handoff_inputs = $(call handoff_database,$(1),$(2)) $(addprefix $(call handoff_source,$(1),$(2))/,final.gds final.v \
-  $(if $(filter B1,$(1)),$(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef),results/6_final.spef)) \
-  $(call handoff_views,$(1),$(2)) \
+  final.def) $(call handoff_views,$(1),$(2)) $(call handoff_lefs,$(1),$(2)) \
   $(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(2).$(mode).sdc) $(if $(filter B1,$(1)),$(HANDOFF_B1_HOLD_SDC))
 
-# extraction on the router, one session for all corners
-HANDOFF_EXTRACT = $(ROUTER_EXE) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit \
-  $(ROOT)/flow/scripts/extract_corners.tcl
+# extraction by OpenROAD from the final DEF, as the sign-off extracts, one session
+# for all corners
+# The cells, every SRAM and, at the top, the revision's partition abstracts.
+HANDOFF_MACRO_LEFS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+handoff_lefs = $(CELL_LEF_FILES) $(HANDOFF_MACRO_LEFS) $(if $(filter $(2),$(PARTITIONS)),, \
+  $(foreach partition,$(PARTITIONS),$(call handoff_source,$(1),$(partition))/views/$(partition).lef))
+HANDOFF_EXTRACT = openroad -threads 1 -no_init -no_splash -exit $(ROOT)/flow/scripts/extract_def.tcl
 
 # The top's views are written by the partitions' view script in the stock flow's setting,
 # but not through make views, which would first bring the top's layout up to date. The
@@ -44,22 +47,10 @@ endef
 # write the wires of one level at every corner
 define handoff_parasitics
 	@echo "handoff: $(1) $(2): extracting wires at $(HANDOFF_CORNERS)"
-	@EXTRACT_DB=$(call handoff_database,$(1),$(2)) EXTRACT_RULES=$(ROUTED_RC_RULES) \
-	  EXTRACT_CORNERS='$(HANDOFF_CORNERS)' EXTRACT_DIR=$(call handoff_out,$(1),$(2)) EXTRACT_NAME=$(2) \
-	  $(HANDOFF_EXTRACT) > $(call handoff_logs,$(1))/$(2)_extract.log 2>&1 || { \
+	@EXTRACT_DEF=$(call handoff_source,$(1),$(2))/final.def EXTRACT_LEFS='$(call handoff_lefs,$(1),$(2))' \
+	  EXTRACT_RULES=$(ROUTED_RC_RULES) EXTRACT_CORNERS='$(HANDOFF_CORNERS)' EXTRACT_DIR=$(call handoff_out,$(1),$(2)) \
+	  EXTRACT_NAME=$(2) $(HANDOFF_EXTRACT) > $(call handoff_logs,$(1))/$(2)_extract.log 2>&1 || { \
 	  tail -n 20 $(call handoff_logs,$(1))/$(2)_extract.log; false; }
-	@if cmp -s $(call handoff_out,$(1),$(2))/$(2)_SS.spef $(call handoff_source,$(1),$(2))/results/6_final.spef; then \
-	  echo "handoff: $(1) $(2): the wires are those of results/6_final.spef, byte for byte"; \
-	else \
-	  echo "handoff: $(1) $(2): note that the wires are not byte for byte those of results/6_final.spef"; \
-	fi
-
-endef
-
-define handoff_copy_parasitics
-	@echo "handoff: $(1) $(2): copying wires at $(HANDOFF_CORNERS)"
-	@$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_source,$(1),$(2))/final_$(corner).spef \
-	  $(call handoff_out,$(1),$(2))/$(2)_$(corner).spef &&) true
 
 endef
 
@@ -102,7 +93,7 @@ define handoff_level
 	@cp $(call handoff_source,$(1),$(2))/final.v $(call handoff_out,$(1),$(2))/$(2).v
 	@$(foreach mode,$(HANDOFF_MODES),cat $(ROOT)/constraints/$(2).$(mode).sdc \
 	  $(if $(filter B1,$(1)),$(HANDOFF_B1_HOLD_SDC)) > $(call handoff_out,$(1),$(2))/$(2).$(mode).sdc &&) true
-	$(if $(filter A0,$(1)),$(call handoff_parasitics,$(1),$(2)),$(call handoff_copy_parasitics,$(1),$(2)))
+	$(call handoff_parasitics,$(1),$(2))
 	$(if $(filter $(2),$(PARTITIONS)),$(call handoff_partition_views,$(1),$(2)),$(call handoff_top_views,$(1)))
 	@cd $(call handoff_out,$(1),$(2)) && sha256sum $(2)* > SHA256SUMS
 	@cd $(call handoff_out,$(1),$(2)) && echo "handoff: $(1) $(2):" $$(ls $(2)*)

@@ -24,13 +24,13 @@ Hand-off files
    * - ``<level>.v``
      - routed netlist, without fill and tap cells
    * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - extracted wires, one file for each corner, by the flow's own extraction (see below)
+     - extracted wires, one file for each corner, by OpenROAD from the final DEF (see below)
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - constraints of the functional and the shift mode
 
 You instantiate ``rbs_top``. The partitions' files are only needed to time the whole design flat. You then link ``rbs_top.v`` with ``rbs_slice.v`` and ``rbs_pack.v``, and read each partition's wires for each of its instances (``u_slice0`` to ``u_slice3``, ``u_pack``).
 
-The SPEF files are the flow's extraction. On long wires it spreads the capacitance along the wire, and it read up to 1.4 times less slew than the sign-off's extraction at the ends of the top's hops across the partitions (run 15). The sign-off's own SPEF files of each level, made with the same rules, are in ``build/signoff/<level>/parasitics/`` and ``build/signoff/<level>_b1/parasitics/`` after ``make signoff``; time slew on those.
+The SPEF files are extracted by OpenROAD from each level's final DEF with the platform's rules, as the sign-off extracts. On the B1 top they gave slews within 1.18 of the sign-off's on every pin over 65 ps (median 1.007), the rest being the via resistances that the sign-off sets. The flow's own extraction, which the layout stages and the ECOs use, read up to 1.4 times less slew than the sign-off's at the ends of the top's hops across the partitions (run 15), so it is not handed off. The sign-off's own SPEF files of each level are in ``build/signoff/<level>/parasitics/`` and ``build/signoff/<level>_b1/parasitics/`` after ``make signoff``.
 
 The constraints source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so that file must be present where you read them.
 
@@ -280,6 +280,6 @@ Revision B1
 
 Revision B1 raises the hold uncertainty from 5 ps to 10 ps and lowers the data transition limit from 110 ps to 85 ps. Every other figure is that of A0. B1 is made by ECO on the routed A0 layouts only. It adds buffers and resizes cells in place, moves no cell by more than 5 um, and keeps the pins and their order, the SRAMs, the power grid, the clock trees and the outline of A0. You can therefore place B1 in the place of A0 with the same LEF outline, pins and supply straps.
 
-The B1 constraints are those of A0 with ``constraints/b1_hold.sdc`` read after them in each mode. The B1 files come from ``build/<level>_b1/``, whose wires the ECO extracts at each corner, and ``make handoff-b1`` fails until they are all there. ``make LEVEL=<level> pin-order-check`` also holds the B1 layout to the pin order files once it exists.
+The B1 constraints are those of A0 with ``constraints/b1_hold.sdc`` read after them in each mode. The B1 files come from ``build/<level>_b1/``, and ``make handoff-b1`` fails until they are all there. ``make LEVEL=<level> pin-order-check`` also holds the B1 layout to the pin order files once it exists.
 
 B1 needs no hold buffer at any level, since every A0 endpoint keeps at least 4.7 ps of hold slack at FF with 10 ps of uncertainty. Its ECO repairs slew to 75 ps: it adds 3 and resizes 12 cells in the slice, adds 194 and resizes 138 in the pack, and moves none by more than 3.4 um (run 14). The top's ECO adds 56 and resizes 30 cells (0.40%) and moves none by more than 1.08 um; four of the resized cells are drivers of hops across the pack given the strongest buffer (run 15). Every level of B1 gives SIGNOFF PASS. At the top, setup is +14.2 ps at SS and hold +4.7 ps at FF with 10 ps of uncertainty, and the worst data transition 80.1 ps (run 15).

@@ -90,6 +90,6 @@ No target is open, and `signoff/pending` is empty. What remains weak:
 
 - The pack's worst B1 slew reads 84.7 ps in the sign-off against 85 ps, so B1 leaves it almost no margin.
 - The top's ECO judges its rounds on OpenROAD's extraction of its DEF against 77 ps, because the sign-off read up to 1.09 times that extraction's slew on the pins over 70 ps. That ratio was measured on one layout, that of run 14.
-- The hand-off SPEF files are the flow's own extraction, which reads up to 1.4 times less slew than the sign-off's on the top's long hops; the sign-off's SPEF files of each level are in `build/signoff/` after `make signoff` (see `doc/integration.rst`).
+- The hand-off SPEF files are extracted by OpenROAD from the final DEF, and on the B1 top the sign-off read up to 1.18 times their slew (median 1.007), since it sets its own via resistances. The sign-off's SPEF files of each level are in `build/signoff/` after `make signoff` (see `doc/integration.rst`).
 - Mutant survivors, all in the slice and within the bars: the corner-turn's running flag, equivalent because no row is queued between a drain's last record and the next `cap_drain`; a lane's row request when the lane is stopped, where a pair completed within a few cycles of the stop may or may not be written; and the reset of a lane's capture-list valid bits, which are read only after `cap_start` has cleared them. The reset gating of the pack's capture outputs is not in the current draw, and the bench cannot assert it, because the sign-off bench may not reach inside the design and every partition takes the same reset.
 - The SRAM timing views are typical only, so every path through an SRAM is an estimate with a 10% derate.
