@@ -99,7 +99,13 @@ The flows of the three levels ended by 11:28, the A0 whole runs of the slice, th
      - 35.1 mW
      - 207.4 mW, each partition counted with its own run
 
-Not done
---------
+After it, ``signoff run --release`` was run again on each configuration in the same clone, at ``91d0801`` (whose later commits change only the hand-off's extraction and the documents), one at a time from 13:45 to 15:52::
 
-``signoff run --release`` was run on each configuration inside ``make signoff``, not again after it. A second release run would repeat the same checks on the same files.
+  SIGNOFF PASS rbs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rbs_pack: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rbs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS rbs_slice_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS rbs_pack_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS rbs_top_b1: 31 passed; not applicable: antenna, rebuilt, faults
+
+CI passed on clean clones of ``7fc34c3`` and ``91d0801``.

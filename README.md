@@ -6,7 +6,7 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 11, which are still the final ones.
 
-**Status: release 1.0. Revisions A0 and B1 are signed off at every level.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. `signoff/pending` is empty. The commits after `7fc34c3` change only the hand-off's extraction and the documents. The RTL is frozen at `fc04857`.
+**Status: release 1.0. Revisions A0 and B1 are signed off at every level.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. `signoff run --release` then passed again on each configuration at `91d0801`. `signoff/pending` is empty. The commits after `7fc34c3` change only the hand-off's extraction and the documents. The RTL is frozen at `fc04857`.
 
 ## Targets and results
 
