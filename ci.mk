@@ -42,3 +42,26 @@ ci-own:
 	@$(MAKE) --no-print-directory reset-x reset-x-fails layout-check-fails scan-trace-fails eco-check-fails \
 	  pin-order-check-fails
 ci: ci-own
+
+# the released files of A0 and B1, unchanged since release 1.0
+RELEASE_LIST := $(ROOT)/release/1.0.sha256
+RELEASE_CHECK = python3 $(ROOT)/scripts/release_files.py --check --list $(RELEASE_LIST)
+RELEASE_BAD_DIR = $(BUILD)/release_check_fails
+
+.PHONY: release-check release-check-fails
+release-check:
+	@$(RELEASE_CHECK) --root $(ROOT)
+
+# The check must also fail on a copy of the released files with one changed and one missing.
+release-check-fails:
+	@rm -rf $(RELEASE_BAD_DIR)
+	@mkdir -p $(RELEASE_BAD_DIR)
+	@grep -v '^#' $(RELEASE_LIST) | cut -c67- | (cd $(ROOT) && xargs cp --parents -t $(RELEASE_BAD_DIR))
+	@echo "// changed" >> $(RELEASE_BAD_DIR)/rtl/rbs_lane_rx.sv
+	@rm $(RELEASE_BAD_DIR)/constraints/b1_hold.sdc
+	@if $(RELEASE_CHECK) --root $(RELEASE_BAD_DIR) > $(RELEASE_BAD_DIR).log; then \
+	  cat $(RELEASE_BAD_DIR).log; echo "release-files: passed a tree with a changed and a missing file" >&2; false; fi
+	@grep -q '^release-files: FAIL 2 of [0-9]* released files are missing or changed$$' $(RELEASE_BAD_DIR).log || { \
+	  cat $(RELEASE_BAD_DIR).log; echo "release-files: failed, but not on the two files" >&2; false; }
+	@echo "release-files: failed on the changed copy, as it must"
+ci: release-check release-check-fails
