@@ -1,18 +1,25 @@
 # Lislethread-RBS build
 
 LEVEL ?= rbs_slice
+# The speed grade is empty for the released revisions A0 and B1, and c0 for 1,200 MHz.
+# A grade builds in its own folder from its own settings and constraints.
+GRADE ?=
+STEM := $(LEVEL)$(if $(GRADE),_$(GRADE))
+# the grade of the partition views that the top is placed on
+PARTITION_GRADE ?= $(GRADE)
+PARTITION_STEM = $(1)$(if $(PARTITION_GRADE),_$(PARTITION_GRADE))
 PARTITIONS := rbs_slice rbs_pack
 LEVELS := $(PARTITIONS) rbs_top
 
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
-OUT := $(BUILD)/$(LEVEL)
+OUT := $(BUILD)/$(STEM)
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 
 include tools/tools.mk
-include flow/$(LEVEL)/config.mk
+include flow/$(STEM)/config.mk
 
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
@@ -21,8 +28,8 @@ SHELL := /usr/bin/env bash
 
 # sources, package first
 RTL_FILES ?= $(ROOT)/rtl/rbs_pkg.sv $(filter-out %/rbs_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
-FUNC_SDC ?= $(ROOT)/constraints/$(LEVEL).func.sdc
-SHIFT_SDC ?= $(ROOT)/constraints/$(LEVEL).shift.sdc
+FUNC_SDC ?= $(ROOT)/constraints/$(STEM).func.sdc
+SHIFT_SDC ?= $(ROOT)/constraints/$(STEM).shift.sdc
 SDC_HELPER_DIR := /opt/signoff
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Synthesis keeps the partitions as boxes, so it reads none of their views.
@@ -36,7 +43,7 @@ LOGS := $(OUT)/logs
 
 # the stock flow, run on the router with the level's settings and folders
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk $(ROUTER_FLOW_VARS) \
+  DESIGN_CONFIG=$(ROOT)/flow/$(STEM)/config.mk $(ROUTER_FLOW_VARS) \
   WORK_HOME=$(OUT) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) LOG_DIR=$(LOGS) OBJECTS_DIR=$(OUT)/objects \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC_FILE=$(FUNC_SDC) VERILOG_FILES=$(SYNTH_DIR)/$(LEVEL).v
 
@@ -80,7 +87,7 @@ $(ROOT)/constraints/%.sdc:
 
 # synthesis
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_LIB_FILES) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
-  $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk
+  $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk
 
 $(OUT)/synth.inputs: $(SYNTH_INPUTS) FORCE
 	$(call record_inputs,$(LEVEL) $(THREADS) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES))
@@ -106,19 +113,20 @@ CLEAN_ENV = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp
 
 ifeq ($(filter $(LEVEL),$(PARTITIONS)),)
 define partition_views
-$(BUILD)/$(1)/views/$(1).lef: FORCE
-	@$$(CLEAN_ENV) $$(MAKE) --no-print-directory LEVEL=$(1) views
+$(BUILD)/$(call PARTITION_STEM,$(1))/views/$(1).lef: FORCE
+	@$$(CLEAN_ENV) $$(MAKE) --no-print-directory LEVEL=$(1) $(if $(PARTITION_GRADE),GRADE=$(PARTITION_GRADE)) views
 
-$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(call PARTITION_STEM,$(1))/views/$(1)_$(corner).lib): \
+  $(BUILD)/$(call PARTITION_STEM,$(1))/views/$(1).lef
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
-PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(partition)/views/$(partition)_$(corner).lib))
+PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(call PARTITION_STEM,$(partition))/views/$(partition).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(call PARTITION_STEM,$(partition))/views/$(partition)_$(corner).lib))
 endif
 
 # floorplan: outline, pins, scan flops, macros, taps and power grid
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(LEVEL).v $(FUNC_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
-  $(wildcard $(ROOT)/flow/$(LEVEL)/*.tcl) $(addprefix $(ROOT)/flow/scripts/,pin_util.tcl macro_util.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(LEVEL).v $(FUNC_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk \
+  $(sort $(wildcard $(ROOT)/flow/$(LEVEL)/*.tcl $(ROOT)/flow/$(STEM)/*.tcl)) $(addprefix $(ROOT)/flow/scripts/,pin_util.tcl macro_util.tcl \
   scan_swap.tcl tapcell.tcl pin_channels.tcl pdn.tcl) $(ROOT)/tools/tools.mk $(PARTITION_VIEWS)
 
 $(OUT)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
@@ -136,7 +144,7 @@ $(RESULTS)/2_floorplan.odb: $(OUT)/floorplan.inputs
 	  $(LOGS)/2_3_floorplan_tapcell.log
 
 # placement, timing-driven, through detailed placement, with the placed timing of func
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk \
   $(addprefix $(ROOT)/flow/scripts/,place_export.tcl timing_report.tcl) $(ROOT)/tools/tools.mk
 
 $(OUT)/place.inputs: $(PLACE_INPUTS) FORCE
@@ -157,7 +165,7 @@ $(RESULTS)/3_place.def $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
 # session of its own, from the routed partition and constraints without the input drivers
 VIEWS_DIR := $(OUT)/views
 platform_corner = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))
-VIEWS_INPUTS = $(OUT)/final.def $(FUNC_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
+VIEWS_INPUTS = $(OUT)/final.def $(FUNC_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk \
   $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/tools/tools.mk
 
 define view_corner
@@ -190,7 +198,7 @@ define layout_report
 endef
 
 # scan chains and clock tree, with repair of slew, setup and hold after the tree
-CTS_INPUTS = $(RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
+CTS_INPUTS = $(RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk \
   $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl cts_prepare.tcl cts_finish.tcl layout_report.tcl) \
   $(ROOT)/tools/tools.mk $(CTS_SCRIPTS)
 
@@ -205,7 +213,7 @@ $(RESULTS)/4_cts.odb: $(OUT)/cts.inputs $(RESULTS)/3_place.odb
 	$(call layout_report,4_cts,4_2_cts_report,placement)
 
 # global and detailed routing, antenna repair and fill cells
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk $(ROOT)/tools/tools.mk \
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk $(ROOT)/tools/tools.mk \
   $(ROOT)/tools/post_route.tcl
 
 $(OUT)/route.inputs: $(ROUTE_INPUTS) FORCE
@@ -219,7 +227,7 @@ $(RESULTS)/5_route.odb: $(OUT)/route.inputs $(RESULTS)/4_cts.odb
 	  $(LOGS)/5_2_route.log | tail -n 8
 
 # final database, DEF, netlist and GDS, with the pin shapes also drawn in metal
-FINAL_INPUTS = $(RESULTS)/5_route.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(LEVEL)/config.mk \
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk \
   $(addprefix $(ROOT)/flow/scripts/,gds_pins.py layout_report.tcl) $(ROOT)/tools/tools.mk
 
 $(OUT)/final.inputs: $(FINAL_INPUTS) FORCE
@@ -252,7 +260,7 @@ congestion: $(RESULTS)/3_place.odb
 	@cat $(REPORTS)/3_place_congestion.summary
 
 # picture of the placed design
-PLACED_IMAGE := $(OUT)/$(patsubst rbs_%,%,$(LEVEL))_placed.png
+PLACED_IMAGE := $(OUT)/$(patsubst rbs_%,%,$(STEM))_placed.png
 
 $(PLACED_IMAGE): $(RESULTS)/3_place.def $(ROOT)/flow/scripts/place_image.tcl
 	@echo "$(LEVEL): picture of the placed design"
@@ -275,7 +283,7 @@ readme-image:
 	@tail -n 1 $(BUILD)/readme_image.log
 
 # picture of the routed level with its wires, for the documents
-ROUTED_IMAGE := $(ROOT)/doc/images/$(patsubst rbs_%,%,$(LEVEL))_routed.png
+ROUTED_IMAGE := $(ROOT)/doc/images/$(patsubst rbs_%,%,$(STEM))_routed.png
 
 .PHONY: routed-image
 routed-image: $(OUT)/final.def
@@ -299,7 +307,7 @@ FLOORPLAN_CHECK = python3 $(ROOT)/scripts/check_floorplan.py \
 
 .PHONY: floorplan-check
 floorplan-check: $(RESULTS)/3_place.def
-	@$(call FLOORPLAN_CHECK,$(LEVEL)) --def $(RESULTS)/3_place.def
+	@$(call FLOORPLAN_CHECK,$(STEM)) --def $(RESULTS)/3_place.def
 
 # The check must also be seen to fail: this placed slice breaks several targets.
 .PHONY: floorplan-check-fails
@@ -353,3 +361,18 @@ include signoff.mk
 include eco_checks.mk
 include handoff.mk
 include eco.mk
+
+# worst setup slack of each class of paths, within a window of failing, on the
+# placed design or, with CLASS_ODB and CLASS_SPEF, on a routed one
+CLASS_WINDOW_PS ?= 150
+CLASS_ODB ?=
+CLASS_SPEF ?=
+CLASS_STAGE = $(if $(CLASS_ODB),final,place)
+CLASS_REPORT = $(REPORTS)/$(CLASS_STAGE)_path_classes.txt
+.PHONY: path-classes
+path-classes: $(if $(CLASS_ODB),$(CLASS_ODB) $(CLASS_SPEF),$(RESULTS)/3_place.odb)
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(call orfs_script,path_classes,3_12_path_classes_$(CLASS_STAGE),TIMING_SDC=$(FUNC_SDC) \
+	  CLASS_WINDOW_PS=$(CLASS_WINDOW_PS) CLASS_STAGE=$(CLASS_STAGE) CLASS_ODB=$(CLASS_ODB) CLASS_SPEF=$(CLASS_SPEF) \
+	  CLASS_REPORT=$(CLASS_REPORT))
+	@cat $(CLASS_REPORT)

@@ -8,7 +8,7 @@ LAYOUT_FUNC_SDCS = $(FUNC_SDC)
 LAYOUT_SHIFT_SDCS = $(SHIFT_SDC)
 LAYOUT_CHECK_THREADS := 4
 LAYOUT_CHECK_CORNERS := SS TT FF
-LAYOUT_TARGETS = $(ROOT)/flow/$(LEVEL)/targets.toml
+LAYOUT_TARGETS = $(ROOT)/flow/$(STEM)/targets.toml
 LAYOUT_JUDGE = python3 $(ROOT)/scripts/check_layout.py
 
 # Revision B1 lowers the data transition limit to 85 ps and raises the hold

@@ -4,6 +4,7 @@
 import argparse
 import bisect
 import fnmatch
+import os
 import re
 import sys
 import tomllib
@@ -25,6 +26,11 @@ def read_make_settings(path):
     text = open(path).read().replace("\\\n", " ")
     for line in text.splitlines():
         line = line.split("#", 1)[0].strip()
+        # Settings of a level that a grade's own file includes come first.
+        included = re.match(r"include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+/config\.mk)$", line)
+        if included:
+            settings.update(read_make_settings(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*)$", line)
         if not match:
             continue
