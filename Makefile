@@ -87,7 +87,7 @@ $(ROOT)/constraints/%.sdc:
 
 # synthesis
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_LIB_FILES) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk \
-  $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk
+  $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk $(GRADE_INPUTS)
 
 $(OUT)/synth.inputs: $(SYNTH_INPUTS) FORCE
 	$(call record_inputs,$(LEVEL) $(THREADS) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES))
@@ -127,7 +127,7 @@ endif
 # floorplan: outline, pins, scan flops, macros, taps and power grid
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(LEVEL).v $(FUNC_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk \
   $(sort $(wildcard $(ROOT)/flow/$(LEVEL)/*.tcl $(ROOT)/flow/$(STEM)/*.tcl)) $(addprefix $(ROOT)/flow/scripts/,pin_util.tcl macro_util.tcl \
-  scan_swap.tcl tapcell.tcl pin_channels.tcl pdn.tcl) $(ROOT)/tools/tools.mk $(PARTITION_VIEWS)
+  scan_swap.tcl tapcell.tcl pin_channels.tcl pdn.tcl) $(ROOT)/tools/tools.mk $(PARTITION_VIEWS) $(GRADE_INPUTS)
 
 $(OUT)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS))
@@ -145,7 +145,7 @@ $(RESULTS)/2_floorplan.odb: $(OUT)/floorplan.inputs
 
 # placement, timing-driven, through detailed placement, with the placed timing of func
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk \
-  $(addprefix $(ROOT)/flow/scripts/,place_export.tcl timing_report.tcl) $(ROOT)/tools/tools.mk
+  $(addprefix $(ROOT)/flow/scripts/,place_export.tcl timing_report.tcl) $(ROOT)/tools/tools.mk $(GRADE_INPUTS)
 
 $(OUT)/place.inputs: $(PLACE_INPUTS) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS))
@@ -166,7 +166,7 @@ $(RESULTS)/3_place.def $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
 VIEWS_DIR := $(OUT)/views
 platform_corner = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))
 VIEWS_INPUTS = $(OUT)/final.def $(FUNC_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk \
-  $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/tools/tools.mk
+  $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/tools/tools.mk $(GRADE_INPUTS)
 
 define view_corner
 	$(call orfs_script,write_views,3_10_views_$(1),CORNER=$(call platform_corner,$(1)) VIEWS_CORNER=$(1) \
@@ -200,7 +200,7 @@ endef
 # scan chains and clock tree, with repair of slew, setup and hold after the tree
 CTS_INPUTS = $(RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk \
   $(addprefix $(ROOT)/flow/scripts/,scan_stitch.tcl cts_prepare.tcl cts_finish.tcl layout_report.tcl) \
-  $(ROOT)/tools/tools.mk $(CTS_SCRIPTS)
+  $(ROOT)/tools/tools.mk $(CTS_SCRIPTS) $(GRADE_INPUTS)
 
 $(OUT)/cts.inputs: $(CTS_INPUTS) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS) $(LAYOUT_CORNERS))
@@ -214,7 +214,7 @@ $(RESULTS)/4_cts.odb: $(OUT)/cts.inputs $(RESULTS)/3_place.odb
 
 # global and detailed routing, antenna repair and fill cells
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk $(ROOT)/tools/tools.mk \
-  $(ROOT)/tools/post_route.tcl
+  $(ROOT)/tools/post_route.tcl $(GRADE_INPUTS)
 
 $(OUT)/route.inputs: $(ROUTE_INPUTS) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS) $(LAYOUT_CORNERS))
@@ -228,7 +228,7 @@ $(RESULTS)/5_route.odb: $(OUT)/route.inputs $(RESULTS)/4_cts.odb
 
 # final database, DEF, netlist and GDS, with the pin shapes also drawn in metal
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk \
-  $(addprefix $(ROOT)/flow/scripts/,gds_pins.py layout_report.tcl) $(ROOT)/tools/tools.mk
+  $(addprefix $(ROOT)/flow/scripts/,gds_pins.py layout_report.tcl) $(ROOT)/tools/tools.mk $(GRADE_INPUTS)
 
 $(OUT)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS) $(LAYOUT_CORNERS))

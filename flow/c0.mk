@@ -27,3 +27,9 @@ export SLEW_MARGIN = 8
 export ROUTED_MAX_TRANSITION = 76
 # Hold uncertainty is 10 ps, so a margin of 7 ps keeps A0's 17 ps in all.
 export HOLD_SLACK_MARGIN = 7
+
+# global placement
+export PRE_GLOBAL_PLACE_TCL = $(C0_FLOW_DIR)/scripts/c0_global_place.tcl
+
+# files of the grade that every stage of the build hashes with its own inputs
+GRADE_INPUTS = $(C0_FLOW_DIR)/c0.mk $(C0_FLOW_DIR)/$(DESIGN_NAME)/config.mk $(PRE_GLOBAL_PLACE_TCL)
