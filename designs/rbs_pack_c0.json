@@ -45,7 +45,7 @@
     "top": "rbs_tb",
     "files": [
       "rtl/rbs_lane_rx.sv",
-      "rtl/rbs_fill_ctl.sv",
+      "rtl/c0/rbs_fill_ctl.sv",
       "rtl/rbs_drain_ctl.sv",
       "rtl/rbs_corner_turn.sv",
       "rtl/rbs_slice_regs.sv",

@@ -7,7 +7,7 @@
     "rtl/rbs_skid.sv",
     "rtl/rbs_sram_256x64.sv",
     "rtl/rbs_lane_rx.sv",
-    "rtl/rbs_fill_ctl.sv",
+    "rtl/c0/rbs_fill_ctl.sv",
     "rtl/rbs_drain_ctl.sv",
     "rtl/rbs_corner_turn.sv",
     "rtl/rbs_slice_regs.sv",

@@ -9,7 +9,7 @@
     "rtl/rbs_sram_256x32.sv",
     "rtl/rbs_sram_64x256.sv",
     "rtl/rbs_lane_rx.sv",
-    "rtl/rbs_fill_ctl.sv",
+    "rtl/c0/rbs_fill_ctl.sv",
     "rtl/rbs_drain_ctl.sv",
     "rtl/rbs_corner_turn.sv",
     "rtl/rbs_slice_regs.sv",
