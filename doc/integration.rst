@@ -26,13 +26,25 @@ Hand-off files
    * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - extracted wires, one file for each corner, by OpenROAD from the final DEF (see below)
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - constraints of the functional and the shift mode
+     - constraints of the functional and the shift mode, which stand alone (see below)
 
 You instantiate ``rbs_top``. The partitions' files are only needed to time the whole design flat. You then link ``rbs_top.v`` with ``rbs_slice.v`` and ``rbs_pack.v``, and read each partition's wires for each of its instances (``u_slice0`` to ``u_slice3``, ``u_pack``).
 
 The SPEF files are extracted by OpenROAD from each level's final DEF with the platform's rules, as the sign-off extracts. On the B1 top they gave slews within 1.18 of the sign-off's on every pin over 65 ps (median 1.007), the rest being the via resistances that the sign-off sets. The flow's own extraction, which the layout stages and the ECOs use, read up to 1.4 times less slew than the sign-off's at the ends of the top's hops across the partitions (run 15), so it is not handed off. The sign-off's own SPEF files of each level are in ``build/signoff/<level>/parasitics/`` and ``build/signoff/<level>_b1/parasitics/`` after ``make signoff``.
 
-The constraints source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so that file must be present where you read them.
+Hand-off constraints
+--------------------
+
+The project's constraints count every port budget from the mean clock arrival at the registers, through ``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``, which reads the built tree. The handed-off ``<level>.func.sdc`` and ``<level>.shift.sdc`` need no such file. ``make handoff`` writes each from a session of the router (``flow/scripts/handoff_sdc.tcl``) that reads the level's final layout with the hand-off's own wires at SS, TT and FF, then the project's constraints of the mode after the tree, for B1 followed by ``constraints/b1_hold.sdc``, propagates the clocks and writes the constraints out again by ``write_sdc``. Every port delay then names its reference register as a plain ``-reference_pin``: the clock pin of the register nearest the mean arrival of its clock at all three corners, which the header of the file lists. Every other value is a number, in ps and fF as in the cell libraries. The files source nothing, and ``make handoff`` fails on one that has a ``source`` line or names ``/opt/signoff``.
+
+You read them with the level's netlist and the wires of your corner. The files propagate every clock, and a port budget counts from the clock arrival at its reference pin, so the budgets hold only with the block's own wires read.
+
+Two things differ from the sign-off, which reads the project's constraints in a session for each corner:
+
+* The reference register is chosen once for the three corners. At each corner its clock arrival lies within 2.7 ps of the register that the helper picks with that corner alone, and within 3.7 ps of the sign-off's own pick, on the hand-off's wires of this release. Both are measured by the router on those wires, and port slacks move by as much.
+* At the top, ``step_clk`` reaches no edge-triggered register of the top's own, only the lockup latch of the scan chain. The router's copy of the helper leaves latches out and gives the clock alone, so the delays of ``step_stop`` and ``step_done`` count from the edge of ``step_clk`` at its port, and the header says so. The sign-off's helper counts them from the latch (``scan_lockup_u_pack_15/CLK``), about 110 ps later at SS (see Clocks). Against the sign-off, the file therefore gives ``step_stop`` that much more setup slack and less hold slack, and ``step_done`` less setup slack and more hold slack.
+
+``make handoff-sdc-check`` shows that each file stands alone and times as the project's constraints do. For every level, revision and mode it times the final layout with the hand-off's wires at SS, TT and FF twice: under the project's constraints, read as the hand-off session reads them, and under the handed-off file alone, in a session that never reads the helper and fails if anything is sourced. The worst setup and hold slack of every input and output port must agree within 0.1 ps at every corner; the comparison is in ``build/handoff/sdc_check/``. ``make handoff-sdc-check-fails`` feeds it the slice's A0 file with one input delay 50 ps later, a copy that sources the helper, and a file that is not there, and passes only if each of them fails.
 
 Placing the block
 -----------------
