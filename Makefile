@@ -343,10 +343,10 @@ all:
 	@for level in $(PARTITIONS); do $(MAKE) --no-print-directory LEVEL=$$level place || exit 1; done
 
 # the flow's part of the landing checks: the slice through placement, then its checks
-.PHONY: ci-flow ci
+.PHONY: ci-flow ci-released
 ci-flow:
 	@$(MAKE) --no-print-directory LEVEL=rbs_slice place flow-checks floorplan-check floorplan-check-fails equivalence
-ci: ci-flow ci-early ci-signoff
+ci-released: ci-flow ci-early ci-signoff
 
 .PHONY: clean
 clean:

@@ -41,7 +41,7 @@ ci-early: ci-pack
 ci-own:
 	@$(MAKE) --no-print-directory reset-x reset-x-fails layout-check-fails scan-trace-fails eco-check-fails \
 	  pin-order-check-fails
-ci: ci-own
+ci-released: ci-own
 
 # the released files of A0 and B1, unchanged since release 1.0
 RELEASE_LIST := $(ROOT)/release/1.0.sha256
@@ -64,4 +64,62 @@ release-check-fails:
 	@grep -q '^release-files: FAIL 2 of [0-9]* released files are missing or changed$$' $(RELEASE_BAD_DIR).log || { \
 	  cat $(RELEASE_BAD_DIR).log; echo "release-files: failed, but not on the two files" >&2; false; }
 	@echo "release-files: failed on the changed copy, as it must"
-ci: release-check release-check-fails
+ci-released: release-check release-check-fails
+
+# speed grade C0
+# Its design descriptions must be those that the released ones and rtl/c0 give. The slice
+# and the pack are placed and checked as the released grade's, the slice proved equal to
+# C0's RTL, and every level's constraints held to C0's limits before routing. The top's
+# bench, coverage and mutants run the whole C0 RTL; the partitions' benches run the same.
+.PHONY: ci-c0 ci-c0-designs ci-c0-flow ci-c0-early ci-c0-signoff
+ci-c0-designs:
+	@python3 $(ROOT)/scripts/c0_designs.py --check
+
+ci-c0-flow:
+	@$(MAKE) --no-print-directory LEVEL=rbs_slice GRADE=c0 place flow-checks floorplan-check equivalence
+	@$(MAKE) --no-print-directory LEVEL=rbs_pack GRADE=c0 place flow-checks floorplan-check
+	@$(MAKE) --no-print-directory LEVEL=rbs_top GRADE=c0 synth
+
+ci-c0-early: ci-c0-flow
+	@for level in $(PARTITIONS); do \
+	  echo "ci: early sign-off of $${level}_c0 on its placed DEF"; \
+	  signoff run signoff/$${level}_c0.toml --early $(BUILD)/$${level}_c0/results/3_place.def -j $(SIGNOFF_THREADS) \
+	    --out $(SIGNOFF_OUT)/early-$${level}_c0 || exit 1; \
+	done
+	@echo "ci: early sign-off of rbs_top_c0 on its synthesized netlist"
+	@signoff run signoff/rbs_top_c0.toml --early $(BUILD)/rbs_top_c0/synth.v -j $(SIGNOFF_THREADS) \
+	  --out $(SIGNOFF_OUT)/early-rbs_top_c0
+
+ci-c0-signoff:
+	@for level in $(PARTITIONS); do \
+	  echo "ci: sign-off lock,design,bench of $${level}_c0"; \
+	  signoff run signoff/$${level}_c0.toml --only lock,design,bench -j $(SIGNOFF_THREADS) \
+	    --out $(SIGNOFF_OUT)/ci-$${level}_c0 || exit 1; \
+	done
+	@echo "ci: sign-off lock,design,bench,mutants,coverage of rbs_top_c0"
+	@signoff run signoff/rbs_top_c0.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) \
+	  --out $(SIGNOFF_OUT)/ci-rbs_top_c0
+
+ci-c0-layout: ci-c0-designs ci-c0-early
+
+ci-c0-checks: ci-c0-signoff
+	@$(MAKE) --no-print-directory GRADE=c0 reset-x
+
+# The released grade, C0's layout checks and C0's bench checks run side by side, each with
+# a log of its own, which is printed when all three have ended.
+CI_PARTS := ci-released ci-c0-layout ci-c0-checks
+
+.PHONY: ci ci-c0-layout ci-c0-checks
+ci:
+	@mkdir -p $(BUILD)
+	@echo "ci: $(CI_PARTS) side by side, logs in $(BUILD)/<part>.log"
+	@pids=""; for part in $(CI_PARTS); do \
+	  $(MAKE) --no-print-directory $$part > $(BUILD)/$$part.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; index=0; for pid in $$pids; do \
+	  index=$$((index + 1)); part=$$(echo $(CI_PARTS) | cut -d ' ' -f $$index); \
+	  if wait $$pid; then results="$$results ci: $$part passed;"; else results="$$results ci: $$part FAILED;"; status=1; fi; \
+	done; \
+	for part in $(CI_PARTS); do echo "== $$part"; cat $(BUILD)/$$part.log; done; \
+	echo "$$results" | tr ';' '\n' | sed 's/^ //' | grep .; \
+	exit $$status

@@ -2,14 +2,15 @@
 
 include $(ROOT)/tools/sim.mk
 
-XSIM_DIR = $(BUILD)/xsim
+XSIM_DIR = $(BUILD)/xsim$(if $(GRADE),_$(GRADE))
 XSIM_THREADS := 4
 XSIM_TOP := rbs_reset_x_tb
 XSIM_BENCH = $(ROOT)/tests/reset_x/rbs_reset_x_tb.sv
 
-# RTL in the order of design.json, then the macro and cell models
+# RTL in the order of the top's design description, then the macro and cell models
+XSIM_DESIGN = $(ROOT)/$(if $(GRADE),designs/rbs_top_$(GRADE).json,design.json)
 XSIM_RTL = $(addprefix $(ROOT)/,$(shell python3 -c \
-  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/design.json))
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(XSIM_DESIGN)))
 XSIM_MODELS = $(sort $(wildcard $(ROOT)/models/*.sv))
 
 # run the bench on the files $(2), with the list and log named $(1)
@@ -22,7 +23,7 @@ endef
 
 .PHONY: reset-x
 reset-x:
-	@echo "reset-x: RTL of rbs_top"
+	@echo "reset-x: RTL of rbs_top$(if $(GRADE), of grade $(GRADE))"
 	$(call reset_x_run,rtl,$(XSIM_RTL) $(XSIM_MODELS) $(XSIM_BENCH))
 
 # The check must also be seen to fail. Without the reset of the skid's main valid flag, the
@@ -58,7 +59,7 @@ XSIM_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 XSIM_CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
 XSIM_LVT_DIR = $(XSIM_DIR)/cells_lvt
 XSIM_NETLISTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
-XSIM_MACRO_MODELS = $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(XSIM_MODELS))
+XSIM_MACRO_MODELS = $(filter-out %/ICGx1_ASAP7_75t_R.sv %/ICGx5_ASAP7_75t_L.sv,$(XSIM_MODELS))
 
 .PHONY: reset-x-netlist
 reset-x-netlist:
