@@ -3,8 +3,8 @@
   "files": [
     "rtl/rbs_pkg.sv",
     "rtl/rbs_sync.sv",
-    "rtl/rbs_clock_gate.sv",
-    "rtl/rbs_skid.sv",
+    "rtl/c0/rbs_clock_gate.sv",
+    "rtl/c0/rbs_skid.sv",
     "rtl/rbs_sram_256x64.sv",
     "rtl/rbs_sram_256x32.sv",
     "rtl/rbs_sram_64x256.sv",

@@ -3,8 +3,8 @@
   "files": [
     "rtl/rbs_pkg.sv",
     "rtl/rbs_sync.sv",
-    "rtl/rbs_clock_gate.sv",
-    "rtl/rbs_skid.sv",
+    "rtl/c0/rbs_clock_gate.sv",
+    "rtl/c0/rbs_skid.sv",
     "rtl/rbs_sram_256x64.sv",
     "rtl/rbs_lane_rx.sv",
     "rtl/c0/rbs_fill_ctl.sv",
