@@ -32,6 +32,14 @@ model = ["models/fakeram7_64x256.sv"]
 
 # Port budgets
 # Each port path keeps 30% of its clock's period inside the slice, and the rest is left to the top.
+# The lane pins face the die's west edge and take the top port's budget and 60 ps for the channel.
+[[timing.port]]
+name = ["lane_*"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0, 70]
