@@ -55,6 +55,20 @@ rbs_slice_b1,setup_slack_ns,0.023595
 rbs_slice_b1,synth_cells,17290
 rbs_slice_b1,timed_endpoints,21484
 rbs_slice_b1,wire_length_um,170310
+rbs_slice_c0,bench_drain_cycles,1023
+rbs_slice_c0,cell_area_um2,3982.15
+rbs_slice_c0,core_area_um2,14061.5
+rbs_slice_c0,die_area_um2,14356
+rbs_slice_c0,excepted_endpoints,4
+rbs_slice_c0,exceptions,8
+rbs_slice_c0,hold_slack_ns,0.009996
+rbs_slice_c0,max_delays_ns,0.833
+rbs_slice_c0,period_ns,0.833
+rbs_slice_c0,power_mw,47.8533
+rbs_slice_c0,setup_slack_ns,0.020592
+rbs_slice_c0,synth_cells,17346
+rbs_slice_c0,timed_endpoints,21504
+rbs_slice_c0,wire_length_um,183647
 rbs_top,bench_drain_cycles,1023
 rbs_top,cell_area_um2,3370.59
 rbs_top,core_area_um2,96379.8
