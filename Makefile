@@ -323,7 +323,7 @@ floorplan-check-fails:
 equivalence: $(RESULTS)/3_place.v
 	@echo "$(LEVEL): equivalence of the placed netlist"
 	@EQUIV_WORK=$(OUT)/equivalence EQUIV_TOP=$(LEVEL) EQUIV_RTL='$(RTL_FILES)' EQUIV_NETLIST=$(RESULTS)/3_place.v \
-	  EQUIV_LIBS='$(SYNTH_LIB_FILES)' EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_CLOCKS='$(CLOCK_PORTS)' \
+	  EQUIV_LIBS='$(or $(EQUIV_LIB_FILES),$(SYNTH_LIB_FILES))' EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_CLOCKS='$(CLOCK_PORTS)' \
 	  EQUIV_CONSTANTS='scan_en=0' EQUIV_THREADS=$(THREADS) $(EQUIV_CMD)
 
 # stage targets

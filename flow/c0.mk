@@ -19,6 +19,11 @@ CELL_LIB_FILES = $(foreach vt,$(C0_SYNTH_VT),\
   $(wildcard $(foreach group,$(LIBERTY_GROUPS),$(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
   $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
+# The equivalence checker reads every Vt that the layout's repairs may use.
+EQUIV_LIB_FILES = $(foreach vt,$(ASAP7_USE_VT),\
+  $(wildcard $(foreach group,$(LIBERTY_GROUPS),$(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+  $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(filter-out $(PARTITION_LIBS),$(ADDITIONAL_LIBS))
+
 # repair from the placement on
 # The data transition limit is 85 ps, so the slew margin aims repair at 78 ps, and the
 # routed repair at 76 ps, below the limit by more than the spread between the flow's
