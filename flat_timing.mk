@@ -1,11 +1,15 @@
 # Flat timing of the whole design
 
 # folders, corners and modes
-FLAT_DIR ?= $(BUILD)/flat_timing
-FLAT_CORNERS ?= SS FF
+# A speed grade is timed from its own layouts and constraints, in folders of its own. C0
+# is signed off with setup at SS, TT and FF, so it is timed at all three.
+FLAT_GRADE = $(if $(GRADE),_$(GRADE))
+FLAT_DIR ?= $(BUILD)/flat_timing$(FLAT_GRADE)
+FLAT_CORNERS ?= $(if $(filter c0,$(GRADE)),SS TT FF,SS FF)
 FLAT_MODES ?= func shift
-FLAT_FUNC_SDC ?= $(ROOT)/constraints/rbs_top.func.sdc
-FLAT_SHIFT_SDC ?= $(ROOT)/constraints/rbs_top.shift.sdc
+FLAT_FUNC_SDC ?= $(ROOT)/constraints/rbs_top$(FLAT_GRADE).func.sdc
+FLAT_SHIFT_SDC ?= $(ROOT)/constraints/rbs_top$(FLAT_GRADE).shift.sdc
+FLAT_TARGETS ?= $(ROOT)/flow/rbs_top$(FLAT_GRADE)/targets.toml
 FLAT_OVERLAY_SDC ?=
 FLAT_SCRIPT := $(ROOT)/flow/scripts/flat_timing.tcl
 FLAT_THREADS := 4
@@ -31,10 +35,11 @@ FLAT_ROOT_TRANSITION_SS := 25
 FLAT_ROOT_TRANSITION_FF := 13
 
 # result folders of each level
+# The partitions are those of the grade that the top is placed on.
 FLAT_RESULTS ?= $(BUILD)
-FLAT_TOP_RESULTS ?= $(FLAT_RESULTS)/rbs_top/results
-FLAT_SLICE_RESULTS ?= $(FLAT_RESULTS)/rbs_slice/results
-FLAT_PACK_RESULTS ?= $(FLAT_RESULTS)/rbs_pack/results
+FLAT_TOP_RESULTS ?= $(FLAT_RESULTS)/rbs_top$(FLAT_GRADE)/results
+FLAT_SLICE_RESULTS ?= $(FLAT_RESULTS)/$(call PARTITION_STEM,rbs_slice)/results
+FLAT_PACK_RESULTS ?= $(FLAT_RESULTS)/$(call PARTITION_STEM,rbs_pack)/results
 FLAT_RESULTS_rbs_top = $(FLAT_TOP_RESULTS)
 FLAT_RESULTS_rbs_slice = $(FLAT_SLICE_RESULTS)
 FLAT_RESULTS_rbs_pack = $(FLAT_PACK_RESULTS)
@@ -68,15 +73,17 @@ flat_sdc = $(if $(filter func,$(1)),$(FLAT_FUNC_SDC),$(FLAT_SHIFT_SDC))
 
 # the limit on the spread of the slices' mean latency
 FLAT_SPREAD_LIMIT = $(shell awk -F' *= *' '/^\[/ { table = $$1 } table == "[flat_timing]" && \
-  $$1 == "slice_latency_spread_ps" { print $$2 }' $(ROOT)/flow/rbs_top/targets.toml)
+  $$1 == "slice_latency_spread_ps" { print $$2 }' $(FLAT_TARGETS))
 
 # The libraries are those of the stock flow's corner, with every Vt, and the SRAM views
-# of both partitions, as the flow reads them.
+# of both partitions, as the flow reads them. They are read from the grade's own
+# settings, which name its Vts.
+FLAT_LIBRARY_CONFIGS ?= $(addsuffix $(FLAT_GRADE),$(PARTITIONS))
 flat_setting = $(CLEAN_ENV) $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk $(addprefix print-,$(2)) | sed 's/^[^:]*: *//'
 
 define flat_libraries
-	@for partition in $(PARTITIONS); do \
+	@for partition in $(FLAT_LIBRARY_CONFIGS); do \
 	  $(call flat_setting,$$partition,$(call platform_corner,$(1))_NLDM_LIB_FILES ADDITIONAL_LIBS) || exit 1; \
 	done | tr ' ' '\n' | awk 'NF && !seen[$$0]++' > $(FLAT_DIR)/libraries_$(1).txt
 	@for library in $$(cat $(FLAT_DIR)/libraries_$(1).txt); do test -f $$library || { \
@@ -143,14 +150,17 @@ flat-timing:
 	  status=$$?; cat $(FLAT_DIR)/summary.txt 2>/dev/null || tail -n 20 $(FLAT_DIR)/judge.log; exit $$status
 
 # The check must also be seen to fail: with core_clk at 600 ps, setup fails flat.
-FLAT_FAILS_DIR := $(BUILD)/flat_timing_fails
-FLAT_FAILS_SDC := $(BUILD)/flat_timing_short_period.sdc
+FLAT_FAILS_DIR := $(BUILD)/flat_timing_fails$(FLAT_GRADE)
+FLAT_FAILS_SDC := $(BUILD)/flat_timing_short_period$(FLAT_GRADE).sdc
+# the core period of the constraints, which the bad copy shortens
+FLAT_CORE_PERIOD = $(shell awk '/^create_clock -name core_clk / { for (i = 1; i < NF; i++) \
+  if ($$i == "-period") print $$(i + 1) }' $(FLAT_FUNC_SDC))
 
 .PHONY: flat-timing-fails
 flat-timing-fails:
 	@rm -rf $(FLAT_FAILS_DIR)
 	@mkdir -p $(BUILD)
-	@sed '/create_clock -name core_clk/s/-period 938/-period 600/' $(FLAT_FUNC_SDC) > $(FLAT_FAILS_SDC)
+	@sed '/create_clock -name core_clk/s/-period $(FLAT_CORE_PERIOD)/-period 600/' $(FLAT_FUNC_SDC) > $(FLAT_FAILS_SDC)
 	@if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_FAILS_DIR) FLAT_CORNERS=SS FLAT_MODES=func \
 	    FLAT_FUNC_SDC=$(FLAT_FAILS_SDC); then \
 	  echo "flat timing: passed a design that misses its period" >&2; false; \
@@ -162,7 +172,7 @@ flat-timing-fails:
 
 # The reset paths must also be seen to fail: with both resets declared false, no path
 # into a partition's first synchronizer stage is bounded.
-FLAT_RESET_FAILS_DIR := $(BUILD)/flat_timing_reset_fails
+FLAT_RESET_FAILS_DIR := $(BUILD)/flat_timing_reset_fails$(FLAT_GRADE)
 FLAT_RESET_FAILS_SDC := $(ROOT)/tests/cases/flat_timing/unbounded_resets.sdc
 
 .PHONY: flat-timing-reset-fails

@@ -7,25 +7,31 @@ HANDOFF_MODES := func shift
 HANDOFF_B1_HOLD_SDC = $(ROOT)/constraints/b1_hold.sdc
 
 # layouts of each revision
-# A0 is each level's own build and B1 the copy that the ECO writes beside it. Either can
-# be pointed elsewhere, for example HANDOFF_SOURCE_A0_rbs_top=/path/to/a/copy, whose
-# folder must hold the same files.
-handoff_source = $(abspath $(or $(HANDOFF_SOURCE_$(1)_$(2)),$(BUILD)/$(2)$(if $(filter B1,$(1)),_b1)))
+# A0 is each level's own build and B1 the copy that the ECO writes beside it. C0 is the
+# speed grade's own build, with its own settings and constraints. Each can be pointed
+# elsewhere, for example HANDOFF_SOURCE_A0_rbs_top=/path/to/a/copy, whose folder must
+# hold the same files.
+handoff_source = $(abspath $(or $(HANDOFF_SOURCE_$(1)_$(2)),$(BUILD)/$(2)$(if $(filter B1,$(1)),_b1)$(if $(filter C0,$(1)),_c0)))
+handoff_stem = $(2)$(if $(filter C0,$(1)),_c0)
 handoff_out = $(HANDOFF_DIR)/$(1)/$(2)
 handoff_work = $(HANDOFF_DIR)/$(1)/work/$(2)
 handoff_logs = $(HANDOFF_DIR)/$(1)/logs
-handoff_database = $(call handoff_source,$(1),$(2))/$(if $(filter A0,$(1)),results/6_final.odb,final.odb)
+handoff_database = $(call handoff_source,$(1),$(2))/$(if $(filter B1,$(1)),final.odb,results/6_final.odb)
 handoff_views = $(if $(filter $(2),$(PARTITIONS)),$(addprefix $(call handoff_source,$(1),$(2))/views/$(2), \
   .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)))
 handoff_inputs = $(call handoff_database,$(1),$(2)) $(addprefix $(call handoff_source,$(1),$(2))/,final.gds final.v \
   final.def) $(call handoff_views,$(1),$(2)) $(call handoff_lefs,$(1),$(2)) \
-  $(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(2).$(mode).sdc) $(if $(filter B1,$(1)),$(HANDOFF_B1_HOLD_SDC))
+  $(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(call handoff_stem,$(1),$(2)).$(mode).sdc) \
+  $(if $(filter B1,$(1)),$(HANDOFF_B1_HOLD_SDC))
 
 # extraction by OpenROAD from the final DEF, as the sign-off extracts, one session
 # for all corners
-# The cells, every SRAM and, at the top, the revision's partition abstracts.
+# The cells, every SRAM and, at the top, the revision's partition abstracts. C0 also
+# reads the SLVT cells, which its repairs use.
 HANDOFF_MACRO_LEFS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
-handoff_lefs = $(CELL_LEF_FILES) $(HANDOFF_MACRO_LEFS) $(if $(filter $(2),$(PARTITIONS)),, \
+HANDOFF_SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+handoff_cell_lefs = $(CELL_LEF_FILES)$(if $(filter C0,$(1)), $(filter-out $(CELL_LEF_FILES),$(HANDOFF_SLVT_LEF)))
+handoff_lefs = $(call handoff_cell_lefs,$(1)) $(HANDOFF_MACRO_LEFS) $(if $(filter $(2),$(PARTITIONS)),, \
   $(foreach partition,$(PARTITIONS),$(call handoff_source,$(1),$(partition))/views/$(partition).lef))
 HANDOFF_EXTRACT = openroad -threads 1 -no_init -no_splash -exit $(ROOT)/flow/scripts/extract_def.tcl
 
@@ -33,14 +39,16 @@ HANDOFF_EXTRACT = openroad -threads 1 -no_init -no_splash -exit $(ROOT)/flow/scr
 # but not through make views, which would first bring the top's layout up to date. The
 # top's own settings name the partitions' slow views at every corner, so each session
 # is given the partition views of its own corner instead.
-HANDOFF_FLOW = $(CLEAN_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=$(ROOT)/flow/rbs_top/config.mk $(ROUTER_FLOW_VARS) NUM_CORES=$(HANDOFF_THREADS)
+handoff_flow = $(CLEAN_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/$(call handoff_stem,$(1),rbs_top)/config.mk $(ROUTER_FLOW_VARS) NUM_CORES=$(HANDOFF_THREADS)
 
 # check that every input of one level is there
+# A missing C0 layout also names the command that builds it.
+handoff_build_hint = $(if $(filter C0,$(1)),; build it with make LEVEL=$(2) GRADE=c0 final$(if $(filter $(2),$(PARTITIONS)), views))
 define handoff_check
 	@missing=0; for file in $(call handoff_inputs,$(1),$(2)); do \
 	  test -f $$file || { echo "handoff: $(1) $(2): $$file is missing" >&2; missing=1; }; \
-	done; test $$missing = 0 || { echo "handoff: $(1) of $(2) cannot be handed off yet" >&2; false; }
+	done; test $$missing = 0 || { echo "handoff: $(1) of $(2) cannot be handed off yet$(call handoff_build_hint,$(1),$(2))" >&2; false; }
 
 endef
 
@@ -60,7 +68,7 @@ define handoff_top_corner
 	@mkdir -p $(call handoff_work,$(1),rbs_top)/$(2)
 	@ln -sf $(call handoff_database,$(1),rbs_top) $(call handoff_work,$(1),rbs_top)/$(2)/6_final.odb
 	@ln -sf $(call handoff_out,$(1),rbs_top)/rbs_top_$(2).spef $(call handoff_work,$(1),rbs_top)/$(2)/6_final.spef
-	@$(HANDOFF_FLOW) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=rbs_top_views_$(2) \
+	@$(call handoff_flow,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=rbs_top_views_$(2) \
 	  WORK_HOME=$(call handoff_work,$(1),rbs_top) RESULTS_DIR=$(call handoff_work,$(1),rbs_top)/$(2) \
 	  REPORTS_DIR=$(call handoff_work,$(1),rbs_top)/$(2) OBJECTS_DIR=$(call handoff_work,$(1),rbs_top)/objects \
 	  LOG_DIR=$(call handoff_logs,$(1)) CORNER=$(call platform_corner,$(2)) \
@@ -80,7 +88,7 @@ endef
 # the top reads the revision's partition views from the hand-off. A written file that
 # sources anything or names /opt/signoff fails.
 HANDOFF_SDC_SCRIPT = $(ROOT)/flow/scripts/handoff_sdc.tcl
-handoff_project_sdcs = $(ROOT)/constraints/$(2).$(3).sdc $(if $(filter B1,$(1)),$(HANDOFF_B1_HOLD_SDC))
+handoff_project_sdcs = $(ROOT)/constraints/$(call handoff_stem,$(1),$(2)).$(3).sdc $(if $(filter B1,$(1)),$(HANDOFF_B1_HOLD_SDC))
 handoff_sdc_file = $(call handoff_out,$(1),$(2))/$(2).$(3).sdc
 handoff_partition_libs = $(if $(filter $(2),$(PARTITIONS)),, \
   ADDITIONAL_LIBS='$(foreach partition,$(PARTITIONS),$(call handoff_out,$(1),$(partition))/$(partition)_SS.lib)')
@@ -90,7 +98,7 @@ HANDOFF_SDC_FORBIDDEN = (^|[;[{])[[:space:]]*source([[:space:]]|$$)|/opt/signoff
 
 # the stock flow's run target on one level, in the hand-off's setting
 # At the top, the partitions are read from the revision's hand-off views.
-handoff_sdc_flow = $(HANDOFF_SDC_FLOW) DESIGN_CONFIG=$(ROOT)/flow/$(2)/config.mk $(call handoff_partition_libs,$(1),$(2)) run
+handoff_sdc_flow = $(HANDOFF_SDC_FLOW) DESIGN_CONFIG=$(ROOT)/flow/$(call handoff_stem,$(1),$(2))/config.mk $(call handoff_partition_libs,$(1),$(2)) run
 
 define handoff_sdc
 	@echo "handoff: $(1) $(2): $(3) constraints from $(notdir $(call handoff_project_sdcs,$(1),$(2),$(3)))"
@@ -116,7 +124,7 @@ endef
 
 define handoff_top_views
 	@mkdir -p $(call handoff_work,$(1),rbs_top)
-	@{ grep -v '^set_driving_cell' $(ROOT)/constraints/rbs_top.func.sdc; \
+	@{ grep -v '^set_driving_cell' $(ROOT)/constraints/$(call handoff_stem,$(1),rbs_top).func.sdc; \
 	  $(if $(filter B1,$(1)),cat $(HANDOFF_B1_HOLD_SDC);) } > $(call handoff_work,$(1),rbs_top)/rbs_top.views.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_corner,$(1),$(corner)))
 endef
@@ -139,7 +147,7 @@ define handoff_level
 endef
 
 # Every level of a revision, the partitions first, since the top's views read theirs.
-.PHONY: handoff handoff-a0 handoff-b1
+.PHONY: handoff handoff-a0 handoff-b1 handoff-c0
 handoff-a0:
 	$(foreach level,$(PARTITIONS) rbs_top,$(call handoff_check,A0,$(level)))
 	$(foreach level,$(PARTITIONS) rbs_top,$(call handoff_level,A0,$(level)))
@@ -148,17 +156,21 @@ handoff-b1:
 	$(foreach level,$(PARTITIONS) rbs_top,$(call handoff_check,B1,$(level)))
 	$(foreach level,$(PARTITIONS) rbs_top,$(call handoff_level,B1,$(level)))
 
-handoff: handoff-a0 handoff-b1
+handoff-c0:
+	$(foreach level,$(PARTITIONS) rbs_top,$(call handoff_check,C0,$(level)))
+	$(foreach level,$(PARTITIONS) rbs_top,$(call handoff_level,C0,$(level)))
+
+handoff: handoff-a0 handoff-b1 handoff-c0
 
 # The handed-off constraints must stand alone and time the layout as the project's do.
-# For each revision, level and mode, the final layout with the hand-off's wires is timed
-# at every corner once under the project's constraints, as the hand-off session read
-# them, and once under the handed-off file alone, in a session that never reads the
-# helper. The worst setup and hold slack of every input and output port must agree
-# within the tolerance at every corner. A missing file, a session that does not finish,
-# a warning while the handed-off file is read, or a line that cannot be read fails.
+# For each of A0, B1 and C0, each level and mode, the final layout with the hand-off's
+# wires is timed at every corner once under the project's constraints, as the hand-off
+# session read them, and once under the handed-off file alone, in a session that never
+# reads the helper. The worst setup and hold slack of every input and output port must
+# agree within the tolerance at every corner. A missing file, a session that does not
+# finish, a warning while the handed-off file is read, or a line that cannot be read fails.
 HANDOFF_SDC_CHECK_DIR ?= $(HANDOFF_DIR)/sdc_check
-HANDOFF_SDC_CHECK_REVISIONS ?= A0 B1
+HANDOFF_SDC_CHECK_REVISIONS ?= A0 B1 C0
 HANDOFF_SDC_CHECK_LEVELS ?= $(PARTITIONS) rbs_top
 HANDOFF_SDC_CHECK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_SDC_CHECK_TOLERANCE := 0.1
@@ -282,19 +294,27 @@ PIN_ORDER_DEF ?= $(OUT)/final.def
 PIN_ORDER_CHECK = python3 $(ROOT)/scripts/check_floorplan.py --pin-order
 
 .PHONY: pin-order-file pin-order-check pin-order-check-fails
+# A speed grade keeps the released pin order, and its layout must not rewrite the file.
 pin-order-file:
+	$(if $(GRADE),@echo "pin-order-file: grade $(GRADE) keeps the released $(PIN_ORDER_FILE)" >&2; false)
 	@python3 $(ROOT)/scripts/pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_FILE)
 
 # Hold A0's final layout, and B1's once the ECO has written it, to the committed pin order.
+# A grade's layout is held to the same released file, and B1 is left to the released grade.
 pin-order-check:
+ifneq ($(GRADE),)
+	@echo "pin-order-check: $(LEVEL) of grade $(GRADE) in $(PIN_ORDER_DEF) against the released order"
+endif
 	@test -f $(PIN_ORDER_FILE) || { echo "pin-order-check: $(PIN_ORDER_FILE) is missing" >&2; false; }
 	@test -f $(PIN_ORDER_DEF) || { echo "pin-order-check: $(PIN_ORDER_DEF) is missing" >&2; false; }
 	@$(PIN_ORDER_CHECK) $(PIN_ORDER_FILE) --def $(PIN_ORDER_DEF)
+ifeq ($(GRADE),)
 	@if test -f $(BUILD)/$(LEVEL)_b1/final.def; then \
 	  $(PIN_ORDER_CHECK) $(PIN_ORDER_FILE) --def $(BUILD)/$(LEVEL)_b1/final.def; \
 	else \
 	  echo "pin-order-check: $(LEVEL) has no B1 layout yet ($(BUILD)/$(LEVEL)_b1/final.def), so only A0 is checked"; \
 	fi
+endif
 
 # The check must also be seen to fail. The bad copy of thirteen slice pins swaps two,
 # puts one on another layer, moves one by a track and one onto another edge, drops one

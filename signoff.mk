@@ -3,7 +3,9 @@
 # Every level of revision A0 is rebuilt to GDS, the partitions first, and the
 # sign-off command runs on each in turn. Revision B1 is then made by ECO on each A0
 # layout, the partitions first and the top on the parasitics of its own A0 run, and
-# signed off the same way. The project's own checks of both revisions follow. A
+# signed off the same way. The project's own checks of both revisions follow. Speed
+# grade C0 is then built from its own settings, the partitions with their views first,
+# signed off level by level, and given the same own checks. After A0's build, a
 # failure of one step does not stop the others, and any failure fails the target.
 # Each configuration is run with --release: every check, nothing open, and the
 # figures compared with runs/signoff.csv. A level's first figures are recorded in a
@@ -14,6 +16,7 @@ OWN_CHECKS_PER_LEVEL := layout-check scan-shift pin-order-check
 OWN_CHECKS := flat-timing reset-x
 B1_CHECKS_PER_LEVEL := eco-check layout-check-b1
 B1_CHECKS := flat-timing-b1
+C0_GRADE := c0
 
 .PHONY: signoff
 signoff:
@@ -42,6 +45,24 @@ signoff:
 	for check in $(OWN_CHECKS) $(B1_CHECKS); do \
 	  $(CLEAN_ENV) $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "signoff: every level of both revisions and every own check passed"; \
+	echo "signoff: speed grade $(C0_GRADE), every level"; \
+	for level in $(PARTITIONS); do \
+	  $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level GRADE=$(C0_GRADE) final views || status=1; \
+	done; \
+	$(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=rbs_top GRADE=$(C0_GRADE) final || status=1; \
+	for level in $(LEVELS); do \
+	  echo "signoff: whole run of $${level}_$(C0_GRADE)"; \
+	  signoff run signoff/$${level}_$(C0_GRADE).toml --release -j $(SIGNOFF_RUN_THREADS) \
+	    --out $(SIGNOFF_OUT)/$${level}_$(C0_GRADE) || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  for check in $(OWN_CHECKS_PER_LEVEL); do \
+	    $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level GRADE=$(C0_GRADE) $$check || status=1; \
+	  done; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(CLEAN_ENV) $(MAKE) --no-print-directory GRADE=$(C0_GRADE) $$check || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: every level of A0, B1 and C0 and every own check passed"; \
 	else echo "signoff: some runs or checks failed, see above" >&2; fi; \
 	exit $$status
