@@ -10,3 +10,26 @@ C0_PARTITION_FOLDER = $(PARTITION_BUILD)/$(1)$(if $(PARTITION_GRADE),_$(PARTITIO
 export PARTITION_LEFS = $(foreach partition,rbs_slice rbs_pack,$(call C0_PARTITION_FOLDER,$(partition))/views/$(partition).lef)
 export PARTITION_LIBS = $(foreach partition,rbs_slice rbs_pack,$(call C0_PARTITION_FOLDER,$(partition))/views/$(partition)_SS.lib)
 export ADDITIONAL_GDS = $(foreach partition,rbs_slice rbs_pack,$(call C0_PARTITION_FOLDER,$(partition))/final.gds)
+
+# clock tree
+# The top's registers and each partition branch are delayed to the latest of them,
+# each branch measured at one partition pin plus the partition's mean insertion delay
+# at SS from the layout check of its C0 layout.
+export TRUNK_BALANCE = north {u_slice0/core_clk 165} south {u_slice3/core_clk 165} pack {u_pack/core_clk 239}
+# With a gate for each 32 bits, the first pass-through stage's registers sit little behind
+# their gates, so gates that kept their own arrival would move the stage's 1,026 registers,
+# and with them the mean that every port budget counts from, by over 100 ps. Every group
+# is therefore delayed to the latest.
+export TRUNK_EARLY_GROUPS =
+
+# repair from the clock tree on
+# Hold is repaired with 5 ps over the 10 ps uncertainty, the released grade's 15 ps in all,
+# and the test control trees keep the released grade's 27.5 ps of slew.
+export HOLD_SLACK_MARGIN = 5
+export SCAN_CONTROL_SLEW_MARGIN = 68
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/rbs_top_c0/pdn.tcl
+
+# floorplan
+export POST_TAPCELL_TCL = $(FLOW_DIR)/rbs_top_c0/channel_regions.tcl
