@@ -164,3 +164,57 @@ The specification changed the plan in several places, so it was reviewed in the 
      - minor
      - Both figures are corrected. A0 repairs hold with 12 ps of margin in the partitions and 10 ps at the top, whose hold buffers sit on the pass-through inputs; flat hold at FF is +10.7 ps (run 12), which leaves B1 5.7 ps.
      - hold at FF in ``make flat-timing``, the B1 count of ``make layout-check``
+
+Speed grade C0
+--------------
+
+The plan of speed grade C0 was read in two rounds by reviewers who had no part in it, with only the requirements and the plan: the first on its budgets and limits before the limits were locked, the second on the plan of changes that followed the trial at 833 ps (run 16). No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - Outside delays scaled with the period (pass-through 417 ps) let ``host_out_*`` take 833 - 417 - 28 = 388 ps, and the neighbour's unchanged 470 ps then needs 886 ps in an 833 ps period.
+     - serious
+     - C0 keeps A0's outside delays at the top's ports (420, 330, 375 and 470 ps, 2.0 ns for the handshake).
+     - the top's C0 sign-off, port budgets (``sdc``) and slack
+   * - A 10% area allowance let C0 place at 52.3% in a slice and 55.9% in the pack, above the 48% and 52% of the requirements.
+     - serious
+     - C0 keeps 48% and 52% at placement, and its changes are nearly free of area.
+     - the floorplan check on each C0 placement (``make LEVEL=<level> GRADE=c0 floorplan-check``, in CI)
+   * - Power rises by 938 / 833 = 1.126, and the top's drop of 1.82% on A0's grid becomes about 2.05%, over its 2% share.
+     - serious
+     - The top's grid below the M9 straps is strengthened, and the power counts the SLVT leakage.
+     - the top's C0 ``ir`` check and the drop table with each partition's share added
+   * - Parameters with released defaults would change released files, so B1 would no longer be proved against the unchanged RTL.
+     - medium
+     - C0's changed modules are copies under ``rtl/c0``, which only C0's design descriptions list, and C0's constraints and settings are files of its own. ``release/1.0.sha256`` lists the released files.
+     - ``make release-check`` and its failing case in CI; A0 and B1 rebuilt equal byte for byte (run 17)
+   * - The slice's lane pins were given 480 ps outside, which leaves the top 60 ps for its port buffer and channel. The A0 top spends up to 160 ps there on ``lane_data``, a port buffer and two hold buffers, so a slice that used its whole 325 ps would fail at the top.
+     - serious
+     - The top's part was measured on the routed A0 top at 833 ps: 31 to 42 ps of port buffer and up to 129 ps of hold buffers on ``lane_data``, with the top's lane paths meeting by 1.0 ps on A0's slice views. The slice's lane budget is set from the C0 top's own figures (run 19).
+     - the top's C0 sign-off, slack on the lane ports
+   * - The first pass-through stage's gates keep their own arrival. With a gate for each 32 bits they lead their registers by less, so the stage's 1,026 registers, 45% of the top's, move about 100 ps earlier and the mean that every port budget counts from moves about 50 ps earlier, which every top output loses.
+     - serious
+     - C0 keeps no group at its own arrival: every group is delayed to the latest (``TRUNK_EARLY_GROUPS`` empty). The spare entry's gate no longer takes ``in_valid``, so ``host_in_valid`` reaches no gate enable.
+     - the top's C0 sign-off, port budgets and hold at FF
+   * - A single ``ICGx1`` cannot drive 32 registers within the 60 ps clock slew, so a buffer stays below each gate and the gate still leads its registers by about 85 ps.
+     - medium
+     - Taken as a figure to measure: the lead of the gates in the C0 layouts decides whether a stronger gate cell is needed.
+     - run 19, the clock arrival at the gates against their registers
+   * - The architecture gives the partitions 27 to 60 ps of internal slack at 938 ps, which would miss by 45 to 78 ps at 833 ps, while the trial found the slice's internal classes met.
+     - medium
+     - The trial's figures are measured on the routed A0 layouts with the sign-off's parasitics and stand. The pack's trace outputs, which SLVT was thought unable to close, met in the sign-off's slack check of C0's second pack layout (+4.0 ps).
+     - run 16 and run 18
+   * - ``TIMEOUT`` counts core cycles, so a setting made for B1 expires 11% sooner on C0 while the FPGAs keep their time per word.
+     - minor
+     - ``doc/integration.rst`` tells you to scale ``TIMEOUT`` by 938 / 833 when C0 replaces B1.
+     - none needed; the register is unchanged
+   * - The locked bench cannot take parameters, so C0's clock ratio would never be simulated.
+     - none
+     - No fault: the bench takes its core period from ``+period_ns``, which the sign-off sets to 0.833 ns for C0's configurations, so every run of the release, the reset and crossing runs among them, runs at C0's ratio of 4.80.
+     - the C0 configurations' ``bench`` check

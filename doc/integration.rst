@@ -295,3 +295,19 @@ Revision B1 raises the hold uncertainty from 5 ps to 10 ps and lowers the data t
 The B1 constraints are those of A0 with ``constraints/b1_hold.sdc`` read after them in each mode. The B1 files come from ``build/<level>_b1/``, and ``make handoff-b1`` fails until they are all there. ``make LEVEL=<level> pin-order-check`` also holds the B1 layout to the pin order files once it exists.
 
 B1 needs no hold buffer at any level, since every A0 endpoint keeps at least 4.7 ps of hold slack at FF with 10 ps of uncertainty. Its ECO repairs slew to 75 ps: it adds 3 and resizes 12 cells in the slice, adds 194 and resizes 138 in the pack, and moves none by more than 3.4 um (run 14). The top's ECO adds 56 and resizes 30 cells (0.40%) and moves none by more than 1.08 um; four of the resized cells are drivers of hops across the pack given the strongest buffer (run 15). Every level of B1 gives SIGNOFF PASS. At the top, setup is +14.2 ps at SS and hold +4.7 ps at FF with 10 ps of uncertainty, and the worst data transition 80.1 ps (run 15).
+
+Speed grade C0
+--------------
+
+Speed grade C0 is the same block closed at an 833 ps core period (1,200 MHz), for the DFI clock of an LPDDR5X-9600 trace memory. It is meant as a drop-in for B1: every level keeps A0's outline, the top keeps its pin order, its pin places and its M9 supply straps, and the function, what every port does, the throughput per cycle and the pass-through's latency of two cycles are those of B1. The step clock (4 ns) and the shift clock (10 ns) are unchanged, and the outside delays at the ports are A0's (lanes 420 ps, trace writes 330 ps, configuration and scan 375 ps, pass-through 470 ps, handshake 2.0 ns). C0 takes B1's hold uncertainty of 10 ps and its transition limit of 85 ps.
+
+Against B1, C0 changes these, which the specification gives with their reasons:
+
+* SLVT cells on late paths, swapped in by the layout's repairs (4.0% of the C0 slice's cells).
+* One pair of clock gates for each 32 bits of every skid, each an ``ICGx5_ASAP7_75t_L``, and a skid whose spare entry loads whenever it is empty and the output stalls.
+* One turn register for each SRAM bank of a slice's fill.
+* At the top, a denser grid below the M9 straps (M7 pairs at 5.4 um, M8 straps 2 um wide).
+
+``TIMEOUT`` counts core cycles, so when C0 replaces B1 you must scale its setting by 938 / 833 to keep the same time.
+
+``make handoff-c0`` writes C0's files into ``build/handoff/C0/`` as for the revisions. The C0 slice gives SIGNOFF PASS (run 18). The C0 pack and top are not signed off yet, so C0 is not released and its hand-off is for trial integration only: the README lists what is open.

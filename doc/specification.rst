@@ -261,3 +261,113 @@ Revision B1 is the next stepping of the same design for a long-life data-center 
      - under 10% of cell area
 
 The ECO may add or resize at most 3% of a level's standard cells and move none by more than 5 um. The partitions are changed first, and their B1 views carry the top's ECO.
+
+Speed grade C0
+--------------
+
+Speed grade C0 is the same design closed at an 833 ps core period (1,200 MHz), the DFI clock of the LPDDR5X-9600 trace memory. It is a drop-in for B1: every level keeps A0's outline, the top keeps its pin order, its pin places and its M9 supply straps, and the 36 SRAMs, the function, what every port does, the throughput per cycle and the pass-through's two-cycle latency stay as they are. C0 takes B1's hold uncertainty and transition limits and A0's other targets. The step clock (4 ns) and the shift clock (10 ns) do not change.
+
+.. list-table:: Limits of the three builds
+   :header-rows: 1
+
+   * - Limit
+     - A0
+     - B1
+     - C0
+   * - Core clock period
+     - 938 ps
+     - 938 ps
+     - 833 ps
+   * - Hold uncertainty, every clock
+     - 5 ps
+     - 10 ps
+     - 10 ps
+   * - Setup uncertainty, every clock
+     - 28 ps
+     - 28 ps
+     - 28 ps
+   * - Data-net transition
+     - 110 ps
+     - 85 ps
+     - 85 ps
+   * - Clock-net transition
+     - 60 ps
+     - 60 ps
+     - 60 ps
+   * - SLVT cells
+     - at most 32%
+     - at most 32%
+     - at most 32%
+   * - SRAM power for the drop analysis (256x32, 256x64, 64x256)
+     - 1, 1.5 and 3 mW
+     - 1, 1.5 and 3 mW
+     - 1.125, 1.6875 and 3.375 mW
+
+Placed utilization (48% in a slice, 52% in the pack), the channel width, the static drop shares, the hold-buffer share and the outside delays at the top's ports are A0's for all three. The outside delays stay A0's because the neighbours are unchanged and still need their time.
+
+C0 is built from its own files, so that A0 and B1 rebuild release 1.0 exactly. A module that C0 changes has a copy of the same name in ``rtl/c0``, which only C0's design descriptions (``designs/<level>_c0.json``, written by ``scripts/c0_designs.py``) and its build list. Its constraints are ``constraints/<level>_c0.<mode>.sdc``, and its flow settings ``flow/<level>_c0/config.mk``, which read the released level's settings and ``flow/c0.mk`` and change only what C0 needs. You build it with ``make LEVEL=<level> GRADE=c0``, in ``build/<level>_c0``.
+
+.. list-table:: Timing budget at 0.833 ns
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Lane pin to the slice's first register
+     - 833 - 420 - 28 = 385 ps, less OCV, of which 60 ps for the top's port buffer and channel and the rest inside the slice
+   * - Pass-through pin to stage 1, stage 2 to pin
+     - 833 - 470 - 28 = 335 ps, less OCV
+   * - Trace register to pin
+     - 833 - 330 - 28 = 475 ps, less OCV, of which 50 ps for the top's port buffer and channel
+   * - Partition register to partition register
+     - 30% (250 ps) inside each partition and 40% (333 ps) on the top
+   * - Slice record register to pack skid
+     - 30% in the slice, 40% (333 ps) in the pack and 30% on the top
+   * - SRAM clock to read data
+     - 218 ps, 240 ps with the 10% derate, which is 29% of the period
+
+The slice's lane pins take the top's outside delay of 420 ps and 60 ps for the top's port buffer and west channel (an input and output delay of 480 ps in the slice's own constraints), as the pack's trace pins take 330 ps and 50 ps. At 70% of the period they would have had 583 ps outside, which is more than the top needs.
+
+The trial at 833 ps (run 16) timed the released RTL and layouts against C0's constraints. Most internal paths of A0 had more slack than its port paths, so no class missed by more than 90 ps on the routed A0 layouts. The slice's internal classes met, and only its port paths and one wide select missed. The pack missed by 24 to 82 ps on the write into the beat FIFO, the trace outputs, the record skids' gate enables and the capture bus. The top missed by 45 to 90 ps on paths that end at the enable of a clock gate or at a partition pin. C0 therefore changes the following, each nearly free of area, since the outlines are A0's and the placed utilization targets leave 1% more cell area in a slice and 2.4% in the pack.
+
+.. list-table:: Changes of C0 against B1
+   :header-rows: 1
+
+   * - Change
+     - Level
+     - Reason
+   * - SLVT cells, of the same footprint as LVT, for the repairs of the layout flow; synthesis maps to LVT and RVT as before
+     - every level
+     - the repairs swap cells on late paths to SLVT instead of adding buffers; the share stays far under 32% of cells (about 6% in the pack)
+   * - The slew repair aims at 78 ps after placement and 76 ps after routing, and the hold repair at 7 ps over the 10 ps uncertainty (5 ps at the top)
+     - every level
+     - the 85 ps limit is met with the margin that the flow's extraction needs against the sign-off's, and hold keeps A0's 17 ps in all (15 ps at the top)
+   * - Global placement repairs to the released 110 ps of data transition; every later step works to 85 ps
+     - every level
+     - the placer's own repair works to the limit that it reads, with no margin, on estimated wires; at 85 ps it grew the placed slice by 22% instead of 12% (51.7% placed against 48%)
+   * - The slice's lane pins take an outside delay of 480 ps (420 ps and 60 ps of the top's channel)
+     - slice
+     - the top gives the lane path 385 ps; 70% of the period would have left the slice 250 ps
+   * - One turn register for each SRAM bank in the fill (``rtl/c0/rbs_fill_ctl.sv``)
+     - slice
+     - one register selected all 256 bits of write data, which placed at -208 ps; three more flops
+   * - One pair of clock gates for each 32 bits of every skid, and a spare entry that loads whenever it is empty and the output stalls (``rtl/c0/rbs_skid.sv``)
+     - every level
+     - the gate of a wide skid is clocked ahead of its registers by the tree below it, up to 230 ps in the pass-through, and the ready and valid inputs that reach its enable missed by 35 to 70 ps; with 32 registers a gate its clock arrives closer to theirs, and ``in_valid`` no longer reaches any gate enable
+   * - Every clock gate is ``ICGx5_ASAP7_75t_L`` (``rtl/c0/rbs_clock_gate.sv``)
+     - every level
+     - ``ICGx1`` could not drive the 32 registers of a group within the 60 ps clock slew, so a buffer stood below each gate and its branch came late; the x5 gate has the same clock pin load and 0.06 um2 more area, and the slice gained 14 ps of setup with it (run 18)
+   * - Both beat FIFO SRAMs with their pins to the west, with a pin channel between them (``flow/rbs_pack_c0/macro_place.tcl``)
+     - pack
+     - the high half's pins faced east, so its 256 bits of write data went round it from the compaction lanes, and at global route that path started at -250 ps; the high half's read data now go round instead, on a path with hundreds of ps to spare
+
+   * - The regions of the pass-through stages and the configuration port also take the gates that feed their clock gates' enables, two levels deep (``flow/rbs_top_c0/channel_regions.tcl``)
+     - top
+     - left free, the enable logic of the first stage was placed beside the second stage's ready and sent its result 450 um back, -293 ps after the tree
+   * - Every group of the top's registers and gates is delayed to the latest, the first pass-through stage too
+     - top
+     - with a gate for each 32 bits, a stage whose gates kept their own arrival would move its registers, 45% of the top's, and the mean that every port budget counts from
+   * - The top's M7 pairs at half the released pitch (5.4 um) and its M8 straps 2 um wide at a 6 um pitch (``flow/rbs_top_c0/pdn.tcl``)
+     - top
+     - power rises by about 13%, which takes A0's drop of 1.82% over the top's 2% share; M8 carries no signals and takes its widest straps, and the M7 pairs feed the partitions' straps through twice as many via stacks
+
+What the ports do, the cycle in which each transfer happens and the throughput are unchanged by every change above, so C0 passes the release's testbench unchanged.
