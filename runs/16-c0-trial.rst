@@ -1,7 +1,7 @@
 Run 16: speed grade C0 trial at 833 ps
 ======================================
 
-Before any change for C0, the released RTL was synthesized and placed at every level with C0's constraints (``constraints/<level>_c0.*.sdc``: 833 ps, 10 ps of hold uncertainty, 85 ps of data transition), the released flow settings and LVT and RVT cells only, in both modes (``make LEVEL=<level> GRADE=c0 place timing path-classes``, with the top on the A0 partition views through ``PARTITION_GRADE=``). Placed timing has ideal clocks and estimated wires at SS, so at the top, where every partition path depends on the tree, it says little. The routed A0 layouts of release 1.0 were therefore also timed at 833 ps with the C0 constraints, on the parasitics that the sign-off extracted from them in run 15, with propagated clocks (``make path-classes CLASS_ODB=... CLASS_SPEF=...``). The classes are those of ``flow/scripts/path_classes.tcl``; each path counts in the first class whose pattern matches its start and end, and only endpoints within 150 ps of failing are counted.
+Before any change for C0, the released RTL and settings of release 1.0 (``f514f6a``) were synthesized and placed at every level with C0's constraints (``constraints/<level>_c0.*.sdc``: 833 ps, 10 ps of hold uncertainty, 85 ps of data transition), the released flow settings and LVT and RVT cells only, in both modes (``make LEVEL=<level> GRADE=c0 place timing path-classes``, with the top on the A0 partition views through ``PARTITION_GRADE=``). Placed timing has ideal clocks and estimated wires at SS, so at the top, where every partition path depends on the tree, it says little. The routed A0 layouts of release 1.0 were therefore also timed at 833 ps with the C0 constraints, on the parasitics that the sign-off extracted from them in run 15, with propagated clocks (``make path-classes CLASS_ODB=... CLASS_SPEF=...``). The classes are those of ``flow/scripts/path_classes.tcl``; each path counts in the first class whose pattern matches its start and end, and only endpoints within 150 ps of failing are counted.
 
 Placed, released settings
 -------------------------

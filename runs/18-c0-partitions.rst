@@ -138,3 +138,42 @@ Pack
 The placed utilization target and a closed routed layout were not met together. With the released floorplan, only the placer's repair at 85 ps (attempt 2) gave a pack that routes and meets the sign-off's timing, at 53.6% placed. At 110 ps the pack places within 52%, but the 256 bits of write data of the high FIFO half, whose pins face east, go round it, and global routing then starts 250 ps short, its repair adds 8,052 buffers, and detailed routing does not converge. With both halves facing the lanes, the write path is shorter, but the four lanes' beats and the high half's read data then crowd the bands below and above the FIFO, the clock tree's routed wires detour there, and routing either leaves setup and clock slew open or does not finish. Attempt 7 is the best routed pack of the committed settings; attempt 8's minimum delays are kept out of them, since they did not route.
 
 The cause is the beat FIFO's write path: a lane's ``beat_valid`` passes the lane arbitration, a select net buffered over five levels and the 256-bit data mux before it reaches ``wd_in``, and at 833 ps that path has no room for the wire to the FIFO's pins. The remedy that remains is in the RTL: a registered lane grant, so that the mux select leaves a register, or a registered write beat beside the SRAMs, whose 512 flops would take 2% of the pack's area.
+
+The sign-off's whole run of attempt 7 (``make LEVEL=rbs_pack GRADE=c0 final``) gives SIGNOFF FAIL on two checks and the missing record::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 47 pins over; worst _37117_/A 0.1305 ns (at most 0.085), load_slew55853/A 0.1257 ns (at most 0.085)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.016702 ns (at least 0), reg_wdata[10] to request_wdata[10]$_DFFE_PP_/D; 50 of 19478 endpoints miss, by 0.3461 ns in all
+
+Its other 26 checks pass, hold among them at +6.3 ps at FF with 10 ps of uncertainty, and the drop at 0.68%.
+
+Power
+-----
+
+.. list-table:: Power at the workload (``test=workload``, func, SS), from the sign-off's power check
+   :header-rows: 1
+
+   * - Level
+     - A0 (run 15)
+     - C0
+   * - Slice, total
+     - 42.09 mW
+     - 47.85 mW (attempt 8)
+   * - Slice, leakage
+     - 1.10 mW
+     - 1.23 mW, with 4.0% SLVT cells
+   * - Slice, SRAMs
+     - 35.98 mW
+     - 40.34 mW
+   * - Pack, total
+     - 35.14 mW
+     - 39.29 mW (attempt 7)
+   * - Pack, leakage
+     - 0.76 mW
+     - 1.52 mW, with 13.0% SLVT cells
+   * - Pack, SRAMs
+     - 20.52 mW
+     - 23.05 mW
+
+The SRAMs take the scaled powers of the limits (1.6875 mW per 256x64 in the slice). The pack's leakage doubles with its 13% of SLVT cells, as the plan expected of SLVT's sixfold leakage at SS; the slice's grows by 12%. The top's C0 power was not measured.

@@ -195,3 +195,30 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - sign-off, 10 ps uncertainty: top B1 +4.7 ps at FF; flat B1 +5.1 ps
      - worst B1 slew at the top 80.1 ps (sign-off)
      - top cells changed: 0.40%
+   * - `16 <16-c0-trial.rst>`_
+     - ``f514f6a``, C0's constraints
+     - C0, every level
+     - trial: released RTL and settings at 833 ps, placed, and the routed A0 layouts re-timed
+     - placed: slice -22.8, pack -120.1 ps; A0 layouts at 833 ps: slice -9.7, pack -82.3, top -89.4 ps
+     - placed: slice -83 ps, pack -3,301 ps
+     - 
+     - 
+     - synthesis: slice 2,811 um2, pack 5,204 um2
+   * - `17 <17-handoff-constraints.rst>`_
+     - ``5329bc1``
+     - A0 and B1, every level
+     - stand-alone hand-off constraints; B1 rebuilt equal byte for byte to run 15
+     - every port's slack equal under both constraints
+     - 
+     - 
+     - 
+     - 
+   * - `18 <18-c0-partitions.rst>`_
+     - ``5d6a5b7``
+     - C0 slice and pack
+     - slice: whole sign-off, SIGNOFF PASS; pack: routed, sign-off not passed
+     - slice +20.6 ps (sign-off); pack -20.0 ps (flow)
+     - pack -504.8 ps (flow)
+     - slice +10.0 ps at FF (10 ps uncertainty)
+     - pack: 16% of the die over capacity at global route
+     - slice 3,982 um2 (47.7% placed), pack 8,115 um2 (50.8% placed)

@@ -1,0 +1,62 @@
+Run 19: the first C0 tops
+=========================
+
+The C0 top was built three times on C0 partition views (``make LEVEL=rbs_top GRADE=c0 final``), each time until routing, and judged after the clock tree with propagated clocks and placement wires (the classes of ``flow/scripts/path_classes.tcl``) and at global route. None reached detailed routing, so the top has had no sign-off run in C0. Its partitions were the C0 slice of attempt 7 (first top) and attempt 8 (second and third), and the C0 pack of attempt 6 (first) and attempt 7 (second and third), from run 18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Change
+     - Setup after the tree (SS)
+     - Global route
+   * - 1
+     - the released top's settings and C0's RTL with one ``ICGx1`` gate for each 32 bits of a skid, every clock group to the latest
+     - -293.1 ps, ``u_stage1.main_valid`` to the first stage's spare gate enables
+     - stopped during routing, after the tree's figures
+   * - 2
+     - the channel regions take the gates in front of clock gate enables; ``ICGx5`` gates; M7 pairs at 5.4 um and M8 straps 2 um wide; the slices balanced at 165 ps of insertion
+     - -116.2 ps
+     - failed: 687% of capacity near (8.0, 350.0) um
+   * - 3
+     - M7 pairs back at 10.8 um
+     - -252.2 ps, the configuration port's reset to its output registers
+     - failed: 833% near (8.0, 351.1) um, 1,719 nets across the west channel between y = 346.6 and 395.0 um, where the router counts 1,010 tracks
+
+In the first top the enable logic of the first pass-through stage was placed beside the second stage's ready in the south channel, so ``main_valid`` went 450 um south through four channel repeaters and the result came back through four more. The second top took that logic into the north region and removed the path. Both later tops failed global routing at the west edge beside the configuration port, between slices 0 and 1, where the lane wires of two slices and the configuration port's nets meet in the 8 um side channel. The third top, with the released M7 pitch, failed there too, so the denser M7 was not the cause. The C0 tops carry 1,697 to 2,633 hold buffers after the tree against A0's 1,160.
+
+.. list-table:: Worst slack of each class after the tree, third top
+   :header-rows: 1
+
+   * - Class
+     - Worst slack
+     - Worst path
+   * - lane inputs
+     - +31.6 ps
+     - ``lane_data[231]`` to ``u_slice0/lane_data[231]``
+   * - lane ready
+     - +108.9 ps
+     - ``u_slice0/lane_ready[7]`` to ``lane_ready[7]``
+   * - trace outputs
+     - -39.0 ps
+     - ``trace_ready`` to ``u_pack/trace_ready``
+   * - pass-through
+     - -64.7 ps
+     - ``u_stage2.spare_valid`` to the first stage's spare gate enables
+   * - configuration
+     - -252.2 ps
+     - ``rst`` to ``u_cfg_port.out_data[12]``
+   * - record bus
+     - +71.5 ps
+     - ``u_pack/rec3_ready`` to ``u_slice3/rec_ready``
+   * - top channels
+     - -72.3 ps
+     - ``u_slice0/fill_crc_err[3]`` to ``u_pack/fill0_crc_err[3]``
+   * - register bus
+     - +126.4 ps
+     - ``part_wdata[2][5]`` to ``u_slice2/reg_wdata[5]``
+   * - other
+     - -47.2 ps
+     - ``scan_in[15]`` to ``u_slice3/scan_in[15]``
+
+What is open at the top: the west channel's routing at the configuration port, the hold buffers on the lane inputs that crowd it, the second stage's ready into the first stage's gate enables across the die, and the configuration port's reset fanout. The static drop of the C0 grid was not measured, because no C0 top was routed.

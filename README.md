@@ -6,30 +6,32 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 11, which are still the final ones.
 
-**Status: release 1.0. Revisions A0 and B1 are signed off at every level.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. `signoff run --release` then passed again on each configuration at `91d0801`. `signoff/pending` is empty. The commits after `7fc34c3` change only the hand-off's extraction and the documents. The RTL is frozen at `fc04857`.
+**Status: release 1.0. Revisions A0 and B1 are signed off at every level; speed grade C0 is not.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. The files that build A0 and B1 are those of release 1.0, which `release/1.0.sha256` lists and `make ci` holds unchanged, and their layouts rebuild equal byte for byte (run 17).
+
+Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 19). The C0 slice gives SIGNOFF PASS in a whole run (run 18, `5d6a5b7`). The C0 pack has had ten layouts: with the released floorplan it closes timing only with the placer's repair at 85 ps, at 53.6% placed against 52%, and within 52% its best routed layout misses setup by 16.7 ps and the 85 ps data transition at 47 pins in the sign-off (run 18). The C0 top has had three layouts, none routed (run 19). C0 is therefore not signed off, release 1.1 is not declared, and `signoff/pending` lists what is open.
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 with 10 ps. The rows name the runs that first gave each figure, and the release run of run 15 (`make signoff` on a clean checkout of `7fc34c3`) rebuilt every layout equal byte for byte and found the recorded figures (slack, areas, power, wire length, cells) within its 2% record check: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the partitions' B1 ECO of `b4cb13b`; run 15, the top's B1 ECO of `fe9d659` and the release run. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The C0 column gives the C0 slice of `5d6a5b7` (run 18, attempt 8, signed off), the best routed C0 pack (run 18, attempt 7, its whole sign-off run) and the third C0 top after its clock tree (run 19). The rows name the runs that first gave each figure, and the release run of run 15 (`make signoff` on a clean checkout of `7fc34c3`) rebuilt every layout equal byte for byte and found the recorded figures (slack, areas, power, wire length, cells) within its 2% record check: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the partitions' B1 ECO of `b4cb13b`; run 15, the top's B1 ECO of `fe9d659` and the release run. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
-| Target | Limit | A0 | B1 | Runs |
-|---|---|---|---|---|
-| Clock | 938 ps (1,066 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +15.5 ps; flat +18.1 ps | slice +23.6 ps, pack +6.1 ps, top +14.2 ps; flat +18.3 ps | 11, 13, 14, 15 |
-| Hold | A0 5 ps, B1 10 ps of uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.7 ps; flat +10.1 ps | slice +10.1 ps, pack +5.1 ps, top +4.7 ps; flat +5.1 ps; no hold buffer needed | 11, 13, 14, 15 |
-| Data transition | A0 110 ps, B1 85 ps | every level passes; top worst 96.6 ps | slice 74.9 ps, pack 84.7 ps, top 80.1 ps | 11, 13, 14, 15 |
-| Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 49.9 ps, pack 45.7 ps, top 54.5 ps | slice 50.1 ps, pack 45.9 ps, top 54.5 ps | 11, 13, 14, 15 |
-| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | slice 0.74%, pack 0.34%, top 1.83% (VDD) and 1.71% (VSS) | 11, 13, 14, 15 |
-| Hold buffers | under 10% of cell area | slice 2.1%, pack 2.3%, top 4.82% | slice 2.09%, pack 2.29%, top 4.81%; the ECOs add none | 11, 13, 14, 15 |
-| SLVT share | at most 32% of cells | 0% at every level | 0% | 11, 13, 14, 15 |
-| Cells changed by the ECO | at most 3% of A0's, none moved over 5 um | | slice 0.06% (0.05 um), pack 0.64% (3.40 um), top 0.40% (1.08 um) | 14, 15 |
-| Drain of a half | at most 1,024 cycles | `drain_cycles 1023` | same RTL | 11, 13 |
-| Utilization, placed | slice 48%, pack 52% | 47.5%, 50.8% (final layout 45.2%, 53.76%) | placement unchanged | 05, 11 |
-| Slice cells | 21,000 planned (42,000 locked) | 17,290 at synthesis, 25,311 in the final layout | 25,314 | 11, 14 |
-| Pack cells | 19,000 planned (38,000 locked) | 35,457 at synthesis, 51,530 in the final layout | 51,724 | 11, 14 |
-| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,432 in the final layout | 21,488 | 13, 15 |
-| Die | 210 x 462.7 um, fixed at RTL freeze | 210 x 462.7 um | the same | 13 |
-| Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | the same | 04 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | 11, 13, 14, 15 |
+| Target | Limit | A0 | B1 | C0 | Runs |
+|---|---|---|---|---|---|
+| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +15.5 ps; flat +18.1 ps | slice +23.6 ps, pack +6.1 ps, top +14.2 ps; flat +18.3 ps | slice +20.6 ps; pack -16.7 ps, 50 endpoints; top not routed, -252.2 ps after the tree | 11, 13, 14, 15, 18, 19 |
+| Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.7 ps; flat +10.1 ps | slice +10.1 ps, pack +5.1 ps, top +4.7 ps; flat +5.1 ps; no hold buffer needed | slice +10.0 ps; pack +6.3 ps | 11, 13, 14, 15, 18 |
+| Data transition | A0 110 ps, B1 and C0 85 ps | every level passes; top worst 96.6 ps | slice 74.9 ps, pack 84.7 ps, top 80.1 ps | slice 81.3 ps; pack 130.5 ps, 47 pins over, open | 11, 13, 14, 15, 18 |
+| Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 49.9 ps, pack 45.7 ps, top 54.5 ps | slice 50.1 ps, pack 45.9 ps, top 54.5 ps | slice 49.3 ps; pack 84.4 ps at a tree buffer, open | 11, 13, 14, 15, 18 |
+| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | slice 0.74%, pack 0.34%, top 1.83% (VDD) and 1.71% (VSS) | slice 0.91%, pack 0.68%; top not measured | 11, 13, 14, 15, 18 |
+| Hold buffers | under 10% of cell area | slice 2.1%, pack 2.3%, top 4.82% | slice 2.09%, pack 2.29%, top 4.81%; the ECOs add none | slice 2.71%, pack 2.78% | 11, 13, 14, 15, 18 |
+| SLVT share | at most 32% of cells | 0% at every level | 0% | slice 4.0%, pack 13.0% | 11, 13, 14, 15, 18 |
+| Cells changed by the ECO | at most 3% of A0's, none moved over 5 um |  | slice 0.06% (0.05 um), pack 0.64% (3.40 um), top 0.40% (1.08 um) |  | 14, 15 |
+| Drain of a half | at most 1,024 cycles | `drain_cycles 1023` | same RTL | `drain_cycles 1023` at 833 ps | 11, 13, 18 |
+| Utilization, placed | slice 48%, pack 52% | 47.5%, 50.8% (final layout 45.2%, 53.76%) | placement unchanged | slice 47.7%, pack 50.8% (pack 53.6% where it closes timing, attempt 2) | 05, 11, 18 |
+| Slice cells | 21,000 planned (42,000 locked) | 17,290 at synthesis, 25,311 in the final layout | 25,314 | 17,346 at synthesis, 26,191 in the final layout | 11, 14, 18 |
+| Pack cells | 19,000 planned (38,000 locked) | 35,457 at synthesis, 51,530 in the final layout | 51,724 | 35,303 at synthesis, 61,912 in the final layout of attempt 7 | 11, 14, 18 |
+| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,432 in the final layout | 21,488 | 6,827 at synthesis, the five partitions included; 24,252 after the tree | 13, 15, 19 |
+| Die | 210 x 462.7 um, fixed at RTL freeze | 210 x 462.7 um | the same | the same | 13, 18 |
+| Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | the same | the same floorplan | 04, 19 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at the slice; pack SIGNOFF FAIL (slack, electrical); top not routed | 11, 13, 14, 15, 18, 19 |
 
 Static drop per rail in A0 (run 13), the top's share at each partition's supply pins with that partition's own drop added. B1 leaves the grid as it is, and the release run read the top's share of B1 at 1.83% (VDD) and 1.71% (VSS), as in A0 (run 15):
 
@@ -46,11 +48,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It places the slice and checks it (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and scan targets, and the floorplan check on its bad input in `tests/cases/`), proves the placed slice equal to the RTL, places and checks the pack, synthesizes the top, runs the sign-off command's early checks on every level, and its lock, design, bench and mutant checks on every level, with coverage on the top. It also runs the four-state reset check and the failing cases of the own checks that need no layout.
+It runs three parts side by side, each with its own log in `build/`. The released grade's part places the slice and checks it (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and scan targets, and the floorplan check on its bad input in `tests/cases/`), proves the placed slice equal to the RTL, places and checks the pack, synthesizes the top, runs the sign-off command's early checks on every level, and its lock, design, bench and mutant checks on every level, with coverage on the top. It also runs the four-state reset check, the failing cases of the own checks that need no layout, and the check that the files of release 1.0 are unchanged, with its failing case. C0's layout part does the same for the C0 slice, pack and top up to their early sign-off, after holding C0's design descriptions to `scripts/c0_designs.py`, and C0's bench part runs lock, design and bench on every C0 level, coverage and mutants on the C0 top, and the reset check on C0's RTL.
 
     make signoff
 
-rebuilds every level of A0 to GDS, the partitions first and their views for the top, and runs a release sign-off (`signoff run --release`) of each level in turn. It then makes B1 by ECO, the partitions first and the top on the parasitics of its A0 run, gives each B1 level a release sign-off, and runs the project's own checks of both revisions. It fails if any of them fails. On a fresh clone of `7fc34c3` with an empty home it passed as one command in 141 minutes (run 15): the three levels' flows took 9 minutes, the ECOs 6, the whole runs 10 to 15 minutes for a partition and 33 to 39 for the top, on 8 threads each. A release run compares the figures with `runs/signoff.csv` and cannot record, so a level's first figures are recorded by a run of its own with `--record`.
+rebuilds every level of A0 to GDS, the partitions first and their views for the top, and runs a release sign-off (`signoff run --release`) of each level in turn. It then makes B1 by ECO, the partitions first and the top on the parasitics of its A0 run, gives each B1 level a release sign-off, and runs the project's own checks of both revisions. It then builds C0 (`make LEVEL=<level> GRADE=c0 final`), gives each C0 level a release sign-off and runs C0's own checks. It fails if any of them fails, so while C0 is open it fails. On a fresh clone of `7fc34c3` with an empty home the A0 and B1 part passed as one command in 141 minutes (run 15): the three levels' flows took 9 minutes, the ECOs 6, the whole runs 10 to 15 minutes for a partition and 33 to 39 for the top, on 8 threads each. A release run compares the figures with `runs/signoff.csv` and cannot record, so a level's first figures are recorded by a run of its own with `--record`.
 
 | Target | What it checks |
 |---|---|
@@ -61,7 +63,10 @@ rebuilds every level of A0 to GDS, the partitions first and their views for the 
 | `make scan-shift LEVEL=...` | a pattern shifted through every chain, at the top through every partition |
 | `make pin-order-check LEVEL=...` | every pin of the A0 and B1 layouts at its edge, order, layer and place in `pins/` |
 | `make reset-x` | a four-state simulation in which no control output is unknown after reset |
-| `make handoff` | writes the hand-off files of both revisions under `build/handoff/` |
+| `make handoff` | writes the hand-off files of both revisions and of C0 under `build/handoff/`, with constraints that stand alone |
+| `make handoff-sdc-check` | the handed-off constraints time every port as the project's do |
+| `make release-check` | the files of release 1.0 are unchanged |
+| `make path-classes LEVEL=...` | the worst setup slack of each class of paths, placed or routed |
 
 Each check has a `-fails` target that runs it on a bad input and passes only when the check fails. Other targets are listed in `flow/README.rst`.
 
@@ -73,23 +78,32 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 | `doc/interface.rst` | ports, registers, tables, packets, and the outcome wherever requests meet |
 | `doc/integration.rst` | how to place, connect and time the block, and the hand-off files |
 | `doc/design_review.rst` | the review findings and what covers each |
-| `rtl/`, `models/` | the RTL, one module per file, and own models of the three SRAM macros and the clock gate cell |
+| `rtl/`, `rtl/c0/`, `models/` | the RTL, one module per file, C0's copies of the modules that it changes, and own models of the three SRAM macros and the clock gate cells |
 | `model/`, `tb/` | the reference model and the self-checking testbench (twelve runs) |
-| `constraints/` | SDC for each level in `func` and `shift`, and B1's hold overlay |
-| `flow/`, `scripts/` | the layout flow's settings and scripts, and the project's own checks |
+| `constraints/` | SDC for each level in `func` and `shift`, B1's hold overlay, and C0's own SDC (`<level>_c0.<mode>.sdc`) |
+| `flow/`, `scripts/` | the layout flow's settings and scripts (C0's in `flow/c0.mk` and `flow/<level>_c0/`), and the project's own checks |
+| `designs/`, `design.json` | the design descriptions of each level, C0's written by `scripts/c0_designs.py` |
+| `release/` | the checksums of the files of release 1.0, written by `scripts/release_files.py` |
 | `eco/` | the B1 ECO script of each level |
 | `pins/` | each level's pin order, generated from its layout by `scripts/pin_order.py` |
 | `tests/` | the benches of the own checks and their bad inputs |
 | `tools/` | the tools' command lines, the synthesis script and the tool notes |
-| `signoff/` | the sign-off configuration of each level and revision, the locked limits and the open items |
+| `signoff/` | the sign-off configuration of each level, revision and grade, the locked limits and the open items |
 | `runs/` | the table of runs and a record of each |
 
 ## Open items
 
-No target is open, and `signoff/pending` is empty. What remains weak:
+A0 and B1 have no open target. Speed grade C0 is open at the pack and the top, and `signoff/pending` gives each item with its figure:
+
+- The C0 pack (run 18). Its best routed layout within 52% placed utilization misses setup by 16.7 ps at SS on the register bus inputs, whose hold delay takes up to 145 ps of their 222 ps, has 47 data pins over 85 ps (worst 130.5 ps), and a clock net whose detour reaches 84.4 ps at a tree buffer. With the released floorplan and the placer's repair at 85 ps the pack closes timing and slew but places at 53.6%. The cause is the beat FIFO's write path, from the lane arbitration through a 256-bit mux to the SRAM pins, which leaves no room for the wire at 833 ps; the remedy that remains is a registered lane grant or a registered write beat, which changes the pipeline and needs its own review.
+- The C0 top (run 19). None of its three layouts routed: global routing fails at the west edge beside the configuration port, where 1,719 nets meet 1,010 tracks, with about 900 more slew buffers there than in A0. After the clock tree it also misses on the configuration port's reset fanout (-252 ps), the second stage's ready into the first stage's gate enables (-65 ps), and hops between the partitions (-72 ps). The static drop of the strengthened C0 grid was not measured, nor flat timing, scan shift or the pin order of a C0 top.
+- The C0 slice's worst data transition is 81.3 ps at a `scan_en` leaf, 3.7 ps under 85 ps (run 18).
+
+What remains weak in the released grade:
 
 - The pack's worst B1 slew reads 84.7 ps in the sign-off against 85 ps (runs 14 and 15), so B1 leaves it almost no margin.
 - The top's ECO judges its rounds on OpenROAD's extraction of its DEF against 77 ps, because the sign-off read up to 1.09 times that extraction's slew on the pins over 70 ps. That ratio was measured on one layout, that of run 14.
 - The hand-off SPEF files are extracted by OpenROAD from the final DEF, and on the B1 top the sign-off read up to 1.18 times their slew (median 1.007; measured on the hand-off of `eaf4317` against the release run's parasitics, run 15), since it sets its own via resistances. The sign-off's SPEF files of each level are in `build/signoff/` after `make signoff` (see `doc/integration.rst`).
 - Mutant survivors, all in the slice and within the bars: the corner-turn's running flag, equivalent because no row is queued between a drain's last record and the next `cap_drain`; a lane's row request when the lane is stopped, where a pair completed within a few cycles of the stop may or may not be written; and the reset of a lane's capture-list valid bits, which are read only after `cap_start` has cleared them. The reset gating of the pack's capture outputs is not in the current draw, and the bench cannot assert it, because the sign-off bench may not reach inside the design and every partition takes the same reset.
+- The handed-off top constraints count `step_stop` and `step_done` from the edge of `step_clk` at its port, because the router's copy of the mean-arrival helper leaves out the scan lockup latch that the sign-off counts from, about 110 ps later at SS, against budgets of 2.0 ns (run 17).
 - The SRAM timing views are typical only, so every path through an SRAM is an estimate with a 10% derate.
