@@ -196,16 +196,16 @@ The plan of speed grade C0 was read in two rounds by reviewers who had no part i
      - ``make release-check`` and its failing case in CI; A0 and B1 rebuilt equal byte for byte (run 17)
    * - The slice's lane pins were given 480 ps outside, which leaves the top 60 ps for its port buffer and channel. The A0 top spends up to 160 ps there on ``lane_data``, a port buffer and two hold buffers, so a slice that used its whole 325 ps would fail at the top.
      - serious
-     - The top's part was measured on the routed A0 top at 833 ps: 31 to 42 ps of port buffer and up to 129 ps of hold buffers on ``lane_data``, with the top's lane paths meeting by 1.0 ps on A0's slice views. The slice's lane budget is set from the C0 top's own figures (run 19).
-     - the top's C0 sign-off, slack on the lane ports
+     - The top's part was measured on the routed A0 top at 833 ps: 31 to 42 ps of port buffer and up to 129 ps of hold buffers on ``lane_data``, with the top's lane paths meeting by 1.0 ps on A0's slice views. On the C0 slice's views the third C0 top's lane inputs meet by 31.6 ps after the clock tree (run 19), so the 480 ps stand until a routed C0 top shows otherwise.
+     - the top's C0 sign-off, slack on the lane ports; open while the C0 top is not routed
    * - The first pass-through stage's gates keep their own arrival. With a gate for each 32 bits they lead their registers by less, so the stage's 1,026 registers, 45% of the top's, move about 100 ps earlier and the mean that every port budget counts from moves about 50 ps earlier, which every top output loses.
      - serious
      - C0 keeps no group at its own arrival: every group is delayed to the latest (``TRUNK_EARLY_GROUPS`` empty). The spare entry's gate no longer takes ``in_valid``, so ``host_in_valid`` reaches no gate enable.
      - the top's C0 sign-off, port budgets and hold at FF
    * - A single ``ICGx1`` cannot drive 32 registers within the 60 ps clock slew, so a buffer stays below each gate and the gate still leads its registers by about 85 ps.
      - medium
-     - Taken as a figure to measure: the lead of the gates in the C0 layouts decides whether a stronger gate cell is needed.
-     - run 19, the clock arrival at the gates against their registers
+     - Every gate is an ``ICGx5_ASAP7_75t_L``, which drives its 32 registers with no buffer below it, for the same clock pin load and 0.06 um2 more. The C0 slice gained 14 ps of setup with it.
+     - run 18, slice attempts 7 and 8
    * - The architecture gives the partitions 27 to 60 ps of internal slack at 938 ps, which would miss by 45 to 78 ps at 833 ps, while the trial found the slice's internal classes met.
      - medium
      - The trial's figures are measured on the routed A0 layouts with the sign-off's parasitics and stand. The pack's trace outputs, which SLVT was thought unable to close, met in the sign-off's slack check of C0's second pack layout (+4.0 ps).

@@ -306,7 +306,7 @@ Against B1, C0 changes these, which the specification gives with their reasons:
 * SLVT cells on late paths, swapped in by the layout's repairs (4.0% of the C0 slice's cells).
 * One pair of clock gates for each 32 bits of every skid, each an ``ICGx5_ASAP7_75t_L``, and a skid whose spare entry loads whenever it is empty and the output stalls.
 * One turn register for each SRAM bank of a slice's fill.
-* At the top, a denser grid below the M9 straps (M7 pairs at 5.4 um, M8 straps 2 um wide).
+* At the top, wider M8 straps below the M9 straps (2 um at a 6 um pitch).
 
 ``TIMEOUT`` counts core cycles, so when C0 replaces B1 you must scale its setting by 938 / 833 to keep the same time.
 

@@ -337,7 +337,7 @@ The trial at 833 ps (run 16) timed the released RTL and layouts against C0's con
      - Reason
    * - SLVT cells, of the same footprint as LVT, for the repairs of the layout flow; synthesis maps to LVT and RVT as before
      - every level
-     - the repairs swap cells on late paths to SLVT instead of adding buffers; the share stays far under 32% of cells (about 6% in the pack)
+     - the repairs swap cells on late paths to SLVT instead of adding buffers; the share stays far under 32% of cells (4.0% in the C0 slice, 13.0% in the C0 pack, run 18)
    * - The slew repair aims at 78 ps after placement and 76 ps after routing, and the hold repair at 7 ps over the 10 ps uncertainty (5 ps at the top)
      - every level
      - the 85 ps limit is met with the margin that the flow's extraction needs against the sign-off's, and hold keeps A0's 17 ps in all (15 ps at the top)
@@ -366,8 +366,8 @@ The trial at 833 ps (run 16) timed the released RTL and layouts against C0's con
    * - Every group of the top's registers and gates is delayed to the latest, the first pass-through stage too
      - top
      - with a gate for each 32 bits, a stage whose gates kept their own arrival would move its registers, 45% of the top's, and the mean that every port budget counts from
-   * - The top's M7 pairs at half the released pitch (5.4 um) and its M8 straps 2 um wide at a 6 um pitch (``flow/rbs_top_c0/pdn.tcl``)
+   * - The top's M8 straps 2 um wide at a 6 um pitch (``flow/rbs_top_c0/pdn.tcl``)
      - top
-     - power rises by about 13%, which takes A0's drop of 1.82% over the top's 2% share; M8 carries no signals and takes its widest straps, and the M7 pairs feed the partitions' straps through twice as many via stacks
+     - power rises by about 13%, which takes A0's drop of 1.82% over the top's 2% share; M8 carries no signals and takes its widest straps. M7 pairs at half the pitch were tried with the second C0 top and taken back while its failed global route was traced; the third top failed in the same place without them (run 19). The drop of the C0 grid is not yet measured
 
 What the ports do, the cycle in which each transfer happens and the throughput are unchanged by every change above, so C0 passes the release's testbench unchanged.

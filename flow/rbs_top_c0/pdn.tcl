@@ -38,8 +38,7 @@ puts "pdn: M7 straps at offset $strap_offset um, around the partitions' centre a
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $strap_pitch -offset $strap_offset
 # C0 draws about 13% more current, which would take the drop over the top's 2% share. M8
 # carries no signals, so its straps take the widest width, whose spacing of 1 um sets their
-# pitch. M7 pairs at half the pitch put via stacks from the channel rails every 5.4 um, which
-# closed the 8 um side channels to the lane wires at global route (687% of capacity).
+# pitch.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.35
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
