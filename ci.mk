@@ -116,10 +116,12 @@ ci:
 	@pids=""; for part in $(CI_PARTS); do \
 	  $(MAKE) --no-print-directory $$part > $(BUILD)/$$part.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	status=0; index=0; for pid in $$pids; do \
+	status=0; index=0; passed=0; failed=0; for pid in $$pids; do \
 	  index=$$((index + 1)); part=$$(echo $(CI_PARTS) | cut -d ' ' -f $$index); \
-	  if wait $$pid; then results="$$results ci: $$part passed;"; else results="$$results ci: $$part FAILED;"; status=1; fi; \
+	  if wait $$pid; then results="$$results ci: $$part passed;"; passed=$$((passed + 1)); \
+	  else results="$$results ci: $$part FAILED;"; failed=$$((failed + 1)); status=1; fi; \
 	done; \
 	for part in $(CI_PARTS); do echo "== $$part"; cat $(BUILD)/$$part.log; done; \
 	echo "$$results" | tr ';' '\n' | sed 's/^ //' | grep .; \
+	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$status
