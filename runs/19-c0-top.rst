@@ -1,7 +1,7 @@
 Run 19: the first C0 tops
 =========================
 
-The C0 top was built three times on C0 partition views (``make LEVEL=rbs_top GRADE=c0 final``), each time until routing, and judged after the clock tree with propagated clocks and placement wires (the classes of ``flow/scripts/path_classes.tcl``) and at global route. None reached detailed routing, so the top has had no sign-off run in C0. Its partitions were the C0 slice of attempt 7 (first top) and attempt 8 (second and third), and the C0 pack of attempt 6 (first) and attempt 7 (second and third), from run 18.
+The C0 top was built four times on C0 partition views (``make LEVEL=rbs_top GRADE=c0 final``), each time until routing, and judged after the clock tree with propagated clocks and placement wires (the classes of ``flow/scripts/path_classes.tcl``) and at global route. None reached detailed routing, so the top has had no sign-off run in C0. Its partitions were the C0 slice of attempt 7 (first top) and attempt 8 (second and third), and the C0 pack of attempt 6 (first) and attempt 7 (second and third), from run 18.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +22,12 @@ The C0 top was built three times on C0 partition views (``make LEVEL=rbs_top GRA
      - M7 pairs back at 10.8 um
      - -252.2 ps, the configuration port's reset to its output registers
      - failed: 833% near (8.0, 351.1) um, 1,719 nets across the west channel between y = 346.6 and 395.0 um, where the router counts 1,010 tracks
+   * - 4
+     - the configuration port's region 120 um wide instead of 60 um
+     - -480.9 ps
+     - failed: 586% near (8.0, 338.6) um, 1,102 nets across the west edge of slice 1 between y = 291.3 and 364.2 um, where the router counts 616 tracks
 
-In the first top the enable logic of the first pass-through stage was placed beside the second stage's ready in the south channel, so ``main_valid`` went 450 um south through four channel repeaters and the result came back through four more. The second top took that logic into the north region and removed the path. Both later tops failed global routing at the west edge beside the configuration port, between slices 0 and 1, where the lane wires of two slices and the configuration port's nets meet in the 8 um side channel. The third top, with the released M7 pitch, failed there too, so the denser M7 was not the cause. The C0 tops carry 1,697 to 2,633 hold buffers after the tree against A0's 1,160.
+In the first top the enable logic of the first pass-through stage was placed beside the second stage's ready in the south channel, so ``main_valid`` went 450 um south through four channel repeaters and the result came back through four more. The second top took that logic into the north region and removed the path. Both later tops failed global routing at the west edge beside the configuration port, between slices 0 and 1, where the lane wires of two slices and the configuration port's nets meet in the 8 um side channel. The third top, with the released M7 pitch, failed there too, so the denser M7 was not the cause. In that corner 2,336 cells stood, 1,296 of them slew buffers, against 1,261 and 382 in the A0 top, many on the configuration port's nets. A wider region for the configuration port (fourth top) moved the crowding to the west edge of slice 1 and lost setup, so it was taken back. The C0 tops carry 1,697 to 2,633 hold buffers after the tree against A0's 1,160.
 
 .. list-table:: Worst slack of each class after the tree, third top
    :header-rows: 1

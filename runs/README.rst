@@ -222,3 +222,12 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - slice +10.0 ps at FF (10 ps uncertainty)
      - pack: 16% of the die over capacity at global route
      - slice 3,982 um2 (47.7% placed), pack 8,115 um2 (50.8% placed)
+   * - `19 <19-c0-top.rst>`_
+     - ``cef1abb``
+     - C0 top
+     - four layouts to global route, each failed there or was stopped
+     - after the tree: -293.1, -116.2, -252.2, -480.9 ps
+     - after the tree: -2,528 ps (second top)
+     - +2.3 to +6.2 ps at FF after the tree
+     - 586% to 833% of capacity at the west edge beside slices 0 and 1
+     - 3,819 to 4,333 um2 of the top's own cells after the tree
