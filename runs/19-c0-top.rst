@@ -63,4 +63,6 @@ In the first top the enable logic of the first pass-through stage was placed bes
      - -47.2 ps
      - ``scan_in[15]`` to ``u_slice3/scan_in[15]``
 
+Counted by the nets that touch that corner of the third top, the lane and register-bus nets are those of A0 (256 of slice 0's lane data, 64 of its record data, 191 of the configuration port against 148), while the nets inside buffer chains rose from 815 to 1,995: the C0 repairs string more buffers along the long hops that pass the corner, such as slice 0's record data on its way to the pack.
+
 What is open at the top: the west channel's routing at the configuration port, the hold buffers on the lane inputs that crowd it, the second stage's ready into the first stage's gate enables across the die, and the configuration port's reset fanout. The static drop of the C0 grid was not measured, because no C0 top was routed.
