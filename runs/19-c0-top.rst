@@ -1,7 +1,7 @@
 Run 19: the first C0 tops
 =========================
 
-The C0 top was built four times on C0 partition views (``make LEVEL=rbs_top GRADE=c0 final``), each time until routing, and judged after the clock tree with propagated clocks and placement wires (the classes of ``flow/scripts/path_classes.tcl``) and at global route. None reached detailed routing, so the top has had no sign-off run in C0. Its partitions were the C0 slice of attempt 7 (first top) and attempt 8 (second and third), and the C0 pack of attempt 6 (first) and attempt 7 (second and third), from run 18.
+The C0 top was built five times on C0 partition views (``make LEVEL=rbs_top GRADE=c0 final``), each time until routing, and judged after the clock tree with propagated clocks and placement wires (the classes of ``flow/scripts/path_classes.tcl``) and at global route. None reached detailed routing, so the top has had no sign-off run in C0. Its partitions were the C0 slice of attempt 7 (first top) and attempt 8 (second and third), and the C0 pack of attempt 6 (first) and attempt 7 (second and third), from run 18.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +26,10 @@ The C0 top was built four times on C0 partition views (``make LEVEL=rbs_top GRAD
      - the configuration port's region 120 um wide instead of 60 um
      - -480.9 ps
      - failed: 586% near (8.0, 338.6) um, 1,102 nets across the west edge of slice 1 between y = 291.3 and 364.2 um, where the router counts 616 tracks
+   * - 5
+     - the third top with the test control trees repaired to 34 ps instead of 27 ps
+     - -159.0 ps
+     - failed: 272% near (8.0, 353.4) um, 1% of the die over capacity
 
 In the first top the enable logic of the first pass-through stage was placed beside the second stage's ready in the south channel, so ``main_valid`` went 450 um south through four channel repeaters and the result came back through four more. The second top took that logic into the north region and removed the path. Both later tops failed global routing at the west edge beside the configuration port, between slices 0 and 1, where the lane wires of two slices and the configuration port's nets meet in the 8 um side channel. The third top, with the released M7 pitch, failed there too, so the denser M7 was not the cause. In that corner 2,336 cells stood, 1,296 of them slew buffers, against 1,261 and 382 in the A0 top, many on the configuration port's nets. A wider region for the configuration port (fourth top) moved the crowding to the west edge of slice 1 and lost setup, so it was taken back. The C0 tops carry 1,697 to 2,633 hold buffers after the tree against A0's 1,160.
 
@@ -64,5 +68,7 @@ In the first top the enable logic of the first pass-through stage was placed bes
      - ``scan_in[15]`` to ``u_slice3/scan_in[15]``
 
 Counted by the nets that touch that corner of the third top, the lane and register-bus nets are those of A0 (256 of slice 0's lane data, 64 of its record data, 191 of the configuration port against 148), while the nets inside buffer chains rose from 815 to 1,995: the C0 repairs string more buffers along the long hops that pass the corner, such as slice 0's record data on its way to the pack.
+
+Traced back through their buffers, 513 of the buffers in that corner of the third top belong to the ``scan_en`` tree, against 206 in A0, although the whole tree has fewer buffers (1,379 against 1,488). The fifth top repaired the test control trees to 34 ps, which took the corner from 833% to 272% of capacity, not enough to route. It is the top of the committed settings.
 
 What is open at the top: the west channel's routing at the configuration port, the hold buffers on the lane inputs that crowd it, the second stage's ready into the first stage's gate enables across the die, and the configuration port's reset fanout. The static drop of the C0 grid was not measured, because no C0 top was routed.

@@ -225,9 +225,9 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
    * - `19 <19-c0-top.rst>`_
      - ``cef1abb``
      - C0 top
-     - four layouts to global route, each failed there or was stopped
-     - after the tree: -293.1, -116.2, -252.2, -480.9 ps
+     - five layouts to global route, each failed there or was stopped
+     - after the tree: -293.1, -116.2, -252.2, -480.9, -159.0 ps
      - after the tree: -2,528 ps (second top)
      - -7.5 to +6.2 ps at FF after the tree
-     - 586% to 833% of capacity at the west edge beside slices 0 and 1
+     - 272% to 833% of capacity at the west edge beside slices 0 and 1
      - 3,819 to 4,333 um2 of the top's own cells after the tree

@@ -23,10 +23,12 @@ export TRUNK_BALANCE = north {u_slice0/core_clk 165} south {u_slice3/core_clk 16
 export TRUNK_EARLY_GROUPS =
 
 # repair from the clock tree on
-# Hold is repaired with 5 ps over the 10 ps uncertainty, the released grade's 15 ps in all,
-# and the test control trees keep the released grade's 27.5 ps of slew.
+# Hold is repaired with 5 ps over the 10 ps uncertainty, the released grade's 15 ps in all.
 export HOLD_SLACK_MARGIN = 5
-export SCAN_CONTROL_SLEW_MARGIN = 68
+# The test control trees aim at 34 ps. At the released 27 ps the third C0 top stood 513
+# scan_en buffers in the west corner beside slices 0 and 1, against 206 in A0, where its
+# global route failed.
+export SCAN_CONTROL_SLEW_MARGIN = 60
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/rbs_top_c0/pdn.tcl

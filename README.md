@@ -8,7 +8,7 @@ The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 
 
 **Status: release 1.0. Revisions A0 and B1 are signed off at every level; speed grade C0 is not.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. The files that build A0 and B1 are those of release 1.0, which `release/1.0.sha256` lists and `make ci` holds unchanged, and their layouts rebuild equal byte for byte (run 17).
 
-Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 19). The C0 slice gives SIGNOFF PASS in a whole run (run 18, `5d6a5b7`). The C0 pack has had ten layouts: with the released floorplan it closes timing only with the placer's repair at 85 ps, at 53.6% placed against 52%, and within 52% its best routed layout misses setup by 16.7 ps and the 85 ps data transition at 47 pins in the sign-off (run 18). The C0 top has had four layouts, none routed (run 19). C0 is therefore not signed off, release 1.1 is not declared, and `signoff/pending` lists what is open.
+Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 19). The C0 slice gives SIGNOFF PASS in a whole run (run 18, `5d6a5b7`). The C0 pack has had ten layouts: with the released floorplan it closes timing only with the placer's repair at 85 ps, at 53.6% placed against 52%, and within 52% its best routed layout misses setup by 16.7 ps and the 85 ps data transition at 47 pins in the sign-off (run 18). The C0 top has had five layouts, none routed (run 19). C0 is therefore not signed off, release 1.1 is not declared, and `signoff/pending` lists what is open.
 
 ## Targets and results
 
@@ -96,7 +96,7 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 A0 and B1 have no open target. Speed grade C0 is open at the pack and the top, and `signoff/pending` gives each item with its figure:
 
 - The C0 pack (run 18). Its best routed layout within 52% placed utilization misses setup by 16.7 ps at SS on the register bus inputs, whose hold delay takes up to 145 ps of their 222 ps, has 47 data pins over 85 ps (worst 130.5 ps), and a clock net whose detour reaches 84.4 ps at a tree buffer. With the released floorplan and the placer's repair at 85 ps the pack closes timing and slew but places at 53.6%. The cause is the beat FIFO's write path, from the lane arbitration through a 256-bit mux to the SRAM pins, which leaves no room for the wire at 833 ps; the remedy that remains is a registered lane grant or a registered write beat, which changes the pipeline and needs its own review.
-- The C0 top (run 19). None of its four layouts routed: global routing fails at the west edge beside the configuration port, where 1,719 nets meet 1,010 tracks, with about 900 more slew buffers there than in A0. After the clock tree it also misses on the configuration port's reset fanout (-252 ps), the second stage's ready into the first stage's gate enables (-65 ps), and hops between the partitions (-72 ps). The static drop of the strengthened C0 grid was not measured, nor flat timing, scan shift or the pin order of a C0 top.
+- The C0 top (run 19). None of its five layouts routed: global routing fails at the west edge beside slices 0 and 1, where the C0 layouts stand two to three times A0's buffers, most of them on the `scan_en` tree and on the long hops past that corner. Repairing the test control trees to 34 ps took the worst gcells there from 833% to 272% of capacity, not yet enough. After the clock tree the best top also misses on the configuration port's reset fanout, the second stage's ready into the first stage's gate enables and hops between the partitions (-159 ps at worst). The static drop of the C0 grid was not measured, nor flat timing, scan shift or the pin order of a C0 top.
 - The C0 slice's worst data transition is 81.3 ps at a `scan_en` leaf, 3.7 ps under 85 ps (run 18).
 
 What remains weak in the released grade:
