@@ -359,7 +359,6 @@ The trial at 833 ps (run 16) timed the released RTL and layouts against C0's con
    * - Both beat FIFO SRAMs with their pins to the west, with a pin channel between them (``flow/rbs_pack_c0/macro_place.tcl``)
      - pack
      - the high half's pins faced east, so its 256 bits of write data went round it from the compaction lanes, and at global route that path started at -250 ps; the high half's read data now go round instead, on a path with hundreds of ps to spare
-
    * - The regions of the pass-through stages and the configuration port also take the gates that feed their clock gates' enables, two levels deep (``flow/rbs_top_c0/channel_regions.tcl``)
      - top
      - left free, the enable logic of the first stage was placed beside the second stage's ready and sent its result 450 um back, -293 ps after the tree
@@ -369,5 +368,8 @@ The trial at 833 ps (run 16) timed the released RTL and layouts against C0's con
    * - The top's M8 straps 2 um wide at a 6 um pitch (``flow/rbs_top_c0/pdn.tcl``)
      - top
      - power rises by about 13%, which takes A0's drop of 1.82% over the top's 2% share; M8 carries no signals and takes its widest straps. M7 pairs at half the pitch were tried with the second C0 top and taken back while its failed global route was traced; the third top failed in the same place without them (run 19). The drop of the C0 grid is not yet measured
+   * - The top's test control trees repaired to 34 ps instead of 27 ps
+     - top
+     - at 27 ps the ``scan_en`` tree stood 513 buffers in the west corner beside slices 0 and 1, against 206 in A0, where global routing failed; at 34 ps the worst gcells there fell from 833% to 272% of capacity (run 19)
 
 What the ports do, the cycle in which each transfer happens and the throughput are unchanged by every change above, so C0 passes the release's testbench unchanged.
