@@ -35,3 +35,11 @@ export PDN_TCL = $(FLOW_DIR)/rbs_top_c0/pdn.tcl
 
 # floorplan
 export POST_TAPCELL_TCL = $(FLOW_DIR)/rbs_top_c0/channel_regions.tcl
+
+# region buffers
+# Repair buffers whose loads all stand in the configuration port's region join it
+# before each legalization, in the clock tree and global route steps.
+export REGION_BUFFER_REGIONS = configuration
+export PRE_CTS_TCL = $(FLOW_DIR)/rbs_top_c0/pre_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rbs_top_c0/pre_global_route.tcl
+GRADE_INPUTS += $(addprefix $(FLOW_DIR)/rbs_top_c0/,region_buffers.tcl pre_cts.tcl pre_global_route.tcl)

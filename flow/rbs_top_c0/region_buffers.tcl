@@ -1,0 +1,67 @@
+# Region buffers of speed grade C0
+
+# The legalizer keeps every cell that is not a member out of a region. A buffer that
+# repair puts among the configuration port's registers was therefore moved out to the
+# west channel or past the region's east end, which left a long wire for the next
+# repair. The scan_en tree so grew chains of single-load buffers that crossed between
+# the two, 653 buffers beside the port, and filled the west channel beside slices 0
+# and 1 to over 75% of its area, where global routing failed. Before each legalization,
+# a buffer or inverter whose loads all belong to one of the listed regions joins it.
+proc join_region_buffers {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach name $::env(REGION_BUFFER_REGIONS) {
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} {
+      error "regions: no group $name"
+    }
+    dict set groups [$group getName] $group
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER} ||
+          ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set target ""
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {$load eq $output} {
+            continue
+          }
+          set group [[$load getInst] getGroup]
+          if {$group eq "NULL" || ![dict exists $groups [$group getName]] ||
+              ($target ne "" && [$group getName] ne [$target getName])} {
+            set target NULL
+            break
+          }
+          set target $group
+        }
+        if {[llength [[$output getNet] getBTerms]] > 0} {
+          set target NULL
+        }
+      }
+      if {$target ne "" && $target ne "NULL"} {
+        $target addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "regions: $joined buffers joined the regions of their loads"
+}
+
+# join the buffers before every legalization of this session
+if {[info commands released_detailed_placement] eq ""} {
+  rename detailed_placement released_detailed_placement
+  proc detailed_placement {args} {
+    join_region_buffers
+    released_detailed_placement {*}$args
+  }
+}
