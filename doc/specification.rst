@@ -367,10 +367,10 @@ The trial at 833 ps (run 16) timed the released RTL and layouts against C0's con
      - with a gate for each 32 bits, a stage whose gates kept their own arrival would move its registers, 45% of the top's, and the mean that every port budget counts from
    * - The top's M8 straps 2 um wide at a 6 um pitch (``flow/rbs_top_c0/pdn.tcl``)
      - top
-     - power rises by about 13%, which takes A0's drop of 1.82% over the top's 2% share; M8 carries no signals and takes its widest straps. M7 pairs at half the pitch were tried with the second C0 top and taken back while its failed global route was traced; the third top failed in the same place without them (run 19). The drop of the C0 grid is not yet measured
-   * - Repair buffers whose loads all stand in the configuration port's region join its group before each legalization in the clock tree and global route steps (``flow/rbs_top_c0/region_buffers.tcl``)
+     - power rises by about 13%, which takes A0's drop of 1.82% over the top's 2% share; M8 carries no signals and takes its widest straps. M7 pairs at half the pitch were tried with the second C0 top and taken back while its failed global route was traced; the third top failed in the same place without them (run 19)
+   * - Repair buffers that repair placed inside the configuration port's region, or whose loads all stand in it, join its group before each legalization in the clock tree and global route steps; the clock tree's buffers stay where the tree put them (``flow/rbs_top_c0/region_buffers.tcl``)
      - top
-     - the legalizer keeps cells that are not members out of a region, so the ``scan_en`` buffers that repair put among the port's registers were moved to the west channel or past the region's east end, and each round of repair strung more buffers between the two (653 beside the port, in chains up to 100 buffers deep). They filled the west channel beside slices 0 and 1 to over 75% of its area, where global routing failed in every earlier C0 top. With the buffers in the region the control trees have 904 buffers instead of 1,379, and the sixth top routed with no violation (run 20)
+     - the legalizer keeps cells that are not members out of a region, so the ``scan_en`` buffers that repair put among the port's registers were moved to the west channel or past the region's east end, and each round of repair strung more buffers between the two (653 beside the port, in chains up to 100 buffers deep). They filled the west channel beside slices 0 and 1 to over 75% of its area, where global routing failed in every earlier C0 top. With the buffers in the region the control trees have 904 to 952 buffers instead of 1,379, and the sixth and seventh tops routed with no violation (run 20)
    * - The top's test control trees repaired to 34 ps instead of 27 ps
      - top
      - at 27 ps the ``scan_en`` tree stood 513 buffers in the west corner beside slices 0 and 1, against 206 in A0, where global routing failed; at 34 ps the worst gcells there fell from 833% to 272% of capacity (run 19)

@@ -6,16 +6,21 @@
 # repair. The scan_en tree so grew chains of single-load buffers that crossed between
 # the two, 653 buffers beside the port, and filled the west channel beside slices 0
 # and 1 to over 75% of its area, where global routing failed. Before each legalization,
-# a buffer or inverter whose loads all belong to one of the listed regions joins it.
+# a buffer or inverter that repair placed inside one of the listed regions, or whose
+# loads all belong to one, joins it.
 proc join_region_buffers {} {
   set block [ord::get_db_block]
   set groups [dict create]
+  set boxes {}
   foreach name $::env(REGION_BUFFER_REGIONS) {
     set group [$block findGroup $name]
     if {$group eq "NULL"} {
       error "regions: no group $name"
     }
     dict set groups [$group getName] $group
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
   set joined 0
   set changed 1
@@ -26,7 +31,30 @@ proc join_region_buffers {} {
           ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         continue
       }
+      # The clock tree's buffers stand where the tree put them.
+      set clock 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {$clock} {
+        continue
+      }
       set target ""
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        lassign $box group x_min y_min x_max y_max
+        if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+          set target $group
+        }
+      }
+      if {$target ne ""} {
+        $target addInst $inst
+        incr joined
+        set changed 1
+        continue
+      }
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
           continue
