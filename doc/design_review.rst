@@ -168,7 +168,7 @@ The specification changed the plan in several places, so it was reviewed in the 
 Speed grade C0
 --------------
 
-The plan of speed grade C0 was read in two rounds by reviewers who had no part in it, with only the requirements and the plan: the first on its budgets and limits before the limits were locked, the second on the plan of changes that followed the trial at 833 ps (run 16). No requirement was eased.
+The plan of speed grade C0 was read in three rounds by reviewers who had no part in it, with only the requirements and the plan: the first on its budgets and limits before the limits were locked, the second on the plan of changes that followed the trial at 833 ps (run 16), and the third on a later write of the pack's beat FIFO, before its RTL (the last three rows). That change was built in two forms and taken back, since neither pack routed and both placed over 52% (run 20). No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +218,15 @@ The plan of speed grade C0 was read in two rounds by reviewers who had no part i
      - none
      - No fault: the bench takes its core period from ``+period_ns``, which the sign-off sets to 0.833 ns for C0's configurations, so every run of the release, the reset and crossing runs among them, runs at C0's ratio of 4.80.
      - the C0 configurations' ``bench`` check
+   * - If ``beat_take`` came in the grant's cycle, a lane would load its next beat at the end of it, and the C0 FIFO, which reads the lane in the cycle after the grant, would write that next beat in place of the granted one (a stall until the FIFO is full, then a release, would show one window lost and the next twice).
+     - none
+     - No fault: ``beat_take`` comes in the cycle after the grant in B1 and in both C0 forms, and the lane loads its next beat only at the end of that cycle.
+     - the bench's ``stalls`` run (long trace stalls with the beat FIFO full while the lanes close beats at every slot), passed on both forms (run 20)
+   * - The register for the second half and its selects (256 flops, 768 two-input selects, about 150 um2) and their hold buffers at the SRAM write pins draw on the pack's 2.4% of cell area over A0, with the spare skid entries.
+     - medium
+     - Granting at one cycle parity would save the selects, but a lone lane would then wait a cycle for its parity, and the bench's limit on split pairs leaves B1 2 to 7 cycles. The placed pack measured 52.9% with the 256-flop form and 52.8% with a clock-gated register of the whole beat, against 50.8% without either, so the change was taken back.
+     - the floorplan check of the C0 pack, run 20
+   * - The plan said that each trace beat leaves one cycle later and that the lanes see no change. With ``trace_ready`` stalled, a beat moves by as long as the stall, and with the FIFO full the grants and ``beat_take`` come a cycle later than in B1.
+     - minor
+     - The plan was reworded before the RTL: the cycles of the trace writes, and of the grants once the FIFO is full, move, and the bench checks the beats, their order, addresses and the drain's length. The change was later taken back.
+     - the C0 configurations' ``bench`` check, run 20

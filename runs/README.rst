@@ -231,3 +231,30 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - -7.5 to +6.2 ps at FF after the tree
      - 272% to 833% of capacity at the west edge beside slices 0 and 1
      - 3,819 to 4,333 um2 of the top's own cells after the tree
+   * - `20 <20-c0-pack-fifo-and-top-regions.rst>`_
+     - ``5b862c1``, two C0 copies of the beat FIFO not committed
+     - C0 pack, attempts 11 and 12
+     - global route, failed
+     - placed (flow): -62.1, -49.8 ps
+     - 
+     - 
+     - 55,211 and 64,153 tracks over on the first routes
+     - 52.9% and 52.8% placed
+   * - `20 <20-c0-pack-fifo-and-top-regions.rst>`_
+     - ``feb661a``
+     - C0 top, sixth
+     - GDS, whole sign-off run
+     - -3.0 ps / passes
+     - -4.6 ps
+     - +2.7 ps at FF
+     - none left by detailed routing
+     - 3,828.7 um2 of the top's own cells
+   * - `20 <20-c0-pack-fifo-and-top-regions.rst>`_
+     - ``68928c6``
+     - C0 top, seventh
+     - GDS, whole sign-off run
+     - -4.6 ps / passes
+     - -12.1 ps
+     - -7.0 ps at FF, 82 endpoints
+     - none left by detailed routing
+     - 3,781.7 um2 of the top's own cells
