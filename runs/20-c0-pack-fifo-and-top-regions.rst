@@ -103,3 +103,5 @@ Before the seventh top's whole run, the C0 slice and pack were each given a whol
 Each rail stays under 3% in all, but the top's share of VSS is over its 2% at the pack's M5 pin straps, where the drop of A0 also peaked (run 13). Against A0 the workload power rose by 14%, the top's share of VDD by 5% and that of VSS by 18%, although C0's wider M8 straps were meant to take 6% off. Why VSS rose more than VDD was not traced.
 
 What is open at the top: the ``scan_en`` nets that still cross between the region's east end and the west channel, the first pass-through stage's hold at FF, the configuration port's outputs at SS, the clock skew at SS, and the top's VSS share at the pack. Each is within 10 ps or 2% of its limit except the slew of the control nets, and an ECO on the routed top could address each of them; the B1 ECO's procedures have not been run on a C0 top. The pack stays open (run 18).
+
+The B1 top ECO (``eco/rbs_top.tcl``) was then run once on the seventh top as a trial, outside the build, with C0's constraints, the B1 overlay (whose 10 ps hold uncertainty and 85 ps limit are C0's own) and the parasitics of the seventh top's sign-off run. It started from setup -7.8 ps at SS, hold -6.6 ps at FF and 66 pins over 81 ps. Its first round changed 2,532 nets, and routing left violations and moved 908 more nets; setup fell to -31.5 ps and the worst slew rose to 461.5 ps. The second round ended at -28.7 ps with 35 pins over, so the trial was stopped in its third round, as not converging. The ECO's repairs are placed in the same crowded channels whose wires they lengthen, so an ECO is no remedy for the C0 top until the test control trees leave the west channel.
