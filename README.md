@@ -96,7 +96,7 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 A0 and B1 have no open target. Speed grade C0 is open at the pack and the top, and `signoff/pending` gives each item with its figure:
 
 - The C0 pack (runs 18 and 20). Its best routed layout within 52% placed utilization misses setup by 16.7 ps at SS on the register bus inputs, whose hold delay takes up to 145 ps of their 222 ps, has 47 data pins over 85 ps (worst 130.5 ps), and a clock net whose detour reaches 84.4 ps at a tree buffer. With the released floorplan and the placer's repair at 85 ps the pack closes timing and slew but places at 53.6%. The cause is the beat FIFO's write path, from the lane arbitration through a 256-bit mux to the SRAM pins, which leaves no room for the wire at 833 ps; two C0 copies of the FIFO that wrote each beat a cycle later, from the lane register or a register of the beat, took the write path off the worst paths but placed at 52.8 to 52.9% and did not route (run 20), so they were taken back. A closing ECO on the routed pack stopped on two shorts that its routing left.
-- The C0 top (run 20). Its first five layouts failed global routing at the west edge beside slices 0 and 1 (run 19), because the legalizer kept the `scan_en` buffers that repair put among the configuration port's registers out of the port's region, and each repair round strung more of them between the region's east end and the west channel. With those buffers in the region the sixth and seventh tops route with no violation. The seventh top's whole run misses setup by 4.6 ps at SS inside the configuration port, hold by 7.0 ps at FF on 82 pass-through inputs, the data transition at 57 pins (262.5 ps at worst) on `scan_en` nets that still cross from the region's east end to the west channel, and the top's share of the VSS drop (2.02% at the pack's supply pins against 2%). Its layout check misses clock skew (48.1 ps at SS against 41 ps), flat timing misses by 9.5 ps (setup) and 4.4 ps (hold), and scan shift and the pin order pass. These misses are small enough for an ECO on the routed top, which has not been run on C0. The `levels` check also waits for a passing pack.
+- The C0 top (run 20). Its first five layouts failed global routing at the west edge beside slices 0 and 1 (run 19), because the legalizer kept the `scan_en` buffers that repair put among the configuration port's registers out of the port's region, and each repair round strung more of them between the region's east end and the west channel. With those buffers in the region the sixth and seventh tops route with no violation. The seventh top's whole run misses setup by 4.6 ps at SS inside the configuration port, hold by 7.0 ps at FF on 82 pass-through inputs, the data transition at 57 pins (262.5 ps at worst) on `scan_en` nets that still cross from the region's east end to the west channel, and the top's share of the VSS drop (2.02% at the pack's supply pins against 2%). Its layout check misses clock skew (48.1 ps at SS against 41 ps), flat timing misses by 9.5 ps (setup) and 4.4 ps (hold), and scan shift and the pin order pass. A trial of the B1 top ECO on it did not converge, since its repairs crowd the same channels (run 20). The `levels` check also waits for a passing pack.
 - The C0 slice's worst data transition is 81.3 ps at a `scan_en` leaf, 3.7 ps under 85 ps (run 18).
 
 What remains weak in the released grade:
