@@ -75,7 +75,7 @@ The probes of the fifth top (run 19) traced the west corner's crowding to the ``
 
 The fifth top's figure after the tree is the step's own report; run 19 gives -159.0 ps for it from the path classes, with propagated clocks and placement wires. The sixth top was given a whole sign-off run. Apart from the rows of ``signoff/pending``, which it asked to remove, it failed on setup by 3.0 ps (``trace_ready`` to ``u_pack/trace_ready``, 3 endpoints), on 63 data pins over 85 ps (worst 237.6 ps at ``load_slew23333/A``, a ``scan_en`` buffer in the west channel driven from x = 64 um over 199 um of routed wire), and on ``levels``, since no run of the partitions had judged their current GDS. Without those runs the sign-off counted no partition power, so its static drop (0.87%) is not a figure of the C0 grid. Its hold was +2.7 ps, and ``drc``, ``lvs``, ``antenna``, ``grid``, ``routing``, ``equiv``, ``gatesim`` and every constraint check passed. Its layout check failed on one clock pin at 60.4 ps (``clock_leg_3/A``, the leg buffer that the sixth top moved) and on 42.7 ps of skew at SS against 41 ps. Its pin order matched the released top's pins.
 
-The seventh top is that of the committed settings. Its layout check passes clock slew at every tree pin (58.4 ps worst at SS, ``clock_branch_delay_104/A``), SLVT (18.5%) and hold buffers (5.0% of cell area), and fails skew (48.1 ps at SS against 41 ps). Its scan chains shift (``make LEVEL=rbs_top GRADE=c0 scan-shift``, 16 passed). Flat timing (``make GRADE=c0 flat-timing``) passes 87 of 90 checks: setup misses by 9.5 ps at SS on the configuration port's outputs (``rst`` to ``cfg_in_ready``, the output skid to ``cfg_out_data``), and hold by 4.4 ps at FF on 56 pass-through inputs (``host_in_data`` to the first stage's registers). Eight nets of the test control trees are still routed over 100 um (208 um at most), each from a buffer at the region's east end to one in the west channel.
+The seventh top is that of the committed settings. Its layout check passes clock slew at every tree pin (58.4 ps worst at SS, ``clock_branch_delay_104/A``), SLVT (18.5%) and hold buffers (5.0% of cell area), and fails skew (48.1 ps at SS against 41 ps). Its scan chains shift (``make LEVEL=rbs_top GRADE=c0 scan-shift``, 16 passed). Flat timing (``make GRADE=c0 flat-timing``) passes 87 of 90 checks: setup misses by 9.5 ps at SS on the configuration port's outputs (``rst`` to ``cfg_in_ready``, the output skid to ``cfg_out_data``), and hold by 4.4 ps at FF on 56 pass-through inputs (``host_in_data`` to the first stage's registers). Eight nets of the test control trees are still routed over 100 um (208 um at most), each from a buffer at the region's east end to one in the west channel. ``make handoff-c0`` writes the C0 hand-off from these layouts, and ``make handoff-sdc-check`` finds every port slack of the stand-alone C0 constraints equal to the project's, 16,692 at the top in each mode.
 
 Before the seventh top's whole run, the C0 slice and pack were each given a whole run of their own on their current GDS, so that the top counts their power. The slice gave SIGNOFF PASS with the figures of run 18 (setup +20.6 ps, hold +10.0 ps, 47.85 mW), and the pack SIGNOFF OPEN on its listed items with those of attempt 7 (setup -16.7 ps, 47 pins over 85 ps, 39.29 mW). The seventh top's run gives SIGNOFF FAIL, and apart from the rows of ``signoff/pending`` that it asked to remove, every check passes but these::
 
