@@ -371,6 +371,9 @@ The trial at 833 ps (run 16) timed the released RTL and layouts against C0's con
    * - Repair buffers that repair placed inside the configuration port's region, or whose loads all stand in it, join its group before each legalization in the clock tree and global route steps; the clock tree's buffers stay where the tree put them (``flow/rbs_top_c0/region_buffers.tcl``)
      - top
      - the legalizer keeps cells that are not members out of a region, so the ``scan_en`` buffers that repair put among the port's registers were moved to the west channel or past the region's east end, and each round of repair strung more buffers between the two (653 beside the port, in chains up to 100 buffers deep). They filled the west channel beside slices 0 and 1 to over 75% of its area, where global routing failed in every earlier C0 top. With the buffers in the region the control trees have 904 to 952 buffers instead of 1,379, and the sixth and seventh tops routed with no violation (run 20)
+   * - The ``scan_en`` tree is built anew once the clock tree is complete: its buffers are removed and the whole net is repaired at once, with every other net held (``flow/rbs_top_c0/post_cts.tcl``)
+     - top
+     - repaired round by round, the tree kept the topology of its first buffers, and the seventh C0 top reached 262.5 ps at SS on its nets; built anew it has 695 buffers instead of 862, and the eighth top met setup and hold in the sign-off and in flat timing (run 20). Eight of its nets are still routed over 100 um, from the configuration region's east end to the west channel
    * - The top's test control trees repaired to 34 ps instead of 27 ps
      - top
      - at 27 ps the ``scan_en`` tree stood 513 buffers in the west corner beside slices 0 and 1, against 206 in A0, where global routing failed; at 34 ps the worst gcells there fell from 833% to 272% of capacity (run 19)

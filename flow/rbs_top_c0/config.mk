@@ -43,3 +43,7 @@ export REGION_BUFFER_REGIONS = configuration
 export PRE_CTS_TCL = $(FLOW_DIR)/rbs_top_c0/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rbs_top_c0/pre_global_route.tcl
 GRADE_INPUTS += $(addprefix $(FLOW_DIR)/rbs_top_c0/,region_buffers.tcl pre_cts.tcl pre_global_route.tcl)
+
+# The scan_en tree is built anew once the clock tree is complete.
+export POST_CTS_TCL = $(FLOW_DIR)/rbs_top_c0/post_cts.tcl
+GRADE_INPUTS += $(FLOW_DIR)/rbs_top_c0/post_cts.tcl
