@@ -312,6 +312,6 @@ Against B1, C0 changes these, which the specification gives with their reasons:
 
 ``TIMEOUT`` counts core cycles, so when C0 replaces B1 you must scale its setting by 938 / 833 to keep the same time.
 
-The C0 top's port budgets count from the mean arrival of ``core_clk`` at its port registers. On the seventh C0 top (run 20) the sign-off reads that mean at 513.8 ps at SS, 394.7 ps at TT and 327.4 ps at FF, and flat timing reads the four slices' mean latency within 2.1 ps of each other (498.3 to 500.4 ps at SS). These figures come from a top that is not signed off, so they can still move.
+The C0 top's port budgets count from the mean arrival of ``core_clk`` at its port registers. On the eighth C0 top (run 20) the sign-off reads that mean at 513.6 ps at SS, 394.5 ps at TT and 327.2 ps at FF, and flat timing reads the four slices' mean latency within 2.0 ps of each other (497.3 to 499.3 ps at SS). These figures come from a top that is not signed off, so they can still move.
 
 ``make handoff-c0`` writes C0's files into ``build/handoff/C0/`` as for the revisions. The C0 slice gives SIGNOFF PASS (runs 18 and 20). The C0 pack and top are not signed off yet, so C0 is not released and its hand-off is for trial integration only: the README lists what is open.

@@ -72,10 +72,15 @@ The probes of the fifth top (run 19) traced the west corner's crowding to the ``
      - -91.3 ps
      - passed
      - -10.2 ps, -2.9 ps (TNS -45.6 ps); no violation left by detailed routing
+   * - 8
+     - 695 on ``scan_en``, built anew, and scan_mode's as before
+     - -94.1 ps
+     - passed
+     - +11.3 ps, +2.7 ps; no violation left by detailed routing
 
 The fifth top's figure after the tree is the step's own report; run 19 gives -159.0 ps for it from the path classes, with propagated clocks and placement wires. The sixth top was given a whole sign-off run. Apart from the rows of ``signoff/pending``, which it asked to remove, it failed on setup by 3.0 ps (``trace_ready`` to ``u_pack/trace_ready``, 3 endpoints), on 63 data pins over 85 ps (worst 237.6 ps at ``load_slew23333/A``, a ``scan_en`` buffer in the west channel driven from x = 64 um over 199 um of routed wire), and on ``levels``, since no run of the partitions had judged their current GDS. Without those runs the sign-off counted no partition power, so its static drop (0.87%) is not a figure of the C0 grid. Its hold was +2.7 ps, and ``drc``, ``lvs``, ``antenna``, ``grid``, ``routing``, ``equiv``, ``gatesim`` and every constraint check passed. Its layout check failed on one clock pin at 60.4 ps (``clock_leg_3/A``, the leg buffer that the sixth top moved) and on 42.7 ps of skew at SS against 41 ps. Its pin order matched the released top's pins.
 
-The seventh top is that of the committed settings. Its layout check passes clock slew at every tree pin (58.4 ps worst at SS, ``clock_branch_delay_104/A``), SLVT (18.5%) and hold buffers (5.0% of cell area), and fails skew (48.1 ps at SS against 41 ps). Its scan chains shift (``make LEVEL=rbs_top GRADE=c0 scan-shift``, 16 passed). Flat timing (``make GRADE=c0 flat-timing``) passes 87 of 90 checks: setup misses by 9.5 ps at SS on the configuration port's outputs (``rst`` to ``cfg_in_ready``, the output skid to ``cfg_out_data``), and hold by 4.4 ps at FF on 56 pass-through inputs (``host_in_data`` to the first stage's registers). Eight nets of the test control trees are still routed over 100 um (208 um at most), each from a buffer at the region's east end to one in the west channel. ``make handoff-c0`` writes the C0 hand-off from these layouts, and ``make handoff-sdc-check`` finds every port slack of the stand-alone C0 constraints equal to the project's, 16,692 at the top in each mode.
+The seventh top's layout check passes clock slew at every tree pin (58.4 ps worst at SS, ``clock_branch_delay_104/A``), SLVT (18.5%) and hold buffers (5.0% of cell area), and fails skew (48.1 ps at SS against 41 ps). Its scan chains shift (``make LEVEL=rbs_top GRADE=c0 scan-shift``, 16 passed). Flat timing (``make GRADE=c0 flat-timing``) passes 87 of 90 checks: setup misses by 9.5 ps at SS on the configuration port's outputs (``rst`` to ``cfg_in_ready``, the output skid to ``cfg_out_data``), and hold by 4.4 ps at FF on 56 pass-through inputs (``host_in_data`` to the first stage's registers). Eight nets of the test control trees are still routed over 100 um (208 um at most), each from a buffer at the region's east end to one in the west channel. ``make handoff-c0`` writes the C0 hand-off from these layouts, and ``make handoff-sdc-check`` finds every port slack of the stand-alone C0 constraints equal to the project's, 16,692 at the top in each mode.
 
 Before the seventh top's whole run, the C0 slice and pack were each given a whole run of their own on their current GDS, so that the top counts their power. The slice gave SIGNOFF PASS with the figures of run 18 (setup +20.6 ps, hold +10.0 ps, 47.85 mW), and the pack SIGNOFF OPEN on its listed items with those of attempt 7 (setup -16.7 ps, 47 pins over 85 ps, 39.29 mW). The seventh top's run gives SIGNOFF FAIL, and apart from the rows of ``signoff/pending`` that it asked to remove, every check passes but these::
 
@@ -104,4 +109,34 @@ Each rail stays under 3% in all, but the top's share of VSS is over its 2% at th
 
 What is open at the top: the ``scan_en`` nets that still cross between the region's east end and the west channel, the first pass-through stage's hold at FF, the configuration port's outputs at SS, the clock skew at SS, and the top's VSS share at the pack. Each is within 10 ps or 2% of its limit except the slew of the control nets, and an ECO on the routed top could address each of them; the B1 ECO's procedures have not been run on a C0 top. The pack stays open (run 18).
 
-The B1 top ECO (``eco/rbs_top.tcl``) was then run once on the seventh top as a trial, outside the build, with C0's constraints, the B1 overlay (whose 10 ps hold uncertainty and 85 ps limit are C0's own) and the parasitics of the seventh top's sign-off run. It started from setup -7.8 ps at SS, hold -6.6 ps at FF and 66 pins over 81 ps. Its first round changed 2,532 nets, and routing left violations and moved 908 more nets; setup fell to -31.5 ps and the worst slew rose to 461.5 ps. The second round ended at -28.7 ps with 35 pins over, so the trial was stopped in its third round, as not converging. The ECO's repairs are placed in the same crowded channels whose wires they lengthen, so an ECO is no remedy for the C0 top until the test control trees leave the west channel.
+The eighth top builds the ``scan_en`` tree anew once the clock tree is complete (``flow/rbs_top_c0/post_cts.tcl``). The 862 buffers that the rounds of repair had left on it were removed and the bare net was repaired at once, with every other net held, which gave 695 buffers. Its topology changed less than hoped: eight of its nets are still routed over 100 um (213 um at most), again from buffers at the configuration region's east end to the west channel. Setup and hold met after the routed repair all the same; which part of the changed tree gave that was not traced. The eighth top is that of the committed settings, and its whole sign-off run is reported below.
+
+The B1 top ECO (``eco/rbs_top.tcl``) was run once on the seventh top as a trial, outside the build, with C0's constraints, the B1 overlay (whose 10 ps hold uncertainty and 85 ps limit are C0's own) and the parasitics of the seventh top's sign-off run. It started from setup -7.8 ps at SS, hold -6.6 ps at FF and 66 pins over 81 ps. Its first round changed 2,532 nets, and routing left violations and moved 908 more nets; setup fell to -31.5 ps and the worst slew rose to 461.5 ps. The second round ended at -28.7 ps with 35 pins over, so the trial was stopped in its third round, as not converging. The ECO's repairs are placed in the same crowded channels whose wires they lengthen, so an ECO is no remedy for the C0 top until the test control trees leave the west channel.
+
+Eighth top
+----------
+
+The eighth top's whole run (on the same partitions and their runs) gives SIGNOFF FAIL with every timing check met: setup +7.0 ps at SS and hold +1.2 ps at FF with 10 ps of uncertainty. Apart from the row of ``signoff/pending`` that it asked to remove, these stay open::
+
+    OPEN  electrical   fail slew/func/SS: 40 pins over; worst load_slew22562/A 0.1897 ns (at most 0.085)
+    OPEN  ir           fail drop/VSS: 2.0249 % (at most 2), 12.8 mV at u_pack (103.356, 231.314)
+    OPEN  levels       build/signoff/rbs_pack_c0/report.json says OPEN
+    OPEN  record       runs/signoff.csv has no row for rbs_top_c0
+
+``drc``, ``lvs``, ``grid``, ``routing``, ``equiv``, ``gatesim``, ``crossings``, ``power`` (236.0 mW) and every constraint check pass. The own checks of the eighth top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make LEVEL=rbs_top GRADE=c0 layout-check``
+     - fails on skew, 41.6 ps at SS against 41 ps (30.3 ps at TT, 28.4 ps at FF); clock slew 55.1 ps at SS at worst, SLVT 15.25%, hold buffers 7.74% of cell area
+   * - ``make GRADE=c0 flat-timing``
+     - passes all 90 checks: setup +2.2 ps at SS, hold +1.5 ps at FF, the slices' mean latency within 2.0 ps at SS
+   * - ``make LEVEL=rbs_top GRADE=c0 scan-shift``
+     - passes, 16 chains
+   * - ``make LEVEL=rbs_top GRADE=c0 pin-order-check``
+     - passes, 2,782 pins at the released top's places
+
+What is open at the top is the slew of the ``scan_en`` nets that cross from the configuration region's east end to the west channel, the top's share of the VSS drop at the pack, the clock skew at SS (0.6 ps over) and the C0 pack, which ``levels`` waits for.

@@ -258,3 +258,12 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - -7.0 ps at FF, 82 endpoints
      - none left by detailed routing
      - 3,781.7 um2 of the top's own cells
+   * - `20 <20-c0-pack-fifo-and-top-regions.rst>`_
+     - ``e569ff0``
+     - C0 top, eighth
+     - GDS, whole sign-off run
+     - +7.0 ps / passes
+     - 0
+     - +1.2 ps at FF
+     - none left by detailed routing
+     - 3,826.7 um2 of the top's own cells
