@@ -138,5 +138,7 @@ The eighth top's whole run (on the same partitions and their runs) gives SIGNOFF
      - passes, 16 chains
    * - ``make LEVEL=rbs_top GRADE=c0 pin-order-check``
      - passes, 2,782 pins at the released top's places
+   * - ``make handoff-c0``, ``make handoff-sdc-check``
+     - the C0 hand-off is written, and every port slack of its stand-alone constraints equals the project's (16,692 at the top in each mode)
 
 What is open at the top is the slew of the ``scan_en`` nets that cross from the configuration region's east end to the west channel, the top's share of the VSS drop at the pack, the clock skew at SS (0.6 ps over) and the C0 pack, which ``levels`` waits for.
