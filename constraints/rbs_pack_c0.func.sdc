@@ -72,9 +72,13 @@ set_output_delay {*}$core_arrival -max $trace_port_delay $trace_outputs
 set_output_delay {*}$core_arrival -min 0 $trace_outputs
 
 # Register bus
+# The register bus inputs keep 40% of the period inside the pack, since with their minimum
+# delay of 0 they take up to 145 ps of hold delay at SS, and the top's side of these paths
+# kept at least 200 ps of setup slack at SS in flat timing of the C0 top (run 20).
+set register_port_delay [expr {0.6 * [get_property [get_clocks core_clk] period]}]
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$core_arrival -max $core_port_delay $register_inputs
+set_input_delay {*}$core_arrival -max $register_port_delay $register_inputs
 set_input_delay {*}$core_arrival -min 0 $register_inputs
 set_output_delay {*}$core_arrival -max $core_port_delay $register_outputs
 set_output_delay {*}$core_arrival -min 0 $register_outputs

@@ -30,12 +30,23 @@ name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
 # Port budgets
-# Each port path keeps 30% of its clock's period inside the pack, and the rest is left to the top.
+# Each port path keeps 30% of its clock's period inside the pack, and the rest is left to the top,
+# but for the register bus inputs and the records.
 # The trace pins face the die's east edge and take the top port's budget and 50 ps for the channel.
 [[timing.port]]
 name = ["trace_*"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# The register bus inputs keep 40% of the period inside the pack: with their minimum delay
+# of 0 they take hold delay, and flat timing of the C0 top gave their paths from the top's
+# registers at least 200 ps of setup slack at SS (runs 20 and 21).
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*"]
+input_pct = [0, 60]
+output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
