@@ -50,7 +50,18 @@ define_pdn_grid -name slice -voltage_domains CORE -macro -cells rbs_slice
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 # The pack ends in M5 straps, so M6 straps over it join them to M7.
+# The drop analysis draws the pack's whole current from one point of its M5 straps, near
+# its centre, and the seventh and eighth C0 tops read 2.02% of VSS there, over the top's
+# 2%, where the nearest M6 strap of each net stood 1.7 and 2.1 um along the 0.12 um M5
+# strap. So a pair of M6 straps straddles the pack's centre line, as the M7 pair does the
+# slices'. The offset gives the first strap's centre from the pack's lower edge.
+set pack_height [expr {[[[ord::get_db] findMaster rbs_pack] getHeight] / double($micron)}]
+set pack_pitch 5.4
+set pack_step [expr {0.288 + 0.096}]
+set pack_offset [expr {fmod($pack_height / 2.0 - $pack_step / 2.0, $pack_pitch)}]
+set pack_offset [expr {round($pack_offset * 1000) / 1000.0}]
+puts "pdn: M6 straps over the pack at offset $pack_offset um, around its centre line at [expr {$pack_height / 2.0}] um"
 define_pdn_grid -name pack -voltage_domains CORE -macro -cells rbs_pack
-add_pdn_stripe -grid pack -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid pack -layer M6 -width 0.288 -spacing 0.096 -pitch $pack_pitch -offset $pack_offset
 add_pdn_connect -grid pack -layers {M5 M6}
 add_pdn_connect -grid pack -layers {M6 M7} -cut_pitch 0.078
