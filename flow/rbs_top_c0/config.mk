@@ -15,7 +15,7 @@ export ADDITIONAL_GDS = $(foreach partition,rbs_slice rbs_pack,$(call C0_PARTITI
 # The top's registers and each partition branch are delayed to the latest of them,
 # each branch measured at one partition pin plus the partition's mean insertion delay
 # at SS from the layout check of its C0 layout.
-export TRUNK_BALANCE = north {u_slice0/core_clk 165} south {u_slice3/core_clk 165} pack {u_pack/core_clk 258}
+export TRUNK_BALANCE = north {u_slice0/core_clk 165} south {u_slice3/core_clk 165} pack {u_pack/core_clk 232}
 # With a gate for each 32 bits, the first pass-through stage's registers sit little behind
 # their gates, so gates that kept their own arrival would move the stage's 1,026 registers,
 # and with them the mean that every port budget counts from, by over 100 ps. Every group
