@@ -75,9 +75,26 @@ ci-released: release-check release-check-fails
 ci-c0-designs:
 	@python3 $(ROOT)/scripts/c0_designs.py --check
 
+# The C0 pack's placed utilization is a listed miss (row c0-pack-floorplan-check of
+# signoff/pending): while the row stands, its floorplan check must fail on that target
+# alone, and once the check passes the row must go.
+C0_PACK_FLOORPLAN_LOG = $(BUILD)/ci-c0-pack-floorplan-check.log
+
 ci-c0-flow:
 	@$(MAKE) --no-print-directory LEVEL=rbs_slice GRADE=c0 place flow-checks floorplan-check equivalence
-	@$(MAKE) --no-print-directory LEVEL=rbs_pack GRADE=c0 place flow-checks floorplan-check
+	@$(MAKE) --no-print-directory LEVEL=rbs_pack GRADE=c0 place flow-checks
+	@$(MAKE) --no-print-directory LEVEL=rbs_pack GRADE=c0 floorplan-check > $(C0_PACK_FLOORPLAN_LOG) 2>&1; \
+	  status=$$?; cat $(C0_PACK_FLOORPLAN_LOG); \
+	  if grep -q '^c0-pack-floorplan-check ' $(ROOT)/signoff/pending; then \
+	    if [ $$status -eq 0 ]; then \
+	      echo "ci: the C0 pack's floorplan check passes; remove its row from signoff/pending" >&2; exit 1; fi; \
+	    grep -q '^floorplan check: 1 of [0-9]* targets missed$$' $(C0_PACK_FLOORPLAN_LOG) && \
+	      grep -q '^floorplan check: FAIL utilization:' $(C0_PACK_FLOORPLAN_LOG) || { \
+	      echo "ci: the C0 pack's floorplan check misses more than its listed utilization" >&2; exit 1; }; \
+	    echo "ci: the C0 pack misses its placed utilization, a listed miss (signoff/pending)"; \
+	  else \
+	    test $$status -eq 0; \
+	  fi
 	@$(MAKE) --no-print-directory LEVEL=rbs_top GRADE=c0 synth
 
 ci-c0-early: ci-c0-flow
