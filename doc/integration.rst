@@ -306,12 +306,12 @@ Against B1, C0 changes these, which the specification gives with their reasons:
 * SLVT cells on late paths, swapped in by the layout's repairs (4.0% of the C0 slice's cells).
 * One pair of clock gates for each 32 bits of every skid, each an ``ICGx5_ASAP7_75t_L``, and a skid whose spare entry loads whenever it is empty and the output stalls.
 * One turn register for each SRAM bank of a slice's fill.
-* At the top, wider M8 straps below the M9 straps (2 um at a 6 um pitch).
-
+* At the top, wider M8 straps below the M9 straps (2 um at a 6 um pitch), and a pair of M6 straps over the pack either side of its centre line.
 * At the top, repair buffers among the configuration port's registers are kept in the port's region, which the first C0 tops could not route without.
+* Inside the pack, the register bus inputs keep 40% of the period, where B1 keeps 30%; the top's side of those paths keeps 60%. This is inside the block and changes nothing at the top's ports.
 
 ``TIMEOUT`` counts core cycles, so when C0 replaces B1 you must scale its setting by 938 / 833 to keep the same time.
 
-The C0 top's port budgets count from the mean arrival of ``core_clk`` at its port registers. On the eighth C0 top (run 20) the sign-off reads that mean at 513.6 ps at SS, 394.5 ps at TT and 327.2 ps at FF, and flat timing reads the four slices' mean latency within 2.0 ps of each other (497.3 to 499.3 ps at SS). These figures come from a top that is not signed off, so they can still move.
+The C0 top's port budgets count from the mean arrival of ``core_clk`` at its port registers. On the tenth C0 top (run 21) the sign-off reads that mean at 502.6 ps at SS, 385.6 ps at TT and 319.5 ps at FF, and flat timing reads the four slices' mean latency within 22.5 ps of each other (479.5 to 502.0 ps at SS). These figures come from a top that is not signed off, so they can still move.
 
 ``make handoff-c0`` writes C0's files into ``build/handoff/C0/`` as for the revisions. The C0 slice gives SIGNOFF PASS (runs 18 and 20). The C0 pack and top are not signed off yet, so C0 is not released and its hand-off is for trial integration only: the README lists what is open.

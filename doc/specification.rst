@@ -322,6 +322,8 @@ C0 is built from its own files, so that A0 and B1 rebuild release 1.0 exactly. A
      - 30% (250 ps) inside each partition and 40% (333 ps) on the top
    * - Slice record register to pack skid
      - 30% in the slice, 40% (333 ps) in the pack and 30% on the top
+   * - Top register bus to the pack's registers
+     - 40% (333 ps) in the pack and 60% on the top
    * - SRAM clock to read data
      - 218 ps, 240 ps with the 10% derate, which is 29% of the period
 
@@ -342,8 +344,11 @@ The trial at 833 ps (run 16) timed the released RTL and layouts against C0's con
      - every level
      - the 85 ps limit is met with the margin that the flow's extraction needs against the sign-off's, and hold keeps A0's 17 ps in all (15 ps at the top)
    * - Global placement repairs to the released 110 ps of data transition; every later step works to 85 ps
-     - every level
+     - slice, top
      - the placer's own repair works to the limit that it reads, with no margin, on estimated wires; at 85 ps it grew the placed slice by 22% instead of 12% (51.7% placed against 48%)
+   * - The pack's global placement repairs to the constraints' 85 ps
+     - pack
+     - with the released floorplan, whose high FIFO half faces east, placement at 110 ps left that half's 256 bits of write data to go round it, and routing did not converge (run 18, attempts 4 and 5); at 85 ps the pack routes and meets setup and hold, but places at 54.1% against 52% (run 21)
    * - The slice's lane pins take an outside delay of 480 ps (420 ps and 60 ps of the top's channel)
      - slice
      - the top gives the lane path 385 ps; 70% of the period would have left the slice 250 ps
@@ -356,9 +361,9 @@ The trial at 833 ps (run 16) timed the released RTL and layouts against C0's con
    * - Every clock gate is ``ICGx5_ASAP7_75t_L`` (``rtl/c0/rbs_clock_gate.sv``)
      - every level
      - ``ICGx1`` could not drive the 32 registers of a group within the 60 ps clock slew, so a buffer stood below each gate and its branch came late; the x5 gate has the same clock pin load and 0.06 um2 more area, and the slice gained 14 ps of setup with it (run 18)
-   * - Both beat FIFO SRAMs with their pins to the west, with a pin channel between them (``flow/rbs_pack_c0/macro_place.tcl``)
+   * - The register bus inputs of the pack keep 40% of the period inside it, and leave 60% to the top, in both modes (``constraints/rbs_pack_c0.*.sdc``)
      - pack
-     - the high half's pins faced east, so its 256 bits of write data went round it from the compaction lanes, and at global route that path started at -250 ps; the high half's read data now go round instead, on a path with hundreds of ps to spare
+     - with their minimum delay of 0 these inputs take up to 145 ps of hold delay at SS, and at 30% the pack missed setup there by 16.7 ps (run 18, attempt 7); in flat timing of the eighth C0 top every path from the top's register bus into the pack kept at least 200.5 ps of setup slack at SS, so the top's side needs well under 60% (run 21)
    * - The regions of the pass-through stages and the configuration port also take the gates that feed their clock gates' enables, two levels deep (``flow/rbs_top_c0/channel_regions.tcl``)
      - top
      - left free, the enable logic of the first stage was placed beside the second stage's ready and sent its result 450 um back, -293 ps after the tree
@@ -368,6 +373,9 @@ The trial at 833 ps (run 16) timed the released RTL and layouts against C0's con
    * - The top's M8 straps 2 um wide at a 6 um pitch (``flow/rbs_top_c0/pdn.tcl``)
      - top
      - power rises by about 13%, which takes A0's drop of 1.82% over the top's 2% share; M8 carries no signals and takes its widest straps. M7 pairs at half the pitch were tried with the second C0 top and taken back while its failed global route was traced; the third top failed in the same place without them (run 19)
+   * - A pair of M6 straps over the pack straddles its centre line (``flow/rbs_top_c0/pdn.tcl``)
+     - top
+     - the drop analysis draws the pack's whole current from one point of its M5 straps near its centre, where the seventh and eighth C0 tops read 2.02% of VSS against the top's 2%; the nearest M6 strap of each net stood 1.7 and 2.1 um from that point along the 0.12 um M5 strap. The M7 pair straddles the slices' centre line for the same reason (run 21)
    * - Repair buffers that repair placed inside the configuration port's region, or whose loads all stand in it, join its group before each legalization in the clock tree and global route steps; the clock tree's buffers stay where the tree put them (``flow/rbs_top_c0/region_buffers.tcl``)
      - top
      - the legalizer keeps cells that are not members out of a region, so the ``scan_en`` buffers that repair put among the port's registers were moved to the west channel or past the region's east end, and each round of repair strung more buffers between the two (653 beside the port, in chains up to 100 buffers deep). They filled the west channel beside slices 0 and 1 to over 75% of its area, where global routing failed in every earlier C0 top. With the buffers in the region the control trees have 904 to 952 buffers instead of 1,379, and the sixth and seventh tops routed with no violation (run 20)
