@@ -267,3 +267,57 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - +1.2 ps at FF
      - none left by detailed routing
      - 3,826.7 um2 of the top's own cells
+   * - `21 <21-c0-pack-floorplan-and-top-grid.rst>`_
+     - ``716415b``, the closing ECO not committed
+     - C0 pack, attempt 13 (ECO on attempt 7)
+     - ECO round 2, stopped
+     - -55.4 ps (ECO's) / passes
+     - -82.0 ps (ECO's)
+     - +3.2 ps at FF (ECO's)
+     - 2,592 more nets moved by routing in round 2, violations left
+     - 50.8% placed
+   * - `21 <21-c0-pack-floorplan-and-top-grid.rst>`_
+     - ``d9ea0b9``
+     - C0 pack, attempt 14
+     - GDS, whole sign-off run
+     - +7.0 ps / +657.8 ps
+     - 0
+     - +6.3 ps at FF
+     - none left by detailed routing
+     - 8,200.1 um2, 54.1% placed
+   * - `21 <21-c0-pack-floorplan-and-top-grid.rst>`_
+     - ``d9ea0b9``, the closing ECO not committed
+     - C0 pack, attempt 15 (ECO on attempt 14)
+     - ECO round 1, stopped
+     - -6.1 ps (ECO's) / passes
+     - -6.1 ps (ECO's)
+     - -3.6 ps at FF (ECO's)
+     - 1,469 more nets moved by routing
+     - 54.1% placed
+   * - `21 <21-c0-pack-floorplan-and-top-grid.rst>`_
+     - ``716415b``, the closing ECO not committed
+     - C0 top, eighth, slew ECO trial
+     - ECO round 3, stopped
+     - -191.8 ps (ECO's) / passes
+     - -603.5 ps (ECO's)
+     - -1.2 ps at FF (ECO's)
+     - 434 more nets moved by routing in round 3
+     - 151 cells added
+   * - `21 <21-c0-pack-floorplan-and-top-grid.rst>`_
+     - ``70617ed``
+     - C0 top, ninth
+     - GDS, some sign-off checks
+     - +5.8 ps / passes
+     - 0
+     - +2.5 ps at FF
+     - not checked
+     - 3,749.1 um2 of the top's own cells (flow's)
+   * - `21 <21-c0-pack-floorplan-and-top-grid.rst>`_
+     - ``005bef4``
+     - C0 top, tenth
+     - GDS, whole sign-off run
+     - -18.2 ps / passes
+     - -35.4 ps
+     - -5.3 ps at FF, 3 endpoints
+     - none left by detailed routing
+     - 3,765.3 um2 of the top's own cells
