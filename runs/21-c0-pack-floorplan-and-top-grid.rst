@@ -145,6 +145,27 @@ The tenth top of ``005bef4``, on that pack and the C0 slice, gives in its whole 
 
 ``drc``, ``lvs``, ``grid``, ``routing``, ``equiv``, ``gatesim``, ``crossings``, ``power`` (236.0 mW) and ``ir`` (1.19%) pass. The slack item was added to ``signoff/pending`` after this run started.
 
+Power at the workload, at SS, from the whole runs (A0 from run 18's table and run 15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - A0
+     - C0
+   * - Pack, total
+     - 35.14 mW
+     - 39.37 mW (attempt 14)
+   * - Pack, leakage
+     - 0.76 mW
+     - 1.48 mW, with 13.69% SLVT cells
+   * - Top, total with each partition's own figure
+     - 207.4 mW
+     - 236.0 mW (tenth top)
+   * - Top, leakage
+     - not measured
+     - 0.86 mW, with 15.64% SLVT cells
+
 Weakness found
 --------------
 
