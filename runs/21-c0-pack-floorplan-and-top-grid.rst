@@ -118,7 +118,7 @@ The tenth top is the ninth with the pack's branch balanced for 232 ps (``005bef4
    * - ``make handoff-c0``, ``make handoff-sdc-check HANDOFF_SDC_CHECK_REVISIONS=C0``
      - the C0 hand-off is written, and every port slack of its stand-alone constraints equals the project's, 16,692 at the top in each mode
 
-The three worst pins over 85 ps are on one net, ``net3161``, driven by ``rebuffer3161``, an ``HB1xp67`` delay cell at (175.9, 375.0) um, whose two loads stand at x = 175.6 and 59.2 um in the channel between slices 0 and 1. The pack's own scan chains shift too (``make LEVEL=rbs_pack GRADE=c0 scan-shift``, 16 chains).
+The three worst pins over 85 ps are on one net, ``net3161``, driven by ``rebuffer3161``, an ``HB1xp67`` delay cell at (175.9, 375.0) um, whose two loads stand at x = 175.6 and 59.2 um in the channel between slices 0 and 1. Both stood there already after the clock tree step, the far one, ``load_slew23811``, as a member of the configuration port's region, and the repairs of the later steps left the net as it was; why they did was not traced. The pack's own scan chains shift too (``make LEVEL=rbs_pack GRADE=c0 scan-shift``, 16 chains).
 
 Against the ninth top, the tenth trades timing and skew for slew: each build of the top on a changed pack lands a few ps either side of the limits on other paths, and neither is signed off. The tenth is the top of the committed settings, since its balance follows the pack it is built on.
 
