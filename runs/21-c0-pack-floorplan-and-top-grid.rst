@@ -145,6 +145,8 @@ The tenth top of ``005bef4``, on that pack and the C0 slice, gives in its whole 
 
 ``drc``, ``lvs``, ``grid``, ``routing``, ``equiv``, ``gatesim``, ``crossings``, ``power`` (236.0 mW) and ``ir`` (1.19%) pass. The slack item was added to ``signoff/pending`` after this run started.
 
+A closing ECO was then tried once on the tenth top, outside the build, with the form of attempt 15: only the nets with a pin over 77 ps repaired (53 in its first round) with every other net held, the drivers of hops over 75 ps sized up, and setup and hold repaired only where they missed, with no wide wires. Its timing before the first round, on the sign-off's parasitics: setup -18.1 ps at SS, hold -6.9 ps at FF, 55 pins over 77 ps (249.9 ps at ``load_slew23811/A``). The first round changed 143 nets and routing moved 259 more; setup rose to +9.6 ps, but hold stayed at -3.2 ps and 24 pins stood over 77 ps, the worst 283.8 ps at a new buffer. The second and third rounds ended at setup -35.3 and -80.8 ps with 22 pins over (362.8 ps), so the trial was stopped: as in the pack, the repairs' new buffers and the nets that routing moved broke the limits anew.
+
 Power at the workload, at SS, from the whole runs (A0 from run 18's table and run 15):
 
 .. list-table::
