@@ -114,3 +114,4 @@ What remains weak in the released grade:
 - Mutant survivors, all in the slice and within the bars: the corner-turn's running flag, equivalent because no row is queued between a drain's last record and the next `cap_drain`; a lane's row request when the lane is stopped, where a pair completed within a few cycles of the stop may or may not be written; and the reset of a lane's capture-list valid bits, which are read only after `cap_start` has cleared them. The reset gating of the pack's capture outputs is not in the current draw, and the bench cannot assert it, because the sign-off bench may not reach inside the design and every partition takes the same reset.
 - The handed-off top constraints count `step_stop` and `step_done` from the edge of `step_clk` at its port, because the router's copy of the mean-arrival helper leaves out the scan lockup latch that the sign-off counts from, about 110 ps later at SS, against budgets of 2.0 ns (run 17).
 - The SRAM timing views are typical only, so every path through an SRAM is an estimate with a 10% derate.
+- For C0, flat timing (`flow/scripts/flat_timing.tcl`, a file of release 1.0) bounds the paths into the pack's two synchronizers and the resets' first stages at A0's 938 ps, not C0's 833 ps. The reset paths keep at least 537.6 ps of slack against 938 ps, and the pack's own sign-off bounds its synchronizer paths at 833 ps; the flat check itself was not run at 833 ps (run 21).
