@@ -20,6 +20,10 @@ export TMPDIR := /tmp
 
 include tools/tools.mk
 include flow/$(STEM)/config.mk
+# C0's router settings follow its flow settings, to which they add.
+ifeq ($(GRADE),c0)
+include tools/c0.mk
+endif
 
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
@@ -42,10 +46,13 @@ REPORTS := $(OUT)/reports
 LOGS := $(OUT)/logs
 
 # the stock flow, run on the router with the level's settings and folders
+# The layout stages bar the cells that synthesis is barred from, unless the level's
+# settings give a list of their own.
+LAYOUT_DONT_USE_CELLS ?= $(DONT_USE_CELLS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(STEM)/config.mk $(ROUTER_FLOW_VARS) \
   WORK_HOME=$(OUT) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) LOG_DIR=$(LOGS) OBJECTS_DIR=$(OUT)/objects \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)' SDC_FILE=$(FUNC_SDC) VERILOG_FILES=$(SYNTH_DIR)/$(LEVEL).v
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE_CELLS)' SDC_FILE=$(FUNC_SDC) VERILOG_FILES=$(SYNTH_DIR)/$(LEVEL).v
 
 # run stock stages, keeping their output in one log
 define orfs_stages
