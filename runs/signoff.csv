@@ -27,6 +27,20 @@ rbs_pack_b1,setup_slack_ns,0.006082
 rbs_pack_b1,synth_cells,35457
 rbs_pack_b1,timed_endpoints,40426
 rbs_pack_b1,wire_length_um,423528
+rbs_pack_c0,bench_drain_cycles,1023
+rbs_pack_c0,cell_area_um2,7904.93
+rbs_pack_c0,core_area_um2,18071.7
+rbs_pack_c0,die_area_um2,18430
+rbs_pack_c0,excepted_endpoints,16
+rbs_pack_c0,exceptions,20
+rbs_pack_c0,hold_slack_ns,0.00172
+rbs_pack_c0,max_delays_ns,0.833
+rbs_pack_c0,period_ns,0.833
+rbs_pack_c0,power_mw,38.8908
+rbs_pack_c0,setup_slack_ns,0.003114
+rbs_pack_c0,synth_cells,34920
+rbs_pack_c0,timed_endpoints,40458
+rbs_pack_c0,wire_length_um,430478
 rbs_slice,bench_drain_cycles,1023
 rbs_slice,cell_area_um2,3815.02
 rbs_slice,core_area_um2,14061.5
