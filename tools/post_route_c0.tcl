@@ -190,61 +190,85 @@ repair_routed_timing {*}$repair_args
 # edge. Each buffer or inverter that drives a pin over the session's limit takes the
 # smallest size of its kind with at least one and a half times its drive; its nets,
 # and those of the cells that legalization moves to make room, route again.
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-set inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set ::buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set ::inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 proc drive_of {size} {
   regexp {x([0-9]+)} $size -> drive
   return $drive
 }
-extract_parasitics -for_timing -ext_model_file $::env(ROUTED_RC_RULES)
-set report [file join $::env(REPORTS_DIR) 5_2_route_slew_violators.rpt]
-report_check_types -max_slew -violators -no_line_splits > $report
-set over_pins {}
-set stream [open $report]
-foreach line [split [read $stream] \n] {
-  if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
-    lappend over_pins $name
+
+# the drivers of the pins over the session's limit on the parasitics at hand, by name,
+# or of those that a report already written names
+proc slew_violator_drivers {block report {written 0}} {
+  if {!$written} {
+    report_check_types -max_slew -violators -no_line_splits > $report
   }
-}
-close $stream
-set drivers [dict create]
-foreach name [lsort -unique $over_pins] {
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net eq ""} {
-    puts "slew: $name, over the limit, is not a pin of a net"
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    dict set drivers [$inst getName] $inst
-  }
-}
-set resized {}
-foreach inst [dict values $drivers] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^((BUF|INV)x[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size kind suffix]} {
-    puts "slew: [$inst getName] drives a pin over the limit, but is a $master"
-    continue
-  }
-  set sizes [expr {$kind eq "BUF" ? $buffer_sizes : $inverter_sizes}]
-  set new ""
-  foreach candidate $sizes {
-    if {[drive_of $candidate] * 2 >= [drive_of $size] * 3} {
-      set new $candidate$suffix
-      break
+  set over_pins {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend over_pins $name
     }
   }
-  if {$new eq "" || [$inst isDoNotTouch]} {
-    puts "slew: [$inst getName] drives a pin over the limit, and is the largest $kind or kept"
-    continue
+  close $stream
+  set drivers [dict create]
+  foreach name [lsort -unique $over_pins] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} {
+      puts "slew: $name, over the limit, is not a pin of a net"
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      dict set drivers [$inst getName] $inst
+    }
   }
-  replace_cell [$inst getName] $new
-  lappend resized $inst
-  puts "slew: [$inst getName] from $master to $new"
+  return $drivers
 }
+
+# size each buffer or inverter up to the smallest size of its kind with at least one
+# and a half times its drive, those kept (dont_touch) too if asked; returns those resized
+proc size_up_drivers {insts {kept 0}} {
+  set resized {}
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^((BUF|INV)x[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size kind suffix]} {
+      puts "slew: [$inst getName] drives a pin over the limit, but is a $master"
+      continue
+    }
+    set sizes [expr {$kind eq "BUF" ? $::buffer_sizes : $::inverter_sizes}]
+    set new ""
+    foreach candidate $sizes {
+      if {[drive_of $candidate] * 2 >= [drive_of $size] * 3} {
+        set new $candidate$suffix
+        break
+      }
+    }
+    set touch [$inst isDoNotTouch]
+    if {$new eq "" || ($touch && !$kept)} {
+      puts "slew: [$inst getName] drives a pin over the limit, and is the largest $kind or kept"
+      continue
+    }
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $new
+    $inst setDoNotTouch $touch
+    lappend resized $inst
+    puts "slew: [$inst getName] from $master to $new"
+  }
+  return $resized
+}
+
+extract_parasitics -for_timing -ext_model_file $::env(ROUTED_RC_RULES)
+set drivers [slew_violator_drivers $block [file join $::env(REPORTS_DIR) 5_2_route_slew_violators.rpt]]
+set resized [size_up_drivers [dict values $drivers]]
 if {[llength $resized] > 0} {
   puts "slew: [llength $resized] drivers sized up, [route_resized $block $resized] nets routed again"
   extract_parasitics -for_timing -ext_model_file $::env(ROUTED_RC_RULES)
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+}
+
+# the level's own last step, if it has one
+if {[info exists ::env(LEVEL_POST_ROUTE_TCL)] && $::env(LEVEL_POST_ROUTE_TCL) ne ""} {
+  source $::env(LEVEL_POST_ROUTE_TCL)
 }
