@@ -15,7 +15,7 @@ export ADDITIONAL_GDS = $(foreach partition,rbs_slice rbs_pack,$(call C0_PARTITI
 # The top's registers and each partition branch are delayed to the latest of them,
 # each branch measured at one partition pin plus the partition's mean insertion delay
 # at SS from the layout check of its C0 layout.
-export TRUNK_BALANCE = north {u_slice0/core_clk 165} south {u_slice3/core_clk 165} pack {u_pack/core_clk 232}
+export TRUNK_BALANCE = north {u_slice0/core_clk 165} south {u_slice3/core_clk 165} pack {u_pack/core_clk 242}
 # With a gate for each 32 bits, the first pass-through stage's registers sit little behind
 # their gates, so gates that kept their own arrival would move the stage's 1,026 registers,
 # and with them the mean that every port budget counts from, by over 100 ps. Every group
@@ -25,6 +25,34 @@ export TRUNK_EARLY_GROUPS =
 # repair from the clock tree on
 # Hold is repaired with 5 ps over the 10 ps uncertainty, the released grade's 15 ps in all.
 export HOLD_SLACK_MARGIN = 5
+# The routed repair aims at 20 ps of setup on the router's own extraction, which read
+# the tenth top 17.5 ps better in setup than the sign-off command did (run 21).
+export ROUTED_SETUP_MARGIN = 20
+# It read the port paths of the pass-through some 8 ps better in hold at FF: +2.7 ps
+# against -5.3 ps on the tenth top (run 21), +6.0 ps against -1.3 ps on the thirteenth
+# (run 22). A hold margin of 12 ps at every endpoint put 2,899 hold buffers into the
+# thirteenth top's routed repair, 10.72% of its cell area against 10%, so the other
+# endpoints keep the 5 ps of HOLD_SLACK_MARGIN and the paths from the input ports get
+# 10 ps more (post_route_c0.tcl).
+# The fourteenth top, with the pass-through's and the configuration port's inputs alone,
+# missed hold by 0.3 ps at FF on lane inputs into slice 2 (run 22), so every input timed
+# against the core clock gets the margin.
+export ROUTED_PORT_HOLD_PORTS = host_in_valid host_in_data[*] host_out_ready cfg_in_valid cfg_in_data[*] cfg_out_ready \
+  lane_valid[*] lane_data[*] trace_ready scan_in[*]
+export ROUTED_PORT_HOLD_CLOCK = core_clk
+export ROUTED_PORT_HOLD_MARGIN = 10
+# The routed repair ends with rounds on OpenROAD's extraction and timing, as the
+# sign-off's (post_route.tcl, signoff_slew.tcl): the drivers of pins over 76 ps are
+# sized up, and channel repeaters' nets among them route again with three times M7's
+# spacing. On the sixteenth top's final layout (run 22) those rounds read 93.7 ps and
+# 95.8 ps at the two worst pins, where the sign-off command read 100.2 ps and 98.6 ps,
+# up to 1.07 times more: 76 ps there is 81 ps in the sign-off.
+export LEVEL_POST_ROUTE_TCL = $(FLOW_DIR)/rbs_top_c0/post_route.tcl
+export TOP_SLEW_SCRIPT = $(FLOW_DIR)/rbs_top_c0/signoff_slew.tcl
+export SIGNOFF_SLEW_TARGET = 76
+export SIGNOFF_SLEW_ROUNDS = 3
+export HOP_SPACING = M7 *3
+GRADE_INPUTS += $(addprefix $(FLOW_DIR)/rbs_top_c0/,post_route.tcl signoff_slew.tcl)
 # The test control trees aim at 34 ps. At the released 27 ps the third C0 top stood 513
 # scan_en buffers in the west corner beside slices 0 and 1, against 206 in A0, where its
 # global route failed.
@@ -44,6 +72,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/rbs_top_c0/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rbs_top_c0/pre_global_route.tcl
 GRADE_INPUTS += $(addprefix $(FLOW_DIR)/rbs_top_c0/,region_buffers.tcl pre_cts.tcl pre_global_route.tcl)
 
-# The scan_en tree is built anew once the clock tree is complete.
+# The test control trees are built anew once the clock tree is complete, and an input
+# port's buffer that stands over this far from its pin moves to it.
+export PORT_BUFFER_REACH = 30
 export POST_CTS_TCL = $(FLOW_DIR)/rbs_top_c0/post_cts.tcl
 GRADE_INPUTS += $(FLOW_DIR)/rbs_top_c0/post_cts.tcl
+
+# Clock nets with a load over 55 ps after detailed routing route again (post_route_c0.tcl),
+# 5 ps inside the layout check's 60 ps.
+export ROUTED_CLOCK_SLEW = 55

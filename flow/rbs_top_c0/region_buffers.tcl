@@ -41,6 +41,16 @@ proc join_region_buffers {} {
       if {$clock} {
         continue
       }
+      # An input port's buffer stands at its pin (post_cts.tcl).
+      set port_input 0
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0} {
+          set port_input 1
+        }
+      }
+      if {$port_input} {
+        continue
+      }
       set target ""
       lassign [$inst getLocation] x y
       foreach box $boxes {
