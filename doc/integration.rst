@@ -303,15 +303,16 @@ Speed grade C0 is the same block closed at an 833 ps core period (1,200 MHz), fo
 
 Against B1, C0 changes these, which the specification gives with their reasons:
 
-* SLVT cells on late paths, swapped in by the layout's repairs (4.0% of the C0 slice's cells).
+* SLVT cells on late paths, swapped in by the layout's repairs (4.0% of the C0 slice's cells, 9.6% of the pack's, 16.4% of the top's own).
 * One pair of clock gates for each 32 bits of every skid, each an ``ICGx5_ASAP7_75t_L``, and a skid whose spare entry loads whenever it is empty and the output stalls.
 * One turn register for each SRAM bank of a slice's fill.
 * At the top, wider M8 straps below the M9 straps (2 um at a 6 um pitch), and a pair of M6 straps over the pack either side of its centre line.
 * At the top, repair buffers among the configuration port's registers are kept in the port's region, which the first C0 tops could not route without.
+* At the top, the test control trees are built anew after the clock tree, and two of the nets that hop across the pack are routed with three times M7's spacing. Inside the pack, the scan flops may take a larger size. None of these changes a port.
 * Inside the pack, the register bus inputs keep 40% of the period, where B1 keeps 30%; the top's side of those paths keeps 60%. This is inside the block and changes nothing at the top's ports.
 
 ``TIMEOUT`` counts core cycles, so when C0 replaces B1 you must scale its setting by 938 / 833 to keep the same time.
 
-The C0 top's port budgets count from the mean arrival of ``core_clk`` at its port registers. On the tenth C0 top (run 21) the sign-off reads that mean at 502.6 ps at SS, 385.6 ps at TT and 319.5 ps at FF, and flat timing reads the four slices' mean latency within 22.5 ps of each other (479.5 to 502.0 ps at SS). These figures come from a top that is not signed off, so they can still move.
+The C0 top's port budgets count from the mean arrival of ``core_clk`` at its port registers. On the seventeenth C0 top (run 22) the sign-off's clock check reads the mean latency of the top's registers at 522.3 ps at SS, and the project's layout check, on the flow's wires, reads it at 546.2 ps at SS, 414.7 ps at TT and 340.6 ps at FF.
 
-``make handoff-c0`` writes C0's files into ``build/handoff/C0/`` as for the revisions. The C0 slice gives SIGNOFF PASS (runs 18 and 20). The C0 pack and top are not signed off yet, so C0 is not released and its hand-off is for trial integration only: the README lists what is open.
+``make handoff-c0`` writes C0's files into ``build/handoff/C0/`` as for the revisions. The C0 slice and pack give SIGNOFF PASS (runs 18, 20 and 22), and so does the seventeenth C0 top (run 22). C0 is not released: its pack places over its utilization target, and the top misses its own clock skew and flat timing checks by a few ps (the README lists them), so its hand-off is for trial integration only.

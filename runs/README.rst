@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the partitions of A0 in run 11, the top of A0 in run 13, the partitions of B1 in run 14 and the top of B1 in run 15. The release run of run 15 compared every level's figures with them. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the partitions of A0 in run 11, the top of A0 in run 13, the partitions of B1 in run 14, the top of B1 in run 15, the C0 slice in run 18 and the C0 pack and top in run 22. The release run of run 15 compared every level's figures with them. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +321,21 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - -5.3 ps at FF, 3 endpoints
      - none left by detailed routing
      - 3,765.3 um2 of the top's own cells
+   * - `22 <22-c0-test-controls-and-routed-clocks.rst>`_
+     - ``c10ce1d``
+     - C0 pack, attempt 23
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +3.1 ps / +647.1 ps
+     - 0
+     - +1.7 ps at FF
+     - none left by detailed routing
+     - 7,904.9 um2; placed 53.1%
+   * - `22 <22-c0-test-controls-and-routed-clocks.rst>`_
+     - ``580cd0d``
+     - C0 top, seventeenth
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +7.2 ps / +501.6 ps
+     - 0
+     - +0.7 ps at FF
+     - none left by detailed routing
+     - 3,769.4 um2 of the top's own cells

@@ -4,34 +4,34 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 <img src="doc/images/top_routed.png" alt="Routed top: four slices and the pack as strips, with the channels between them" width="144">
 
-The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 11, which are still the final ones. `doc/images/top_c0_routed.png` shows the tenth C0 top of run 21, with the configuration port's region below slice 0, drawn by `make routed-image LEVEL=rbs_top GRADE=c0`.
+The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 11, which are still the final ones. `doc/images/top_c0_routed.png` shows the seventeenth C0 top of run 22, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`.
 
-**Status: release 1.0. Revisions A0 and B1 are signed off at every level; speed grade C0 is not.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. The files that build A0 and B1 are those of release 1.0, which `release/1.0.sha256` lists and `make ci` holds unchanged, and their layouts rebuild equal byte for byte (run 17).
+**Status: release 1.0. Revisions A0 and B1 are signed off at every level; speed grade C0 gives SIGNOFF PASS at every level, with three of its own checks open, so release 1.1 is not declared.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. The files that build A0 and B1 are those of release 1.0, which `release/1.0.sha256` lists and `make ci` holds unchanged, and their layouts rebuild equal byte for byte (run 17).
 
-Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 21). The C0 slice gives SIGNOFF PASS in a whole run (run 18, `5d6a5b7`, and again in run 20). The C0 pack of `d9ea0b9` (run 21, attempt 14), on the released floorplan with its register bus inputs at 40% of the period inside it, meets setup and hold in its whole run, but places at 54.1% against 52% and misses the 85 ps data transition at 40 test control pins and the 60 ps clock transition at 6 tree pins along its south edge. The C0 top of `005bef4` (run 21, tenth top) meets the static drop now that M6 straps straddle the pack's centre line, and misses setup by 18.2 ps and hold by 5.3 ps on the pass-through, the data transition at 6 pins and its clock skew target. Closing ECOs on the routed pack and top made other nets worse in every round and were not kept. C0 is therefore not signed off, release 1.1 is not declared, and `signoff/pending` lists what is open.
+Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 22). The C0 slice gives SIGNOFF PASS in a whole run (run 18, `5d6a5b7`, and again in runs 20 and 22). The C0 pack of `c10ce1d` (run 22, attempt 23) gives SIGNOFF PASS in its whole run, with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and its layout check passes; it places at 53.1% against its 52% target. The seventeenth C0 top of `580cd0d` (run 22), on those partitions, meets setup (+7.2 ps) and hold (+0.7 ps) with no pin over 85 ps in the sign-off command, and gives SIGNOFF PASS in its whole run. Its layout check misses the clock skew at SS (45.1 ps against 41 ps), and flat timing misses setup by 3.2 ps on one pack output. With the pack's placed utilization (53.1% against 52%), those are the three own checks that C0 still misses; C0 is therefore not closed, release 1.1 is not declared, and `signoff/pending` lists what is open.
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The C0 column gives the C0 slice signed off at `5d6a5b7` (run 18, attempt 8), the C0 pack of `d9ea0b9` (run 21, attempt 14) and the tenth C0 top of `005bef4` on those partitions (run 21), each in its whole sign-off run. The rows name the runs that first gave each figure, and the release run of run 15 (`make signoff` on a clean checkout of `7fc34c3`) rebuilt every layout equal byte for byte and found the recorded figures (slack, areas, power, wire length, cells) within its 2% record check: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the partitions' B1 ECO of `b4cb13b`; run 15, the top's B1 ECO of `fe9d659` and the release run. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The C0 column gives the C0 slice signed off at `5d6a5b7` (run 18, attempt 8; its layout, rebuilt from the current files, is the same DEF and passed again in run 22), the C0 pack of `c10ce1d` (run 22, attempt 23) and the seventeenth C0 top of `580cd0d` on those partitions (run 22), each in its whole sign-off run; the top's clock, hold and transition figures are from its run `--only slack,electrical`, the layout-check and flat-timing figures from the project's checks on the same layouts. The rows name the runs that first gave each figure, and the release run of run 15 (`make signoff` on a clean checkout of `7fc34c3`) rebuilt every layout equal byte for byte and found the recorded figures (slack, areas, power, wire length, cells) within its 2% record check: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the partitions' B1 ECO of `b4cb13b`; run 15, the top's B1 ECO of `fe9d659` and the release run. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
 | Target | Limit | A0 | B1 | C0 | Runs |
 |---|---|---|---|---|---|
-| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +15.5 ps; flat +18.1 ps | slice +23.6 ps, pack +6.1 ps, top +14.2 ps; flat +18.3 ps | slice +20.6 ps; pack +7.0 ps; top -18.2 ps, 3 endpoints; flat -15.8 ps, 3 endpoints | 11, 13, 14, 15, 18, 21 |
-| Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.7 ps; flat +10.1 ps | slice +10.1 ps, pack +5.1 ps, top +4.7 ps; flat +5.1 ps; no hold buffer needed | slice +10.0 ps; pack +6.3 ps; top -5.3 ps, 3 endpoints; flat +3.1 ps | 11, 13, 14, 15, 18, 21 |
-| Data transition | A0 110 ps, B1 and C0 85 ps | every level passes; top worst 96.6 ps | slice 74.9 ps, pack 84.7 ps, top 80.1 ps | slice 81.3 ps; pack 185.2 ps, 40 test control pins over; top 250.1 ps, 6 pins over | 11, 13, 14, 15, 18, 21 |
-| Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 49.9 ps, pack 45.7 ps, top 54.5 ps | slice 50.1 ps, pack 45.9 ps, top 54.5 ps | slice 49.3 ps; pack 78.0 ps, 6 tree pins over, with skew 49.1 ps at SS against its 41 ps; top 60.0 ps, with skew 51.3 ps at SS | 11, 13, 14, 15, 18, 21 |
-| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | slice 0.74%, pack 0.34%, top 1.83% (VDD) and 1.71% (VSS) | slice 0.91%, pack 0.47%; top 1.19% (VDD) and 1.05% (VSS); worst rail 2.07% in all | 11, 13, 14, 15, 18, 21 |
-| Hold buffers | under 10% of cell area | slice 2.1%, pack 2.3%, top 4.82% | slice 2.09%, pack 2.29%, top 4.81%; the ECOs add none | slice 2.71%, pack 3.33%, top 4.36% | 11, 13, 14, 15, 18, 21 |
-| SLVT share | at most 32% of cells | 0% at every level | 0% | slice 4.0%, pack 13.69%, top 15.64% | 11, 13, 14, 15, 18, 21 |
+| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +15.5 ps; flat +18.1 ps | slice +23.6 ps, pack +6.1 ps, top +14.2 ps; flat +18.3 ps | slice +20.6 ps; pack +3.1 ps; top +7.2 ps; flat -3.2 ps, 1 endpoint | 11, 13, 14, 15, 18, 22 |
+| Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.7 ps; flat +10.1 ps | slice +10.1 ps, pack +5.1 ps, top +4.7 ps; flat +5.1 ps; no hold buffer needed | slice +10.0 ps; pack +1.7 ps; top +0.7 ps; flat +4.7 ps | 11, 13, 14, 15, 18, 22 |
+| Data transition | A0 110 ps, B1 and C0 85 ps | every level passes; top worst 96.6 ps | slice 74.9 ps, pack 84.7 ps, top 80.1 ps | slice 81.3 ps; pack 79.9 ps; top 79.5 ps | 11, 13, 14, 15, 18, 22 |
+| Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 49.9 ps, pack 45.7 ps, top 54.5 ps | slice 50.1 ps, pack 45.9 ps, top 54.5 ps | slice 49.3 ps; pack 54.4 ps, skew 34.3 ps at SS; top 52.7 ps, with skew 45.1 ps at SS against its 41 ps | 11, 13, 14, 15, 18, 22 |
+| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | slice 0.74%, pack 0.34%, top 1.83% (VDD) and 1.71% (VSS) | slice 0.91%, pack 0.37%; top 1.17% (VDD) and 1.04% (VSS); worst rail 2.07% in all | 11, 13, 14, 15, 18, 22 |
+| Hold buffers | under 10% of cell area | slice 2.1%, pack 2.3%, top 4.82% | slice 2.09%, pack 2.29%, top 4.81%; the ECOs add none | slice 2.71%, pack 3.87%, top 4.88% | 11, 13, 14, 15, 18, 22 |
+| SLVT share | at most 32% of cells | 0% at every level | 0% | slice 4.0%, pack 9.64%, top 16.38% | 11, 13, 14, 15, 18, 22 |
 | Cells changed by the ECO | at most 3% of A0's, none moved over 5 um |  | slice 0.06% (0.05 um), pack 0.64% (3.40 um), top 0.40% (1.08 um) |  | 14, 15 |
 | Drain of a half | at most 1,024 cycles | `drain_cycles 1023` | same RTL | `drain_cycles 1023` at 833 ps | 11, 13, 18, 21 |
-| Utilization, placed | slice 48%, pack 52% | 47.5%, 50.8% (final layout 45.2%, 53.76%) | placement unchanged | slice 47.7%; pack 54.1%, over 52% (within 52% no routed pack met timing) | 05, 11, 18, 21 |
+| Utilization, placed | slice 48%, pack 52% | 47.5%, 50.8% (final layout 45.2%, 53.76%) | placement unchanged | slice 47.7%; pack 53.1%, over 52% (within 52% no routed pack met timing) | 05, 11, 18, 22 |
 | Slice cells | 21,000 planned (42,000 locked) | 17,290 at synthesis, 25,311 in the final layout | 25,314 | 17,346 at synthesis, 26,191 in the final layout | 11, 14, 18 |
-| Pack cells | 19,000 planned (38,000 locked) | 35,457 at synthesis, 51,530 in the final layout | 51,724 | 34,924 at synthesis, 64,353 in the final layout of attempt 14 | 11, 14, 18, 21 |
-| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,432 in the final layout | 21,488 | 6,825 at synthesis, the five partitions included; 23,268 in the final layout | 13, 15, 21 |
+| Pack cells | 19,000 planned (38,000 locked) | 35,457 at synthesis, 51,530 in the final layout | 51,724 | 34,924 at synthesis, 59,797 in the final layout | 11, 14, 18, 22 |
+| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,432 in the final layout | 21,488 | 6,825 at synthesis, the five partitions included; 23,103 in the final layout | 13, 15, 22 |
 | Die | 210 x 462.7 um, fixed at RTL freeze | 210 x 462.7 um | the same | the same | 13, 18 |
 | Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | the same | the same floorplan | 04, 19 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at the slice; pack SIGNOFF OPEN (electrical, record); top SIGNOFF FAIL (slack, run before its row was listed; open: electrical, levels, record) | 11, 13, 14, 15, 18, 20, 21 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | 11, 13, 14, 15, 18, 20, 22 |
 
 Static drop per rail in A0 (run 13), the top's share at each partition's supply pins with that partition's own drop added. B1 leaves the grid as it is, and the release run read the top's share of B1 at 1.83% (VDD) and 1.71% (VSS), as in A0 (run 15):
 
@@ -40,12 +40,12 @@ Static drop per rail in A0 (run 13), the top's share at each partition's supply 
 | VDD | 1.10% + 0.74% = 1.84% | 1.83% + 0.32% = 2.15% |
 | VSS | 1.06% + 0.74% = 1.80% | 1.71% + 0.34% = 2.05% |
 
-The same for C0's tenth top (run 21), with the C0 slice's own drop (0.91%, run 18) and the C0 pack's (0.47%, run 21):
+The same for C0's seventeenth top (run 22), with the C0 slice's own drop (0.91% and 0.85%, run 18) and the C0 pack's (0.37% and 0.33%, run 22):
 
 | Rail | Slices, worst | Pack |
 |---|---|---|
-| VDD | 1.16% + 0.91% = 2.07% | 1.19% + 0.47% = 1.66% |
-| VSS | 1.03% + 0.91% = 1.94% | 1.05% + 0.47% = 1.52% |
+| VDD | 1.16% + 0.91% = 2.07% | 1.17% + 0.37% = 1.54% |
+| VSS | 1.03% + 0.85% = 1.88% | 1.04% + 0.33% = 1.37% |
 
 ## Running it
 
@@ -100,10 +100,11 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 
 ## Open items
 
-A0 and B1 have no open target. Speed grade C0 is open at the pack and the top, and `signoff/pending` gives each item with its figure:
+A0 and B1 have no open target. Speed grade C0 is open at three of the project's own checks, and `signoff/pending` gives each item with its figure:
 
-- The C0 pack (runs 18, 20 and 21). None of its fifteen attempts met timing within 52% placed utilization. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs, whose hold delay takes up to 145 ps at SS; flat timing gave those paths at least 200 ps of slack on the top's side, so the pack now keeps 40% of the period for them. The committed pack (attempt 14) returns to the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there, and meets setup (+7.0 ps) and hold (+6.3 ps) in its whole run, but places at 54.1%. It misses the data transition at 40 pins of the `scan_mode` tree at lane 3's skid clock gates along the south edge (185.2 ps at worst), and its layout check misses the clock transition at 6 tree pins (78.0 ps at a clock gate's net along that edge) and the skew (49.1 ps at SS against 41 ps), where routes detour round the rows of pins. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20). Closing ECOs on attempts 7 and 14, with the nets that they left alone on the sign-off's parasitics, moved 1,469 to 3,548 other nets in each routed round and broke the limits anew; with the other wires fixed, routing found no access to the changed cells' pins (run 21).
-- The C0 top (runs 20 and 21). With the configuration port's repair buffers in its region and the `scan_en` tree built anew after the clock tree, the C0 tops route with no violation. The tenth top, on the committed pack, meets the static drop (1.19% of VDD, 1.05% of VSS at the pack) since a pair of M6 straps straddles the pack's centre line, where the drop analysis draws the pack's current; scan shift, the pin order and the stand-alone hand-off constraints pass. Its whole run misses setup by 18.2 ps on the pass-through between its stages and hold by 5.3 ps at FF (3 endpoints each), and the data transition at 6 pins (250.1 ps on a net that a delay cell drives 116 um along the channel between slices 0 and 1); its layout check misses the clock skew (51.3 ps at SS), and flat timing misses setup by 15.8 ps at the configuration port's outputs. The ninth top, whose tree balanced the pack for an older pack's insertion, met setup and hold in the sign-off but missed flat timing by 28.9 ps. Every build of the top on a changed pack lands a few ps either side of the limits on other paths, in the crowded west corner where global routing overflows. A slew ECO on the eighth top made its nets worse in every round. The `levels` check also waits for a passing pack.
+- The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
+- The C0 top's clock skew at SS, 45.1 ps against 41 ps (33.1 ps at TT and 25.9 ps at FF pass; run 22, seventeenth top). The tree step balances the top's register groups to about 580 ps on placement wires; routed, the configuration port's ungated registers arrive up to 576.2 ps and the pass-through's first stage from 531.2 ps. The sign-off's own clock checks pass.
+- The C0 top's flat timing misses setup by 3.2 ps at SS on one endpoint, from the pack's `u_beat_fifo.trace_strb[10]` to the port `trace_strb[10]`, which the top's sign-off, timing the pack by its view, reads at +45.3 ps; flat hold passes at every corner (run 22).
 - The C0 slice's worst data transition is 81.3 ps at a `scan_en` leaf, 3.7 ps under 85 ps (run 18).
 
 What remains weak in the released grade:
@@ -115,3 +116,6 @@ What remains weak in the released grade:
 - The handed-off top constraints count `step_stop` and `step_done` from the edge of `step_clk` at its port, because the router's copy of the mean-arrival helper leaves out the scan lockup latch that the sign-off counts from, about 110 ps later at SS, against budgets of 2.0 ns (run 17).
 - The SRAM timing views are typical only, so every path through an SRAM is an estimate with a 10% derate.
 - For C0, flat timing (`flow/scripts/flat_timing.tcl`, a file of release 1.0) bounds the paths into the pack's two synchronizers and the resets' first stages at A0's 938 ps, not C0's 833 ps. The reset paths keep at least 537.6 ps of slack against 938 ps, and the pack's own sign-off bounds its synchronizer paths at 833 ps; the flat check itself was not run at 833 ps (run 21).
+- C0's hold margins are thin: +1.7 ps at FF in the pack's whole run and +0.7 ps in the top's (run 22), on lane 3's record inputs into its skid and on lane inputs into slice 2. The top's routed repair gives the paths from its inputs 10 ps more of hold than the rest, since the router's extraction read those paths about 8 ps better than the sign-off.
+- The C0 top's last routed rounds judge data transition on OpenROAD's extraction and timing at 76 ps, because the sign-off read up to 1.07 times that on the sixteenth top's pins over 85 ps; that ratio was measured on one layout. The router's own timing left out the nets behind the slices' `reg_rdata` outputs, which their timing views give no arc, and read a constant control net at 50.2 ps where the sign-off read 447.3 ps (run 22, thirteenth top).
+- The greatest length that `tools/pre_route_c0.tcl` gives each clock net before global routing changed nothing on the pack (attempt 19 of run 22); the clock nets that detailed routing takes the long way are mended after it, by routing them again.
