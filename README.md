@@ -12,7 +12,7 @@ Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The C0 column gives the C0 slice signed off at `5d6a5b7` (run 18, attempt 8; its layout, rebuilt from the current files, is the same DEF and passed again in run 22), the C0 pack of `c10ce1d` (run 22, attempt 23) and the seventeenth C0 top of `580cd0d` on those partitions (run 22), each in its whole sign-off run; the top's clock, hold and transition figures are from its run `--only slack,electrical`, the layout-check and flat-timing figures from the project's checks on the same layouts. The rows name the runs that first gave each figure, and the release run of run 15 (`make signoff` on a clean checkout of `7fc34c3`) rebuilt every layout equal byte for byte and found the recorded figures (slack, areas, power, wire length, cells) within its 2% record check: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the partitions' B1 ECO of `b4cb13b`; run 15, the top's B1 ECO of `fe9d659` and the release run. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The C0 column gives the C0 slice signed off at `5d6a5b7` (run 18, attempt 8; its layout, rebuilt from the current files, is the same DEF and passed again in run 22), the C0 pack of `c10ce1d` (run 22, attempt 23) and the seventeenth C0 top of `580cd0d` on those partitions (run 22), each in its whole sign-off run (the top's second whole run of run 22, after the partitions' own runs had finished); the layout-check, flat-timing, hold-buffer and SLVT figures come from the project's checks on the same layouts. The rows name the runs that first gave each figure, and the release run of run 15 (`make signoff` on a clean checkout of `7fc34c3`) rebuilt every layout equal byte for byte and found the recorded figures (slack, areas, power, wire length, cells) within its 2% record check: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the partitions' B1 ECO of `b4cb13b`; run 15, the top's B1 ECO of `fe9d659` and the release run. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
 | Target | Limit | A0 | B1 | C0 | Runs |
 |---|---|---|---|---|---|
