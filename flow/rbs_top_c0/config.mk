@@ -52,6 +52,17 @@ export TOP_SLEW_SCRIPT = $(FLOW_DIR)/rbs_top_c0/signoff_slew.tcl
 export SIGNOFF_SLEW_TARGET = 76
 export SIGNOFF_SLEW_ROUNDS = 3
 export HOP_SPACING = M7 *3
+# Ahead of those rounds, a leaf of the register tree whose latest register is clocked
+# over 37 ps after the top's earliest register moves to an early enough tree net within
+# 15 um (post_route.tcl): 4 ps inside the layout check's 41 ps, for the fill and the
+# rounds that follow, and 3 ps for the load that the leaf adds to that net. A partition
+# whose outputs are short of 5 ps of setup there gets its branch's delay cells in SLVT,
+# one at a time: flat timing read the seventeenth top's pack output 2.3 ps better than
+# the router's timing did (-3.2 ps against -5.5 ps, run 22).
+export ROUTED_CLOCK_SKEW = 37
+export ROUTED_CLOCK_REACH = 15
+export ROUTED_CLOCK_LOAD_MARGIN = 3
+export ROUTED_PORT_SETUP_MARGIN = 5
 GRADE_INPUTS += $(addprefix $(FLOW_DIR)/rbs_top_c0/,post_route.tcl signoff_slew.tcl)
 # The test control trees aim at 34 ps. At the released 27 ps the third C0 top stood 513
 # scan_en buffers in the west corner beside slices 0 and 1, against 206 in A0, where its
