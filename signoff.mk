@@ -4,8 +4,10 @@
 # sign-off command runs on each in turn. Revision B1 is then made by ECO on each A0
 # layout, the partitions first and the top on the parasitics of its own A0 run, and
 # signed off the same way. The project's own checks of both revisions follow. Speed
-# grade C0 is then built from its own settings, the partitions with their views first,
-# signed off level by level, and given the same own checks. After A0's build, a
+# grade C0 is built from its own settings, the partitions with their views first,
+# while A0 and B1 are signed off, since it reads none of their files; it is then
+# signed off level by level, and given the same own checks. Its build writes its log to
+# C0_BUILD_LOG, which is shown when it ends. After A0's build, a
 # failure of one step does not stop the others, and any failure fails the target.
 # Each configuration is run with --release: every check, nothing open, and the
 # figures compared with runs/signoff.csv. A level's first figures are recorded in a
@@ -17,6 +19,7 @@ OWN_CHECKS := flat-timing reset-x
 B1_CHECKS_PER_LEVEL := eco-check layout-check-b1
 B1_CHECKS := flat-timing-b1
 C0_GRADE := c0
+C0_BUILD_LOG = $(SIGNOFF_OUT)/c0_build.log
 
 .PHONY: signoff
 signoff:
@@ -24,7 +27,14 @@ signoff:
 	  $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level final views || exit 1; \
 	done
 	@$(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=rbs_top final
-	@status=0; \
+	@mkdir -p $(SIGNOFF_OUT); \
+	echo "signoff: speed grade $(C0_GRADE) built beside, its log in $(C0_BUILD_LOG)"; \
+	( for level in $(PARTITIONS); do \
+	    $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level GRADE=$(C0_GRADE) final views || exit 1; \
+	  done; \
+	  $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=rbs_top GRADE=$(C0_GRADE) final ) > $(C0_BUILD_LOG) 2>&1 & \
+	c0_build=$$!; \
+	status=0; \
 	for level in $(LEVELS); do \
 	  echo "signoff: whole run of $$level"; \
 	  signoff run signoff/$$level.toml --release -j $(SIGNOFF_RUN_THREADS) --out $(SIGNOFF_OUT)/$$level || status=1; \
@@ -46,10 +56,8 @@ signoff:
 	  $(CLEAN_ENV) $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	echo "signoff: speed grade $(C0_GRADE), every level"; \
-	for level in $(PARTITIONS); do \
-	  $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level GRADE=$(C0_GRADE) final views || status=1; \
-	done; \
-	$(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=rbs_top GRADE=$(C0_GRADE) final || status=1; \
+	wait $$c0_build || { status=1; echo "signoff: the build of $(C0_GRADE) failed" >&2; }; \
+	cat $(C0_BUILD_LOG); \
 	for level in $(LEVELS); do \
 	  echo "signoff: whole run of $${level}_$(C0_GRADE)"; \
 	  signoff run signoff/$${level}_$(C0_GRADE).toml --release -j $(SIGNOFF_RUN_THREADS) \
