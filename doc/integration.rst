@@ -310,6 +310,7 @@ Against B1, C0 changes these, which the specification gives with their reasons:
 * At the top, repair buffers among the configuration port's registers are kept in the port's region, which the first C0 tops could not route without.
 * At the top, the test control trees are built anew after the clock tree, and two of the nets that hop across the pack are routed with three times M7's spacing. Inside the pack, the scan flops may take a larger size. None of these changes a port.
 * Inside the pack, the register bus inputs keep 40% of the period, where B1 keeps 30%; the top's side of those paths keeps 60%. This is inside the block and changes nothing at the top's ports.
+* At the top, after routing, two leaves of the register tree hang on a nearer buffer of the tree, and the three delay cells of the pack's clock branch are SLVT, so that the pack is clocked about 12 ps earlier at SS than the trunk's balance alone gives. This changes no port.
 
 ``TIMEOUT`` counts core cycles, so when C0 replaces B1 you must scale its setting by 938 / 833 to keep the same time.
 

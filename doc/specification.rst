@@ -385,5 +385,11 @@ The trial at 833 ps (run 16) timed the released RTL and layouts against C0's con
    * - The top's test control trees repaired to 34 ps instead of 27 ps
      - top
      - at 27 ps the ``scan_en`` tree stood 513 buffers in the west corner beside slices 0 and 1, against 206 in A0, where global routing failed; at 34 ps the worst gcells there fell from 833% to 272% of capacity (run 19)
+   * - After the routed repair, a leaf of the top's register tree whose latest register is clocked over 37 ps after the top's earliest register moves to an early enough inner buffer of the tree within 15 um, and a leg buffer left without load goes (``flow/rbs_top_c0/post_route.tcl``)
+     - top
+     - the tree step balanced the registers on placement wires; routed, two leaves of the configuration port hung on legs that each drove 58 um from the west edge, and the skew of the top's registers was 45.1 ps at SS against 41 ps, 5% of the period (run 22). Moved to a buffer 4 um from them, the skew is 35.4 ps (run 23)
+   * - After the routed repair, the delay cells of the pack's clock branch take SLVT, one at a time, while an output that the pack drives is short of 5 ps of setup and the paths from the pack keep the 5 ps hold margin
+     - top
+     - ``trace_strb[10]`` missed setup by 3.2 ps at SS in flat timing, on a path inside the pack but for its port buffer, which the sign-off wants kept; the three cells in SLVT clock the pack 12.1 ps earlier at SS and 4.0 ps at FF, and the path meets setup by 6.1 ps in flat timing, with hold from the pack at 33.4 ps or more at FF (run 23)
 
 What the ports do, the cycle in which each transfer happens and the throughput are unchanged by every change above, so C0 passes the release's testbench unchanged.

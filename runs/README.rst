@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the partitions of A0 in run 11, the top of A0 in run 13, the partitions of B1 in run 14, the top of B1 in run 15, the C0 slice in run 18 and the C0 pack and top in run 22. The release run of run 15 compared every level's figures with them. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the partitions of A0 in run 11, the top of A0 in run 13, the partitions of B1 in run 14, the top of B1 in run 15, the C0 slice in run 18, the C0 pack in run 22 and the C0 top in run 23. The release run of run 15 compared every level's figures with them. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +339,21 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - +0.7 ps at FF
      - none left by detailed routing
      - 3,769.4 um2 of the top's own cells
+   * - `23 <23-c0-top-leaves-and-release-1.1.rst>`_
+     - not committed
+     - C0 top, eighteenth
+     - GDS, ``--only slack,electrical``
+     - passes / passes
+     - 0
+     - passes
+     - none left by detailed routing
+     - ``electrical`` fails ``port_buffers`` on ``trace_strb[10]``, whose port buffer the step had removed; taken back
+   * - `23 <23-c0-top-leaves-and-release-1.1.rst>`_
+     - ``2aee92f``
+     - C0 top, nineteenth
+     - GDS, ``--only slack,electrical`` and the recorded checks
+     - +7.4 ps / +501.6 ps
+     - 0
+     - +0.6 ps at FF
+     - none left by detailed routing
+     - 3,768.9 um2 of the top's own cells; skew 35.4 ps at SS; flat timing passes

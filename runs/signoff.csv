@@ -112,16 +112,16 @@ rbs_top_b1,synth_cells,6724
 rbs_top_b1,timed_endpoints,16434
 rbs_top_b1,wire_length_um,447697
 rbs_top_c0,bench_drain_cycles,1023
-rbs_top_c0,cell_area_um2,3769.4
+rbs_top_c0,cell_area_um2,3768.87
 rbs_top_c0,core_area_um2,96379.8
 rbs_top_c0,die_area_um2,97167
 rbs_top_c0,excepted_endpoints,32
 rbs_top_c0,exceptions,16
-rbs_top_c0,hold_slack_ns,0.00065
+rbs_top_c0,hold_slack_ns,0.000586
 rbs_top_c0,max_delays_ns,0.833
 rbs_top_c0,period_ns,0.833
-rbs_top_c0,power_mw,235.713
-rbs_top_c0,setup_slack_ns,0.007194
+rbs_top_c0,power_mw,235.692
+rbs_top_c0,setup_slack_ns,0.007362
 rbs_top_c0,synth_cells,6825
 rbs_top_c0,timed_endpoints,16554
-rbs_top_c0,wire_length_um,482168
+rbs_top_c0,wire_length_um,482037
