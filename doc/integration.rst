@@ -314,6 +314,6 @@ Against B1, C0 changes these, which the specification gives with their reasons:
 
 ``TIMEOUT`` counts core cycles, so when C0 replaces B1 you must scale its setting by 938 / 833 to keep the same time.
 
-The C0 top's port budgets count from the mean arrival of ``core_clk`` at its port registers. On the seventeenth C0 top (run 22) the sign-off's clock check reads the mean latency of the top's registers at 522.3 ps at SS, and the project's layout check, on the flow's wires, reads it at 546.2 ps at SS, 414.7 ps at TT and 340.6 ps at FF.
+The C0 top's port budgets count from the mean arrival of ``core_clk`` at its port registers. On the seventeenth C0 top (run 22) the sign-off's clock check reads the mean latency of the top's registers at 522.3 ps at SS. On the nineteenth (run 23) the project's layout check, on the flow's wires, reads it at 546.1 ps at SS, 414.7 ps at TT and 340.6 ps at FF, as on the seventeenth within 0.1 ps.
 
-``make handoff-c0`` writes C0's files into ``build/handoff/C0/`` as for the revisions. The C0 slice and pack give SIGNOFF PASS (runs 18, 20 and 22), and so does the seventeenth C0 top (run 22). C0 is not released: its pack places over its utilization target, and the top misses its own clock skew and flat timing checks by a few ps (the README lists them), so its hand-off is for trial integration only.
+``make handoff-c0`` writes C0's files into ``build/handoff/C0/`` as for the revisions. The C0 slice and pack give SIGNOFF PASS (runs 18, 20 and 22), and so did the seventeenth C0 top (run 22); the nineteenth, which mends the top's own clock skew and flat timing checks, passes the sign-off's slack and electrical checks (run 23). C0 is not signed off: its pack places at 53.1% against its 52% target (the README lists it), so its hand-off is for trial integration only.

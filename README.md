@@ -4,34 +4,34 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 <img src="doc/images/top_routed.png" alt="Routed top: four slices and the pack as strips, with the channels between them" width="144">
 
-The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 11, which are still the final ones. `doc/images/top_c0_routed.png` shows the seventeenth C0 top of run 22, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`.
+The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 11, which are still the final ones. `doc/images/top_c0_routed.png` shows the nineteenth C0 top of run 23, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`.
 
-**Status: release 1.0. Revisions A0 and B1 are signed off at every level; speed grade C0 gives SIGNOFF PASS at every level, with three of its own checks open, so release 1.1 is not declared.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. The files that build A0 and B1 are those of release 1.0, which `release/1.0.sha256` lists and `make ci` holds unchanged, and their layouts rebuild equal byte for byte (run 17).
+**Status: release 1.0. Revisions A0 and B1 are signed off at every level; speed grade C0 gives SIGNOFF PASS at every level, and one of its own checks is open (the pack's placed utilization), so C0 is not signed off. Release 1.1 is not declared yet: its release run is in run 23.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. The files that build A0 and B1 are those of release 1.0, which `release/1.0.sha256` lists and `make ci` holds unchanged, and their layouts rebuild equal byte for byte (run 17).
 
-Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 22). The C0 slice gives SIGNOFF PASS in a whole run (run 18, `5d6a5b7`, and again in runs 20 and 22). The C0 pack of `c10ce1d` (run 22, attempt 23) gives SIGNOFF PASS in its whole run, with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and its layout check passes; it places at 53.1% against its 52% target. The seventeenth C0 top of `580cd0d` (run 22), on those partitions, meets setup (+7.2 ps) and hold (+0.7 ps) with no pin over 85 ps in the sign-off command, and gives SIGNOFF PASS in its whole run. Its layout check misses the clock skew at SS (45.1 ps against 41 ps), and flat timing misses setup by 3.2 ps on one pack output. With the pack's placed utilization (53.1% against 52%), those are the three own checks that C0 still misses; C0 is therefore not closed, release 1.1 is not declared, and `signoff/pending` lists what is open.
+Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 23). The C0 slice gives SIGNOFF PASS in a whole run (run 18, `5d6a5b7`, and again in runs 20 and 22). The C0 pack of `c10ce1d` (run 22, attempt 23) gives SIGNOFF PASS in its whole run, with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and its layout check passes; it places at 53.1% against its 52% target. The seventeenth C0 top of `580cd0d` (run 22), on those partitions, gave SIGNOFF PASS in its whole run, but missed its layout check's clock skew at SS (45.1 ps against 41 ps) and flat timing by 3.2 ps on one pack output. The nineteenth C0 top of `2aee92f` (run 23) mends both after its routed repair: two late leaves of its register tree hang on a nearer tree buffer, and the pack's clock branch is clocked 12 ps earlier at SS. Its layout check, flat timing, scan shift and pin order checks pass, and the sign-off command's slack and electrical checks pass with setup +7.4 ps, hold +0.6 ps and the worst data transition at 78.7 ps. The pack's placed utilization (53.1% against 52%) is the one own check that C0 still misses; C0 is therefore not signed off, and `signoff/pending` lists it.
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The C0 column gives the C0 slice signed off at `5d6a5b7` (run 18, attempt 8; its layout, rebuilt from the current files, is the same DEF and passed again in run 22), the C0 pack of `c10ce1d` (run 22, attempt 23) and the seventeenth C0 top of `580cd0d` on those partitions (run 22), each in its whole sign-off run (the top's second whole run of run 22, after the partitions' own runs had finished); the layout-check, flat-timing, hold-buffer and SLVT figures come from the project's checks on the same layouts. The rows name the runs that first gave each figure, and the release run of run 15 (`make signoff` on a clean checkout of `7fc34c3`) rebuilt every layout equal byte for byte and found the recorded figures (slack, areas, power, wire length, cells) within its 2% record check: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the partitions' B1 ECO of `b4cb13b`; run 15, the top's B1 ECO of `fe9d659` and the release run. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The C0 column gives the C0 slice signed off at `5d6a5b7` (run 18, attempt 8; its layout, rebuilt from the current files, is the same DEF and passed again in run 22), the C0 pack of `c10ce1d` (run 22, attempt 23), each in its whole sign-off run, and the nineteenth C0 top of `2aee92f` on those partitions (run 23) in the sign-off command's slack, electrical and recorded checks (`--only`); its static drop is the seventeenth top's, from that top's whole run of run 22. The layout-check, flat-timing, hold-buffer and SLVT figures come from the project's checks on the same layouts. The rows name the runs that first gave each figure, and the release run of run 15 (`make signoff` on a clean checkout of `7fc34c3`) rebuilt every layout equal byte for byte and found the recorded figures (slack, areas, power, wire length, cells) within its 2% record check: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the partitions' B1 ECO of `b4cb13b`; run 15, the top's B1 ECO of `fe9d659` and the release run. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
 | Target | Limit | A0 | B1 | C0 | Runs |
 |---|---|---|---|---|---|
-| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +15.5 ps; flat +18.1 ps | slice +23.6 ps, pack +6.1 ps, top +14.2 ps; flat +18.3 ps | slice +20.6 ps; pack +3.1 ps; top +7.2 ps; flat -3.2 ps, 1 endpoint | 11, 13, 14, 15, 18, 22 |
-| Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.7 ps; flat +10.1 ps | slice +10.1 ps, pack +5.1 ps, top +4.7 ps; flat +5.1 ps; no hold buffer needed | slice +10.0 ps; pack +1.7 ps; top +0.7 ps; flat +4.7 ps | 11, 13, 14, 15, 18, 22 |
-| Data transition | A0 110 ps, B1 and C0 85 ps | every level passes; top worst 96.6 ps | slice 74.9 ps, pack 84.7 ps, top 80.1 ps | slice 81.3 ps; pack 79.9 ps; top 79.5 ps | 11, 13, 14, 15, 18, 22 |
-| Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 49.9 ps, pack 45.7 ps, top 54.5 ps | slice 50.1 ps, pack 45.9 ps, top 54.5 ps | slice 49.3 ps; pack 54.4 ps, skew 34.3 ps at SS; top 52.7 ps, with skew 45.1 ps at SS against its 41 ps | 11, 13, 14, 15, 18, 22 |
-| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | slice 0.74%, pack 0.34%, top 1.83% (VDD) and 1.71% (VSS) | slice 0.91%, pack 0.37%; top 1.17% (VDD) and 1.04% (VSS); worst rail 2.07% in all | 11, 13, 14, 15, 18, 22 |
-| Hold buffers | under 10% of cell area | slice 2.1%, pack 2.3%, top 4.82% | slice 2.09%, pack 2.29%, top 4.81%; the ECOs add none | slice 2.71%, pack 3.87%, top 4.88% | 11, 13, 14, 15, 18, 22 |
-| SLVT share | at most 32% of cells | 0% at every level | 0% | slice 4.0%, pack 9.64%, top 16.38% | 11, 13, 14, 15, 18, 22 |
+| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +25.3 ps, pack +7.2 ps, top +15.5 ps; flat +18.1 ps | slice +23.6 ps, pack +6.1 ps, top +14.2 ps; flat +18.3 ps | slice +20.6 ps; pack +3.1 ps; top +7.4 ps; flat +2.0 ps | 11, 13, 14, 15, 18, 22, 23 |
+| Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.7 ps; flat +10.1 ps | slice +10.1 ps, pack +5.1 ps, top +4.7 ps; flat +5.1 ps; no hold buffer needed | slice +10.0 ps; pack +1.7 ps; top +0.6 ps; flat +4.7 ps | 11, 13, 14, 15, 18, 22, 23 |
+| Data transition | A0 110 ps, B1 and C0 85 ps | every level passes; top worst 96.6 ps | slice 74.9 ps, pack 84.7 ps, top 80.1 ps | slice 81.3 ps; pack 79.9 ps; top 78.7 ps | 11, 13, 14, 15, 18, 22, 23 |
+| Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 49.9 ps, pack 45.7 ps, top 54.5 ps | slice 50.1 ps, pack 45.9 ps, top 54.5 ps | slice 49.3 ps; pack 54.4 ps, skew 34.3 ps at SS; top 52.8 ps, skew 35.4 ps at SS (41 ps) | 11, 13, 14, 15, 18, 22, 23 |
+| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | slice 0.74%, pack 0.34%, top 1.83% (VDD) and 1.71% (VSS) | slice 0.91%, pack 0.37%; top 1.17% (VDD) and 1.04% (VSS), seventeenth top; worst rail 2.07% in all | 11, 13, 14, 15, 18, 22 |
+| Hold buffers | under 10% of cell area | slice 2.1%, pack 2.3%, top 4.82% | slice 2.09%, pack 2.29%, top 4.81%; the ECOs add none | slice 2.71%, pack 3.87%, top 4.88% | 11, 13, 14, 15, 18, 22, 23 |
+| SLVT share | at most 32% of cells | 0% at every level | 0% | slice 4.0%, pack 9.64%, top 16.39% | 11, 13, 14, 15, 18, 22, 23 |
 | Cells changed by the ECO | at most 3% of A0's, none moved over 5 um |  | slice 0.06% (0.05 um), pack 0.64% (3.40 um), top 0.40% (1.08 um) |  | 14, 15 |
 | Drain of a half | at most 1,024 cycles | `drain_cycles 1023` | same RTL | `drain_cycles 1023` at 833 ps | 11, 13, 18, 21 |
 | Utilization, placed | slice 48%, pack 52% | 47.5%, 50.8% (final layout 45.2%, 53.76%) | placement unchanged | slice 47.7%; pack 53.1%, over 52% (within 52% no routed pack met timing) | 05, 11, 18, 22 |
 | Slice cells | 21,000 planned (42,000 locked) | 17,290 at synthesis, 25,311 in the final layout | 25,314 | 17,346 at synthesis, 26,191 in the final layout | 11, 14, 18 |
 | Pack cells | 19,000 planned (38,000 locked) | 35,457 at synthesis, 51,530 in the final layout | 51,724 | 34,924 at synthesis, 59,797 in the final layout | 11, 14, 18, 22 |
-| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,432 in the final layout | 21,488 | 6,825 at synthesis, the five partitions included; 23,103 in the final layout | 13, 15, 22 |
+| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,432 in the final layout | 21,488 | 6,825 at synthesis, the five partitions included; 23,101 in the final layout | 13, 15, 22, 23 |
 | Die | 210 x 462.7 um, fixed at RTL freeze | 210 x 462.7 um | the same | the same | 13, 18 |
 | Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | the same | the same floorplan | 04, 19 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | 11, 13, 14, 15, 18, 20, 22 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top (the nineteenth top: slack and electrical so far) | 11, 13, 14, 15, 18, 20, 22, 23 |
 
 Static drop per rail in A0 (run 13), the top's share at each partition's supply pins with that partition's own drop added. B1 leaves the grid as it is, and the release run read the top's share of B1 at 1.83% (VDD) and 1.71% (VSS), as in A0 (run 15):
 
@@ -100,11 +100,9 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 
 ## Open items
 
-A0 and B1 have no open target. Speed grade C0 is open at three of the project's own checks, and `signoff/pending` gives each item with its figure:
+A0 and B1 have no open target. Speed grade C0 is open at one of the project's own checks, which `signoff/pending` gives with its figure:
 
 - The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
-- The C0 top's clock skew at SS, 45.1 ps against 41 ps (33.1 ps at TT and 25.9 ps at FF pass; run 22, seventeenth top). The tree step balances the top's register groups to about 580 ps on placement wires; routed, the configuration port's ungated registers arrive up to 576.2 ps and the pass-through's first stage from 531.2 ps. The sign-off's own clock checks pass.
-- The C0 top's flat timing misses setup by 3.2 ps at SS on one endpoint, from the pack's `u_beat_fifo.trace_strb[10]` to the port `trace_strb[10]`, which the top's sign-off, timing the pack by its view, reads at +45.3 ps; flat hold passes at every corner (run 22).
 - The C0 slice's worst data transition is 81.3 ps at a `scan_en` leaf, 3.7 ps under 85 ps (run 18).
 
 What remains weak in the released grade:
@@ -116,6 +114,8 @@ What remains weak in the released grade:
 - The handed-off top constraints count `step_stop` and `step_done` from the edge of `step_clk` at its port, because the router's copy of the mean-arrival helper leaves out the scan lockup latch that the sign-off counts from, about 110 ps later at SS, against budgets of 2.0 ns (run 17).
 - The SRAM timing views are typical only, so every path through an SRAM is an estimate with a 10% derate.
 - For C0, flat timing (`flow/scripts/flat_timing.tcl`, a file of release 1.0) bounds the paths into the pack's two synchronizers and the resets' first stages at A0's 938 ps, not C0's 833 ps. The reset paths keep at least 537.6 ps of slack against 938 ps, and the pack's own sign-off bounds its synchronizer paths at 833 ps; the flat check itself was not run at 833 ps (run 21).
-- C0's hold margins are thin: +1.7 ps at FF in the pack's whole run and +0.7 ps in the top's (run 22), on lane 3's record inputs into its skid and on lane inputs into slice 2. The top's routed repair gives the paths from its inputs 10 ps more of hold than the rest, since the router's extraction read those paths about 8 ps better than the sign-off.
+- C0's hold margins are thin: +1.7 ps at FF in the pack's whole run (run 22) and +0.6 ps in the nineteenth top's (run 23), on lane 3's record inputs into its skid and on lane inputs into slice 2. The top's routed repair gives the paths from its inputs 10 ps more of hold than the rest, since the router's extraction read those paths about 8 ps better than the sign-off.
 - The C0 top's last routed rounds judge data transition on OpenROAD's extraction and timing at 76 ps, because the sign-off read up to 1.07 times that on the sixteenth top's pins over 85 ps; that ratio was measured on one layout. The router's own timing left out the nets behind the slices' `reg_rdata` outputs, which their timing views give no arc, and read a constant control net at 50.2 ps where the sign-off read 447.3 ps (run 22, thirteenth top).
 - The greatest length that `tools/pre_route_c0.tcl` gives each clock net before global routing changed nothing on the pack (attempt 19 of run 22); the clock nets that detailed routing takes the long way are mended after it, by routing them again.
+- The sign-off command times an output port's setup against its reference register's late clock arrival with no reconvergence pessimism removed, where the router's timer and the project's flat timing take the early arrival with it removed: on the C0 top, 558.9 ps against 485.7 + 23.4 ps at SS, so that the sign-off read `trace_strb[10]` 49.9 ps better (run 23). Flat timing holds the top's outputs to the stricter reading.
+- The C0 top's clock skew is mended after routing by moving leaves whose registers are late (run 23); the tree step itself still balances on placement wires, and the legs of its long clock nets stand beside their drivers.
