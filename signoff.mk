@@ -13,7 +13,10 @@
 # figures compared with runs/signoff.csv. A level's first figures are recorded in a
 # run of its own (signoff run ... --record) and committed, since a release run
 # cannot record.
-SIGNOFF_RUN_THREADS := 8
+# The top's drc check took 3,822 s of the A0 top's 64-minute whole run on 8 threads, as
+# eight tiles side by side (run 23); nothing else runs beside the whole runs once C0 is
+# built, so they take 12 of the machine's 15 cores.
+SIGNOFF_RUN_THREADS := 12
 OWN_CHECKS_PER_LEVEL := layout-check scan-shift pin-order-check
 OWN_CHECKS := flat-timing reset-x
 B1_CHECKS_PER_LEVEL := eco-check layout-check-b1

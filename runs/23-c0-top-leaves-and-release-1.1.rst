@@ -61,3 +61,30 @@ The worst flat setup at SS (+2.0 ps) is inside the pack (``last_lane[0]`` into t
 Hold at FF is 0.1 ps under the seventeenth top's (+0.65 ps) on the same lane input into slice 2, which the new step does not touch.
 
 The eighteenth top was built from the working tree and never committed; the nineteenth is the layout of ``2aee92f``. Its figures were recorded by ``signoff run signoff/rbs_top_c0.toml --only bench,size,placement,routing,power,slack,constrained,exceptions --record`` on the partitions' whole runs of run 22, whose layouts are unchanged (``build/signoff/t19-rec``): cells 3,768.9 um2, power 235.69 mW, wire length 482,040 um, setup +7.362 ps, hold +0.586 ps. The seventeenth top's were 3,769.4 um2, 235.71 mW, +7.194 ps and +0.650 ps.
+
+A release run, stopped
+----------------------
+
+``make signoff`` was started on a fresh clone of ``0dc2450`` with an empty home and a new, empty ``build/`` folder at 17:16, with C0 built beside the A0 and B1 sign-off runs (``signoff.mk``). The A0 flows ended at 17:30, C0's three builds at 18:06. Each A0 level gave SIGNOFF PASS in its release run (the lock check not applicable, as there is no lock folder beside the clone):
+
+.. code-block:: text
+
+   SIGNOFF PASS rbs_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rbs_pack: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rbs_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   B1: every target met    (the slice's, the pack's and the top's ECO)
+
+The whole runs took 17, 26 and 64 minutes on 8 threads (to 17:47, 18:13 and 19:17). The top's ``drc`` check took 3,822 s, as eight tiles side by side, and ``lvs`` 1,979 s; a CI run (17:55 to 18:21) and the reference builds below ran beside them for part of that time. At that pace the B1 and C0 whole runs would have ended near midnight, after this session, so the run was stopped at 19:26, during the B1 slice's whole run, and the machine given to the nineteenth C0 top's whole run. ``make signoff`` now gives its whole runs 12 threads.
+
+Release 1.0's layouts were built again from its commit ``f514f6a`` in a clone of their own (``make LEVEL=<level> final views`` for the partitions and ``final`` for the top, ``make LEVEL=<level> eco eco-views`` for the B1 partitions, and the B1 top's ECO on a copy of the parasitics of the A0 top's release run above, whose layout is the same). Every final DEF and netlist of A0 and B1 built from ``0dc2450`` is equal byte for byte to its release 1.0 counterpart:
+
+.. code-block:: text
+
+   rbs_slice    final.def 9df37ae1939d7efa  final.v cfa44e29cefc76f4  EQUAL
+   rbs_pack     final.def d4a4f2228096e1c5  final.v 2dd43e4b3094955d  EQUAL
+   rbs_top      final.def 6eb190723fde74c0  final.v c7d5ea52443f8c47  EQUAL
+   rbs_slice_b1 final.def eb9d4c8c855c2b63  final.v 891e7061358d5671  EQUAL
+   rbs_pack_b1  final.def 2d099e1774eb6e60  final.v 0fdf4b02020cce8f  EQUAL
+   rbs_top_b1   final.def 1ff94ddbeb12189c  final.v 474267e7d8bd93ed  EQUAL
+
+(the first 16 hex digits of each file's SHA-256). The clone's C0 layouts are equal byte for byte to those of the working tree: ``rbs_slice_c0`` ``848e3119986bf390``, ``rbs_pack_c0`` ``70733e597d5b2bf7``, ``rbs_top_c0`` ``7d814fa48f43b486`` (final DEFs). CI passed on a clean clone of ``605c7e1`` in 25 minutes 47 seconds, beside the release run.
