@@ -314,6 +314,6 @@ Against B1, C0 changes these, which the specification gives with their reasons:
 
 ``TIMEOUT`` counts core cycles, so when C0 replaces B1 you must scale its setting by 938 / 833 to keep the same time.
 
-The C0 top's port budgets count from the mean arrival of ``core_clk`` at its port registers. On the seventeenth C0 top (run 22) the sign-off's clock check reads the mean latency of the top's registers at 522.3 ps at SS. On the nineteenth (run 23) the project's layout check, on the flow's wires, reads it at 546.1 ps at SS, 414.7 ps at TT and 340.6 ps at FF, as on the seventeenth within 0.1 ps.
+The C0 top's port budgets count from the mean arrival of ``core_clk`` at its port registers. On the nineteenth C0 top (run 23) the sign-off's clock check reads the mean latency of the top's port registers at 522.2 ps at SS, 399.4 ps at TT and 329.8 ps at FF, and the project's layout check, on the flow's wires and over all the top's registers, reads it at 546.1 ps at SS, 414.7 ps at TT and 340.6 ps at FF.
 
-``make handoff-c0`` writes C0's files into ``build/handoff/C0/`` as for the revisions. The C0 slice and pack give SIGNOFF PASS (runs 18, 20 and 22), and so did the seventeenth C0 top (run 22); the nineteenth, which mends the top's own clock skew and flat timing checks, passes the sign-off's slack and electrical checks (run 23). C0 is not signed off: its pack places at 53.1% against its 52% target (the README lists it), so its hand-off is for trial integration only.
+``make handoff-c0`` writes C0's files into ``build/handoff/C0/`` as for the revisions. The C0 slice and pack give SIGNOFF PASS (runs 18, 20 and 22), and so do the seventeenth and the nineteenth C0 tops (runs 22 and 23); the nineteenth also passes the top's own clock skew and flat timing checks. C0 is not signed off: its pack places at 53.1% against its 52% target (the README lists it), so its hand-off is for trial integration only.

@@ -88,3 +88,45 @@ Release 1.0's layouts were built again from its commit ``f514f6a`` in a clone of
    rbs_top_b1   final.def 1ff94ddbeb12189c  final.v 474267e7d8bd93ed  EQUAL
 
 (the first 16 hex digits of each file's SHA-256). The clone's C0 layouts are equal byte for byte to those of the working tree: ``rbs_slice_c0`` ``848e3119986bf390``, ``rbs_pack_c0`` ``70733e597d5b2bf7``, ``rbs_top_c0`` ``7d814fa48f43b486`` (final DEFs). CI passed on a clean clone of ``605c7e1`` in 25 minutes 47 seconds, beside the release run.
+
+The nineteenth top's whole run
+------------------------------
+
+Once the release run was stopped, the nineteenth top was given its whole run (``signoff run signoff/rbs_top_c0.toml --record -j 12``, 19:27 to 20:43, on the partitions' whole runs of run 22, whose layouts are unchanged). It gives SIGNOFF PASS, and its recorded figures are those of the partial run above:
+
+.. code-block:: text
+
+   ir drop/VDD | 1.1721 % (at most 2), 7.38 mV at u_pack (103.548, 231.328)
+   ir drop/VSS | 1.0411 % (at most 2), 6.56 mV at u_pack (103.356, 231.314)
+   clocks port_skew/func/SS/core_clk | 0.021477 ns (at most 0.04165), part_addr[3][1]$_DFF_P_/CLK at 0.5437, mean 0.5222; 0 of 1656 port registers over
+   clocks port_skew/func/TT/core_clk | 0.016819 ns (at most 0.04165), part_addr[3][1]$_DFF_P_/CLK at 0.4162, mean 0.3994
+   clocks port_skew/func/FF/core_clk | 0.013601 ns (at most 0.04165), part_addr[3][1]$_DFF_P_/CLK at 0.3434, mean 0.3298
+   power total | 235.7 mW on the run test=workload, mode func, corner SS
+   levels rbs_slice | build/signoff/rbs_slice_c0/report.json says PASS
+   levels rbs_pack | build/signoff/rbs_pack_c0/report.json says PASS
+   figures: ... power_mw=235.69 period_ns=0.833 setup_slack_ns=0.007362 hold_slack_ns=0.000586 ...
+   SIGNOFF PASS rbs_top_c0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its ``drc`` check took 3,963 s of the 76 minutes on 12 threads, and ``lvs`` 2,345 s. The static drop per rail, the top's share at each partition's supply pins (``ir/VDD.voltage.csv``) with that partition's own drop added, is that of the seventeenth top: VDD slice 3 1.16% + 0.91% = 2.07%, pack 1.17% + 0.37% = 1.54%; VSS slice 0 1.03% + 0.85% = 1.88%, pack 1.04% + 0.33% = 1.37%.
+
+With it, each C0 level gives SIGNOFF PASS on its current layout, and every own check of the three passes but the pack's placed utilization (53.1% against 52%, ``signoff/pending``), so C0 is still not signed off. Release 1.1 is not declared: its release run, of all nine configurations from one ``make signoff``, is still to be made.
+
+Power of the top's own cells
+----------------------------
+
+Run 22 gave the power at the workload per level, A0 beside C0, but not the leakage of the A0 top's own cells. The per-instance power of the sign-off's power check (``power/instances.tsv``, func, SS), summed over the top's cells without the five partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's own cells
+     - A0 (release run above, ``0dc2450``)
+     - C0 (nineteenth top, ``build/signoff/t19-rec``)
+   * - Total
+     - 3.87 mW at 938 ps
+     - 5.39 mW at 833 ps
+   * - Leakage
+     - 0.34 mW, no SLVT cell
+     - 0.88 mW, with 16.39% SLVT cells
+
+The top's total with each partition's own figure is 207.35 mW in A0 (the release run) and 235.69 mW in C0 (the nineteenth top).

@@ -357,3 +357,21 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - +0.6 ps at FF
      - none left by detailed routing
      - 3,768.9 um2 of the top's own cells; skew 35.4 ps at SS; flat timing passes
+   * - `23 <23-c0-top-leaves-and-release-1.1.rst>`_
+     - ``2aee92f``
+     - C0 top, nineteenth
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +7.4 ps / +501.6 ps
+     - 0
+     - +0.6 ps at FF
+     - none left by detailed routing
+     - 3,768.9 um2 of the top's own cells; drop 1.17% (VDD)
+   * - `23 <23-c0-top-leaves-and-release-1.1.rst>`_
+     - ``0dc2450``
+     - every level of A0, on a fresh clone
+     - ``make signoff``, stopped during the B1 slice's whole run
+     - A0 passes at every level
+     - 0
+     - passes
+     - none left by detailed routing
+     - A0 and B1 final layouts equal to release 1.0's byte for byte

@@ -6,13 +6,13 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 11, which are still the final ones. `doc/images/top_c0_routed.png` shows the nineteenth C0 top of run 23, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`.
 
-**Status: release 1.0. Revisions A0 and B1 are signed off at every level; speed grade C0 gives SIGNOFF PASS at every level, and one of its own checks is open (the pack's placed utilization), so C0 is not signed off. Release 1.1 is not declared yet: its release run is in run 23.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. The files that build A0 and B1 are those of release 1.0, which `release/1.0.sha256` lists and `make ci` holds unchanged, and their layouts rebuild equal byte for byte (run 17).
+**Status: release 1.0. Revisions A0 and B1 are signed off at every level; speed grade C0 gives SIGNOFF PASS at every level, and one of its own checks is open (the pack's placed utilization), so C0 is not signed off. Release 1.1 is not declared: its release run of all nine configurations is still to be made (run 23 stopped one after A0's three levels passed).** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. The files that build A0 and B1 are those of release 1.0, which `release/1.0.sha256` lists and `make ci` holds unchanged, and their layouts rebuild equal byte for byte (run 17).
 
-Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 23). The C0 slice gives SIGNOFF PASS in a whole run (run 18, `5d6a5b7`, and again in runs 20 and 22). The C0 pack of `c10ce1d` (run 22, attempt 23) gives SIGNOFF PASS in its whole run, with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and its layout check passes; it places at 53.1% against its 52% target. The seventeenth C0 top of `580cd0d` (run 22), on those partitions, gave SIGNOFF PASS in its whole run, but missed its layout check's clock skew at SS (45.1 ps against 41 ps) and flat timing by 3.2 ps on one pack output. The nineteenth C0 top of `2aee92f` (run 23) mends both after its routed repair: two late leaves of its register tree hang on a nearer tree buffer, and the pack's clock branch is clocked 12 ps earlier at SS. Its layout check, flat timing, scan shift and pin order checks pass, and the sign-off command's slack and electrical checks pass with setup +7.4 ps, hold +0.6 ps and the worst data transition at 78.7 ps. The pack's placed utilization (53.1% against 52%) is the one own check that C0 still misses; C0 is therefore not signed off, and `signoff/pending` lists it.
+Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 23). The C0 slice gives SIGNOFF PASS in a whole run (run 18, `5d6a5b7`, and again in runs 20 and 22). The C0 pack of `c10ce1d` (run 22, attempt 23) gives SIGNOFF PASS in its whole run, with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and its layout check passes; it places at 53.1% against its 52% target. The seventeenth C0 top of `580cd0d` (run 22), on those partitions, gave SIGNOFF PASS in its whole run, but missed its layout check's clock skew at SS (45.1 ps against 41 ps) and flat timing by 3.2 ps on one pack output. The nineteenth C0 top of `2aee92f` (run 23) mends both after its routed repair: two late leaves of its register tree hang on a nearer tree buffer, and the pack's clock branch is clocked 12 ps earlier at SS. It gives SIGNOFF PASS in its whole run, with setup +7.4 ps, hold +0.6 ps and the worst data transition at 78.7 ps, and its layout check, flat timing, scan shift and pin order checks pass. The pack's placed utilization (53.1% against 52%) is the one own check that C0 still misses; C0 is therefore not signed off, and `signoff/pending` lists it.
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The C0 column gives the C0 slice signed off at `5d6a5b7` (run 18, attempt 8; its layout, rebuilt from the current files, is the same DEF and passed again in run 22), the C0 pack of `c10ce1d` (run 22, attempt 23), each in its whole sign-off run, and the nineteenth C0 top of `2aee92f` on those partitions (run 23) in the sign-off command's slack, electrical and recorded checks (`--only`); its static drop is the seventeenth top's, from that top's whole run of run 22. The layout-check, flat-timing, hold-buffer and SLVT figures come from the project's checks on the same layouts. The rows name the runs that first gave each figure, and the release run of run 15 (`make signoff` on a clean checkout of `7fc34c3`) rebuilt every layout equal byte for byte and found the recorded figures (slack, areas, power, wire length, cells) within its 2% record check: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the partitions' B1 ECO of `b4cb13b`; run 15, the top's B1 ECO of `fe9d659` and the release run. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The C0 column gives the C0 slice signed off at `5d6a5b7` (run 18, attempt 8; its layout, rebuilt from the current files, is the same DEF and passed again in run 22), the C0 pack of `c10ce1d` (run 22, attempt 23), each in its whole sign-off run, and the nineteenth C0 top of `2aee92f` on those partitions (run 23), each in its whole sign-off run. The layout-check, flat-timing, hold-buffer and SLVT figures come from the project's checks on the same layouts. The rows name the runs that first gave each figure, and the release run of run 15 (`make signoff` on a clean checkout of `7fc34c3`) rebuilt every layout equal byte for byte and found the recorded figures (slack, areas, power, wire length, cells) within its 2% record check: run 11, the partitions' A0 layouts of `c400087` in whole runs on `5c390a7`; run 13, the top's A0 layout of `32affd7` in its whole run on `1ce87bc`; run 14, the partitions' B1 ECO of `b4cb13b`; run 15, the top's B1 ECO of `fe9d659` and the release run. Earlier runs (04, 05) are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
 | Target | Limit | A0 | B1 | C0 | Runs |
 |---|---|---|---|---|---|
@@ -20,7 +20,7 @@ Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty
 | Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +15.3 ps, pack +10.2 ps, top +9.7 ps; flat +10.1 ps | slice +10.1 ps, pack +5.1 ps, top +4.7 ps; flat +5.1 ps; no hold buffer needed | slice +10.0 ps; pack +1.7 ps; top +0.6 ps; flat +4.7 ps | 11, 13, 14, 15, 18, 22, 23 |
 | Data transition | A0 110 ps, B1 and C0 85 ps | every level passes; top worst 96.6 ps | slice 74.9 ps, pack 84.7 ps, top 80.1 ps | slice 81.3 ps; pack 79.9 ps; top 78.7 ps | 11, 13, 14, 15, 18, 22, 23 |
 | Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 49.9 ps, pack 45.7 ps, top 54.5 ps | slice 50.1 ps, pack 45.9 ps, top 54.5 ps | slice 49.3 ps; pack 54.4 ps, skew 34.3 ps at SS; top 52.8 ps, skew 35.4 ps at SS (41 ps) | 11, 13, 14, 15, 18, 22, 23 |
-| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | slice 0.74%, pack 0.34%, top 1.83% (VDD) and 1.71% (VSS) | slice 0.91%, pack 0.37%; top 1.17% (VDD) and 1.04% (VSS), seventeenth top; worst rail 2.07% in all | 11, 13, 14, 15, 18, 22 |
+| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.34%, top 1.82% (VDD) and 1.71% (VSS); worst rail 2.15% in all | slice 0.74%, pack 0.34%, top 1.83% (VDD) and 1.71% (VSS) | slice 0.91%, pack 0.37%; top 1.17% (VDD) and 1.04% (VSS); worst rail 2.07% in all | 11, 13, 14, 15, 18, 22, 23 |
 | Hold buffers | under 10% of cell area | slice 2.1%, pack 2.3%, top 4.82% | slice 2.09%, pack 2.29%, top 4.81%; the ECOs add none | slice 2.71%, pack 3.87%, top 4.88% | 11, 13, 14, 15, 18, 22, 23 |
 | SLVT share | at most 32% of cells | 0% at every level | 0% | slice 4.0%, pack 9.64%, top 16.39% | 11, 13, 14, 15, 18, 22, 23 |
 | Cells changed by the ECO | at most 3% of A0's, none moved over 5 um |  | slice 0.06% (0.05 um), pack 0.64% (3.40 um), top 0.40% (1.08 um) |  | 14, 15 |
@@ -31,7 +31,7 @@ Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty
 | Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,432 in the final layout | 21,488 | 6,825 at synthesis, the five partitions included; 23,101 in the final layout | 13, 15, 22, 23 |
 | Die | 210 x 462.7 um, fixed at RTL freeze | 210 x 462.7 um | the same | the same | 13, 18 |
 | Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | the same | the same floorplan | 04, 19 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top (the nineteenth top: slack and electrical so far) | 11, 13, 14, 15, 18, 20, 22, 23 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | 11, 13, 14, 15, 18, 20, 22, 23 |
 
 Static drop per rail in A0 (run 13), the top's share at each partition's supply pins with that partition's own drop added. B1 leaves the grid as it is, and the release run read the top's share of B1 at 1.83% (VDD) and 1.71% (VSS), as in A0 (run 15):
 
@@ -40,7 +40,7 @@ Static drop per rail in A0 (run 13), the top's share at each partition's supply 
 | VDD | 1.10% + 0.74% = 1.84% | 1.83% + 0.32% = 2.15% |
 | VSS | 1.06% + 0.74% = 1.80% | 1.71% + 0.34% = 2.05% |
 
-The same for C0's seventeenth top (run 22), with the C0 slice's own drop (0.91% and 0.85%, run 18) and the C0 pack's (0.37% and 0.33%, run 22):
+The same for C0's nineteenth top (run 23; the seventeenth of run 22 read the same), with the C0 slice's own drop (0.91% and 0.85%, run 18) and the C0 pack's (0.37% and 0.33%, run 22):
 
 | Rail | Slices, worst | Pack |
 |---|---|---|
