@@ -6,7 +6,7 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 The picture is the routed top of run 13 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 11, which are still the final ones. `doc/images/top_c0_routed.png` shows the nineteenth C0 top of run 23, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`.
 
-**Status: release 1.0. Revisions A0 and B1 are signed off at every level; speed grade C0 gives SIGNOFF PASS at every level, and one of its own checks is open (the pack's placed utilization), so C0 is not signed off. Release 1.1 is not declared: its release run of all nine configurations is still to be made (run 23 stopped one after A0's three levels passed).** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. The files that build A0 and B1 are those of release 1.0, which `release/1.0.sha256` lists and `make ci` holds unchanged, and their layouts rebuild equal byte for byte (run 17).
+**Status: release 1.0. Revisions A0 and B1 are signed off at every level; speed grade C0 gives SIGNOFF PASS at every level, and one of its own checks is open (the pack's placed utilization), so C0 is not signed off. Release 1.1 is not declared: its release run of all nine configurations is still to be made; the one begun in run 23 gave SIGNOFF PASS at A0's three levels and rebuilt every A0 and B1 layout equal byte for byte to release 1.0's, and was stopped before B1's and C0's sign-off runs.** One `make signoff` from a clean checkout of `7fc34c3` (run 15) rebuilt A0 at every level, made B1 by ECO, and gave SIGNOFF PASS in a release run (`signoff run --release`) of each of the six configurations, with every own check of both revisions passing. The files that build A0 and B1 are those of release 1.0, which `release/1.0.sha256` lists and `make ci` holds unchanged, and their layouts rebuild equal byte for byte (run 17).
 
 Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 23). The C0 slice gives SIGNOFF PASS in a whole run (run 18, `5d6a5b7`, and again in runs 20 and 22). The C0 pack of `c10ce1d` (run 22, attempt 23) gives SIGNOFF PASS in its whole run, with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and its layout check passes; it places at 53.1% against its 52% target. The seventeenth C0 top of `580cd0d` (run 22), on those partitions, gave SIGNOFF PASS in its whole run, but missed its layout check's clock skew at SS (45.1 ps against 41 ps) and flat timing by 3.2 ps on one pack output. The nineteenth C0 top of `2aee92f` (run 23) mends both after its routed repair: two late leaves of its register tree hang on a nearer tree buffer, and the pack's clock branch is clocked 12 ps earlier at SS. It gives SIGNOFF PASS in its whole run, with setup +7.4 ps, hold +0.6 ps and the worst data transition at 78.7 ps, and its layout check, flat timing, scan shift and pin order checks pass. The pack's placed utilization (53.1% against 52%) is the one own check that C0 still misses; C0 is therefore not signed off, and `signoff/pending` lists it.
 
