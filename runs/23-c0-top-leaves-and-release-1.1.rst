@@ -74,7 +74,7 @@ A release run, stopped
    SIGNOFF PASS rbs_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
    B1: every target met    (the slice's, the pack's and the top's ECO)
 
-The whole runs took 17, 26 and 64 minutes on 8 threads (to 17:47, 18:13 and 19:17). The top's ``drc`` check took 3,822 s, as eight tiles side by side, and ``lvs`` 1,979 s; a CI run (17:55 to 18:21) and the reference builds below ran beside them for part of that time. At that pace the B1 and C0 whole runs would have ended near midnight, after this session, so the run was stopped at 19:26, during the B1 slice's whole run, and the machine given to the nineteenth C0 top's whole run. ``make signoff`` now gives its whole runs 12 threads.
+The whole runs took 17, 26 and 64 minutes on 8 threads (to 17:47, 18:13 and 19:17). The top's ``drc`` check took 3,822 s, as eight tiles side by side, and ``lvs`` 1,979 s; a CI run (17:55 to 18:21) and the reference builds below ran beside them for part of that time. At that pace the B1 and C0 whole runs would have ended near midnight, so the run was stopped at 19:26, during the B1 slice's whole run, and the machine given to the nineteenth C0 top's whole run. ``make signoff`` now gives its whole runs 12 threads.
 
 Release 1.0's layouts were built again from its commit ``f514f6a`` in a clone of their own (``make LEVEL=<level> final views`` for the partitions and ``final`` for the top, ``make LEVEL=<level> eco eco-views`` for the B1 partitions, and the B1 top's ECO on a copy of the parasitics of the A0 top's release run above, whose layout is the same). Every final DEF and netlist of A0 and B1 built from ``0dc2450`` is equal byte for byte to its release 1.0 counterpart:
 

@@ -59,7 +59,7 @@ It runs three parts side by side, each with its own log in `build/`. The release
 
     make signoff
 
-rebuilds every level of A0 to GDS, the partitions first and their views for the top, and runs a release sign-off (`signoff run --release`) of each level in turn. It then makes B1 by ECO, the partitions first and the top on the parasitics of its A0 run, gives each B1 level a release sign-off, and runs the project's own checks of both revisions. C0 is built (`make LEVEL=<level> GRADE=c0 final`) beside A0's and B1's sign-off runs, since it reads none of their files, with its log in `build/signoff/c0_build.log`; each C0 level then gets a release sign-off, and C0's own checks run. It fails if any of them fails. C0's open item, the pack's placed utilization, is judged by the floorplan check at placement (`make ci`), not by this target. On a fresh clone of `7fc34c3` with an empty home the A0 and B1 part passed as one command in 141 minutes (run 15): the three levels' flows took 9 minutes, the ECOs 6, the whole runs 10 to 15 minutes for a partition and 33 to 39 for the top, on 8 threads each. On a fresh clone of `0dc2450` (run 23) the A0 whole runs took 17, 26 and 64 minutes on 8 threads, the top's almost all in its DRC check, so the whole runs now take 12 threads; that run was stopped after the B1 ECOs, as the rest would not have ended within the session. A release run compares the figures with `runs/signoff.csv` and cannot record, so a level's first figures are recorded by a run of its own with `--record`.
+rebuilds every level of A0 to GDS, the partitions first and their views for the top, and runs a release sign-off (`signoff run --release`) of each level in turn. It then makes B1 by ECO, the partitions first and the top on the parasitics of its A0 run, gives each B1 level a release sign-off, and runs the project's own checks of both revisions. C0 is built (`make LEVEL=<level> GRADE=c0 final`) beside A0's and B1's sign-off runs, since it reads none of their files, with its log in `build/signoff/c0_build.log`; each C0 level then gets a release sign-off, and C0's own checks run. It fails if any of them fails. C0's open item, the pack's placed utilization, is judged by the floorplan check at placement (`make ci`), not by this target. On a fresh clone of `7fc34c3` with an empty home the A0 and B1 part passed as one command in 141 minutes (run 15): the three levels' flows took 9 minutes, the ECOs 6, the whole runs 10 to 15 minutes for a partition and 33 to 39 for the top, on 8 threads each. On a fresh clone of `0dc2450` (run 23) the A0 whole runs took 17, 26 and 64 minutes on 8 threads, the top's almost all in its DRC check, so the whole runs now take 12 threads; that run was stopped after the B1 ECOs, and the machine given to the nineteenth C0 top's whole run. A release run compares the figures with `runs/signoff.csv` and cannot record, so a level's first figures are recorded by a run of its own with `--record`.
 
 | Target | What it checks |
 |---|---|
