@@ -130,3 +130,5 @@ Run 22 gave the power at the workload per level, A0 beside C0, but not the leaka
      - 0.88 mW, with 16.39% SLVT cells
 
 The top's total with each partition's own figure is 207.35 mW in A0 (the release run) and 235.69 mW in C0 (the nineteenth top).
+
+CI passed on a clean clone of ``05c9d1a`` in 27 minutes 28 seconds, with nothing else running on the machine.

@@ -100,10 +100,13 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 
 ## Open items
 
-A0 and B1 have no open target. Speed grade C0 is open at one of the project's own checks, which `signoff/pending` gives with its figure:
+A0 and B1 have no open target. Speed grade C0 is open at one of the project's own checks, which `signoff/pending` gives with its figure; the release and CI items below are not targets of a check, so they have no row there:
 
 - The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
-- The C0 slice's worst data transition is 81.3 ps at a `scan_en` leaf, 3.7 ps under 85 ps (run 18).
+- Release 1.1 is not declared. Its release run (one `make signoff` from a clean checkout, with all nine configurations in release runs and every own check) is still to be made; the one begun on `0dc2450` (run 23) passed A0's three levels, rebuilt A0 and B1 equal to release 1.0's layouts, and was stopped before the B1 and C0 sign-off runs.
+- CI took 27 minutes 28 seconds on a clean clone of `05c9d1a` with nothing beside it (run 23), against the 20 minutes that it is meant to take; on `605c7e1`, beside the release run, it took 25 minutes 47 seconds.
+
+Not a miss, but close to its limit: the C0 slice's worst data transition is 81.3 ps at a `scan_en` leaf, 3.7 ps under 85 ps (run 18, `5d6a5b7`).
 
 What remains weak in the released grade:
 
