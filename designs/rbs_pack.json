@@ -71,7 +71,7 @@
       "+test=stalls",
       "+test=sparse",
       "+test=sparse +seed=2",
-      "+test=errors",
+      "+test=errors,enables",
       "+test=config",
       "+test=passthrough",
       "+test=flush",

@@ -70,7 +70,7 @@
       "+test=stalls",
       "+test=sparse",
       "+test=sparse +seed=2",
-      "+test=errors",
+      "+test=errors,enables",
       "+test=config",
       "+test=passthrough",
       "+test=flush",

@@ -346,7 +346,7 @@ Offsets from ``0x2000 + 0x100 s``.
      - ``LANE_EN``
      - RW
      - 0
-     - bits 7:0, lane enables; a step timeout clears the bit of every lane that had not finished; a set bit takes effect at the next ``cap_end``
+     - bits 7:0, lane enables; a step timeout clears the bit of every lane that had not finished; a set bit takes the lane to idle at once, or, if the lane owes words of an earlier step, to load at the next ``cap_start`` (see the specification)
    * - ``0x01``
      - ``FRAME_LAST``
      - RW
@@ -490,7 +490,7 @@ Every partition port is registered inside its partition, and the record bus betw
    * - ``fill_done``
      - 8
      - out
-     - lanes finished in the current step, rows written
+     - lanes finished in the current step, rows written, and lanes whose ``LANE_EN`` bit is 0
    * - ``fill_crc_err``
      - 8
      - out

@@ -64,7 +64,7 @@ A lane is in one of five states.
    * - disabled
      - high, every word discarded with ``DISCARD``
      - 1
-     - ``cap_end`` arrives with its ``LANE_EN`` bit set; it goes to idle
+     - its ``LANE_EN`` bit is set; it goes to idle at once, or to load at the next ``cap_start`` if it owes words
    * - idle
      - low
      - 1
@@ -82,14 +82,14 @@ A lane is in one of five states.
      - 1
      - ``cap_end``; it goes to idle
 
-``cap_end`` takes every lane whose ``LANE_EN`` bit is set to idle. Clearing ``LANE_EN`` takes a lane to disabled at once. Setting it takes effect only at the next ``cap_end``, so the lane keeps discarding until then and takes part from the first step that starts after it. Words that its FPGA still had to send for an earlier step are then discarded, and ``DISCARD`` shows whether any came. ``cap_end`` is sent at the end of every step, with ``RUN`` at 0 too.
+Clearing ``LANE_EN`` takes a lane to disabled at once. A disabled lane owes words while its FPGA may still send words of a step that the lane did not finish. It owes them once it is disabled in load, active or finished, or once a step starts (``cap_start``) or ends (``cap_end``) while it is disabled. A core reset leaves no lane owing words. When its ``LANE_EN`` bit is set, a lane that owes no words goes to idle at once and takes part from the next step. A lane that owes words keeps discarding until the walker's next start of a step with ``RUN`` at 1, then goes to load at ``cap_start`` and takes part in that step. ``DISCARD`` shows whether any word was discarded. A late frame is therefore never stored as a later step's data, provided that its FPGA sends every word of the earlier steps before that ``cap_start`` and no word of the new step sooner. The lane sees ``cap_start`` 6 to 7 core cycles after the ``step_clk`` edge that registers ``step_stop``, so an FPGA whose lane was disabled or stopped must wait at least 8 core cycles after that edge before it offers the first word of a step.
 
 In the active state a lane counts the frame ``f`` and the word ``w`` within it. When the current list entry is valid and names ``(f, w)``, the word is kept and the lane moves to the next entry. The lane compares only the current entry, so an entry that it passes without a match (a word beyond ``FRAME_LAST``, or one out of order) is never kept, and neither is any entry after it. The ``k``-th kept word (``k`` from 0 to 7) goes to word ``k mod 2`` of pair ``k / 2``. A pair is written as one 64-bit row, the even word in bits 31:0, when its second word is kept, or when the lane finishes with only its first word kept (the odd word is then 0). At the CRC word, the lane compares the CRC and sets its ``CRC_ERR`` bit and ``fill_crc_err`` on a mismatch. The kept words are written whatever the CRC.
 
 Step timeout
 ~~~~~~~~~~~~
 
-``TIMEOUT`` counts core cycles from the walker's start of the step. If it is not 0 and it expires before every lane is done, the walker sends ``cap_abort``. Every enabled lane that is not done then has its ``LANE_EN`` bit cleared and its ``FAILED`` bit set, and goes to disabled, where it discards all further words. The walker logs each stopped lane and completes the step. Configuration enables the lane again, and it takes part from the first step that starts after the next ``cap_end``, as above. A late frame is therefore never stored as a later step's data. A lane that finishes within the few cycles around the expiry may end either way, and ``FAILED`` and the log tell which. So may a pair whose second word arrives within those cycles, or within the few cycles before ``LANE_EN`` is cleared or a core reset begins: it may or may not be written. Rows that a lane did not write in a step (a stopped or disabled lane, pairs beyond a short list) keep their earlier contents, which are unknown after power-up. The error log names the half, step and lane of a timeout, so that you can discard those samples.
+``TIMEOUT`` counts core cycles from the walker's start of the step. If it is not 0 and it expires before every lane is done, the walker sends ``cap_abort``. Every enabled lane that is not done then has its ``LANE_EN`` bit cleared and its ``FAILED`` bit set, and goes to disabled, where it discards all further words. The walker logs each stopped lane and completes the step. Configuration enables the lane again. It owes words, so it discards the rest of its frames, and takes part from the next step that starts, as above. A lane that finishes within the few cycles around the expiry may end either way, and ``FAILED`` and the log tell which. So may a pair whose second word arrives within those cycles, or within the few cycles before ``LANE_EN`` is cleared or a core reset begins: it may or may not be written. Rows that a lane did not write in a step (a stopped or disabled lane, pairs beyond a short list) keep their earlier contents, which are unknown after power-up. The error log names the half, step and lane of a timeout, so that you can discard those samples.
 
 Error log
 ~~~~~~~~~

@@ -210,7 +210,7 @@ package rbs_model_pkg;
     logic [31:0] map_hi;
     bit          map_hi_known;
     logic [7:0]  lane_en    [SLICES];
-    logic [7:0]  armed      [SLICES];
+    logic [7:0]  owed       [SLICES];
     logic [7:0]  frame_last [SLICES];
     logic [7:0]  crc_err    [SLICES];
     logic [7:0]  overrun    [SLICES];
@@ -269,6 +269,9 @@ package rbs_model_pkg;
     logic [31:0] taking_part;
     logic [31:0] step_cleared;
     logic [31:0] step_finished;
+    logic [31:0] step_joining;
+    logic [31:0] end_known;
+    logic [31:0] end_stopped;
     int          step_index;
     bit          step_half;
     logic [6:0]  step_seq;
@@ -318,6 +321,9 @@ package rbs_model_pkg;
       taking_part   = '0;
       step_cleared  = '0;
       step_finished = '0;
+      step_joining  = '0;
+      end_known     = '0;
+      end_stopped   = '0;
       step_index    = 0;
       step_half     = 1'b0;
       step_seq      = '0;
@@ -334,7 +340,7 @@ package rbs_model_pkg;
       map_hi_known = 1'b1;
       for (int s = 0; s < SLICES; s++) begin
         lane_en[s]     = '0;
-        armed[s]       = '0;
+        owed[s]        = '0;
         for (int l = 0; l < SLICE_LANES; l++) lane_change_cycle[SLICE_LANES * s + l] = now;
         frame_last[s]  = 8'd63;
         crc_err[s]     = '0;
@@ -563,7 +569,7 @@ package rbs_model_pkg;
         OFFSET_LANE_EN: begin
           if (write) begin
             for (int l = 0; l < SLICE_LANES; l++) if (!data[l]) clear_lane(SLICE_LANES * slice + l);
-            lane_en[slice] = data[7:0];
+            set_lanes(slice, data[7:0]);
           end
           read.value = {24'h0, lane_en[slice]};
           if (timeout != 0) read.care[7:0] = ~busy;
@@ -596,21 +602,29 @@ package rbs_model_pkg;
           if (write) discard[slice] = discard[slice] & ~data[7:0];
           read.value = {24'h0, discard[slice]};
         end
-        OFFSET_LANE_EN_SET: if (write) lane_en[slice] = lane_en[slice] | data[7:0];
+        OFFSET_LANE_EN_SET: if (write) set_lanes(slice, data[7:0]);
         OFFSET_LANE_EN_CLR: if (write) for (int l = 0; l < SLICE_LANES; l++) if (data[l]) clear_lane(SLICE_LANES * slice + l);
         default: ;
       endcase
     endfunction
 
-    // Clearing LANE_EN disables the lane at once
+    // Setting LANE_EN takes a lane that owes no words to idle at once
+    function void set_lanes(int slice, logic [7:0] bits);
+      for (int l = 0; l < SLICE_LANES; l++)
+        if (bits[l] && !lane_en[slice][l] && !owed[slice][l]) lane_change_cycle[SLICE_LANES * slice + l] = now;
+      lane_en[slice] = lane_en[slice] | bits;
+    endfunction
+
+    // Clearing LANE_EN disables the lane at once. In a step with RUN at 1 it then owes words, either from its own
+    // part in the step or from the cap_start or cap_end that it sees disabled.
     function void clear_lane(int lane);
       int slice;
       int local_lane;
       slice      = lane / SLICE_LANES;
       local_lane = lane % SLICE_LANES;
       lane_en[slice][local_lane] = 1'b0;
-      armed[slice][local_lane]   = 1'b0;
       lane_change_cycle[lane]    = now;
+      if (phase != STEP_IDLE && step_run) owed[slice][local_lane] = 1'b1;
       if (phase == STEP_RAISED && taking_part[lane] && !step_cleared[lane]) begin
         step_cleared[lane] = 1'b1;
         forget_step_rows(lane);
@@ -697,8 +711,27 @@ package rbs_model_pkg;
     endfunction
 
     // Lanes and steps
-    function bit lane_armed(int lane);
-      return armed[lane / SLICE_LANES][lane % SLICE_LANES];
+    function bit lane_enabled(int lane);
+      return lane_en[lane / SLICE_LANES][lane % SLICE_LANES];
+    endfunction
+
+    function bit lane_owes(int lane);
+      return owed[lane / SLICE_LANES][lane % SLICE_LANES];
+    endfunction
+
+    // An idle lane holds lane_ready low until the next step; a disabled one, and an enabled one that owes words,
+    // discards with lane_ready high
+    function bit lane_idle(int lane);
+      return lane_enabled(lane) && !lane_owes(lane);
+    endfunction
+
+    // An enabled lane that owes words joins the next step with RUN at 1 at its cap_start
+    function bit joins_next(int lane);
+      return run && lane_enabled(lane) && lane_owes(lane);
+    endfunction
+
+    function bit joins_now(int lane);
+      return step_joining[lane];
     endfunction
 
     function bit takes_part(int lane);
@@ -723,7 +756,7 @@ package rbs_model_pkg;
     function bit discards_now(int lane);
       int expected;
       if (phase == STEP_LOWERED) return 1'b0;
-      if (!takes_part(lane)) return !lane_armed(lane) && now - lane_change_cycle[lane] > 32;
+      if (!takes_part(lane)) return !lane_idle(lane) && now - lane_change_cycle[lane] > 32;
       if (phase == STEP_IDLE) return 1'b0;
       expected = lane_frames(lane) * (step_frame_last[lane] + 1);
       return expected > 0 && sent[lane].size() >= expected && now - last_count_cycle[lane] > 16;
@@ -740,7 +773,9 @@ package rbs_model_pkg;
       step_half   = fill_half;
       step_seq    = half_seq;
       for (int lane = 0; lane < LANES; lane++) begin
-        taking_part[lane]     = run && lane_armed(lane);
+        taking_part[lane]     = run && lane_enabled(lane);
+        step_joining[lane]    = run && lane_enabled(lane) && lane_owes(lane);
+        if (run) owed[lane / SLICE_LANES][lane % SLICE_LANES] = !lane_enabled(lane);
         step_frame_last[lane] = int'(frame_last[lane / SLICE_LANES]);
         for (int e = 0; e < ENTRIES; e++) begin
           step_list[lane][e] = frame_list[ENTRIES * lane + e];
@@ -762,7 +797,7 @@ package rbs_model_pkg;
         if (phase == STEP_RAISED) sent[lane].push_back(word);
         else if (step_finished[lane]) overrun[slice][local_lane] = 1'b1;
         else discard[slice][local_lane] = 1'b1;
-      end else if (lane_armed(lane) && (phase == STEP_IDLE || !step_run)) begin
+      end else if (lane_idle(lane) && (phase == STEP_IDLE || !step_run)) begin
         problem($sformatf("lane %0d took word %08h while idle", lane, word));
       end else begin
         discard[slice][local_lane] = 1'b1;
@@ -789,13 +824,21 @@ package rbs_model_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         slice      = lane / SLICE_LANES;
         local_lane = lane % SLICE_LANES;
+        if (end_known[lane] && end_stopped[lane]) begin
+          if (!taking_part[lane]) problem($sformatf("lane %0d reads FAILED after a step that it took no part in", lane));
+          stop_lane(lane);
+          stopped_lanes[lane] = 1'b1;
+          continue;
+        end
         if (!takes_part(lane)) continue;
         result = capture(step_list[lane], step_frame_last[lane], sent[lane]);
         if (result.crc_error) begin
           crc_err[slice][local_lane] = 1'b1;
           crc_lanes[lane] = 1'b1;
         end
-        if (result.received >= result.expected) begin
+        if (end_known[lane] && result.received < result.expected)
+          problem($sformatf("lane %0d reads FAILED 0 with %0d of its %0d words taken", lane, result.received, result.expected));
+        if (result.received >= result.expected || end_known[lane]) begin
           step_finished[lane] = 1'b1;
           if (result.received > result.expected) overrun[slice][local_lane] = 1'b1;
           for (int p = 0; p < PAIRS; p++) begin
@@ -809,11 +852,8 @@ package rbs_model_pkg;
           end
         end else begin
           if (timeout == 0) problem($sformatf("step completed with lane %0d short and no timeout", lane));
-          forget_step_rows(lane);
-          failed[slice][local_lane]  = 1'b1;
-          lane_en[slice][local_lane] = 1'b0;
-          armed[slice][local_lane]   = 1'b0;
-          stopped_lanes[lane]        = 1'b1;
+          stop_lane(lane);
+          stopped_lanes[lane] = 1'b1;
         end
       end
       for (int lane = 0; lane < LANES; lane++)
@@ -822,6 +862,18 @@ package rbs_model_pkg;
         if (stopped_lanes[lane]) errlog.push_back(log_entry(KIND_TIMEOUT, step_seq, step_index, lane));
       stored++;
       if (stored == STEPS) swap(STEPS);
+    endfunction
+
+    // The timeout stops a lane: FAILED set, LANE_EN cleared, and the lane owes the rest of its words
+    function void stop_lane(int lane);
+      int slice;
+      int local_lane;
+      slice      = lane / SLICE_LANES;
+      local_lane = lane % SLICE_LANES;
+      forget_step_rows(lane);
+      failed[slice][local_lane]  = 1'b1;
+      lane_en[slice][local_lane] = 1'b0;
+      owed[slice][local_lane]    = 1'b1;
     endfunction
 
     // Entries that the testbench read while the walker waited on a full log
@@ -835,6 +887,13 @@ package rbs_model_pkg;
       end
     endfunction
 
+    // The test has read FAILED for a lane whose end the model can't tell, because it finished or was cleared
+    // within the few cycles around the expiry
+    function void lane_end(int lane, bit stopped);
+      end_known[lane]   = 1'b1;
+      end_stopped[lane] = stopped;
+    endfunction
+
     // The emulator lowers step_stop
     function void step_release();
       if (phase != STEP_DONE) problem("step_stop lowered before step_done rose");
@@ -845,7 +904,7 @@ package rbs_model_pkg;
     function void cap_end();
       if (phase != STEP_LOWERED) problem("step_done fell outside the end of a handshake");
       phase = STEP_IDLE;
-      for (int s = 0; s < SLICES; s++) armed[s] = lane_en[s];
+      for (int s = 0; s < SLICES; s++) owed[s] = owed[s] | ~lane_en[s];
       clear_step();
       if (flush_wait) begin
         flush_wait = 1'b0;

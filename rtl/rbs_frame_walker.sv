@@ -37,6 +37,11 @@ module rbs_frame_walker
   // trip through the capture output register, the slice's input register and lane update, its
   // fill_done register and the input register here, with a few cycles to spare.
   localparam int GUARD_CYCLES = 12;
+
+  // The slices act on cap_abort two cycles after it is raised, and their fill_done of that cycle
+  // reaches the input register here one cycle later. The lanes to log are taken from that value,
+  // so that the log names exactly the lanes that the slices stop.
+  localparam int ABORT_CYCLES = 3;
   localparam int LOG_DEPTH = 16;
   localparam int LIST_ENTRIES = LANES * KEPT_WORDS;
 
@@ -46,6 +51,7 @@ module rbs_frame_walker
     DELIVER,
     GUARD,
     WAIT,
+    ABORT,
     LOG,
     SWAP,
     DONE,
@@ -221,8 +227,16 @@ module rbs_frame_walker
             error_pending <= {{LANES{1'b0}}, crc_lanes};
             state <= LOG;
           end else if (expired) begin
-            error_pending <= {~done_lanes, crc_lanes};
             cap_abort <= 1'b1;
+            guard <= '0;
+            state <= ABORT;
+          end
+        end
+
+        ABORT: begin
+          guard <= guard + 4'd1;
+          if (guard == 4'(ABORT_CYCLES - 1)) begin
+            error_pending <= {~done_lanes, crc_lanes};
             state <= LOG;
           end
         end

@@ -55,6 +55,7 @@ module rbs_lane_rx
   logic                    hold2;
   logic                    complete;
   logic                    active;
+  logic                    owed;
 
   // input register
   // The word register loads in every cycle with ready high, so it holds an
@@ -118,7 +119,13 @@ module rbs_lane_rx
       state_next = DISABLED;
     end else begin
       case (state)
-        DISABLED: if (cap_end) state_next = IDLE;
+        DISABLED: begin
+          if (cap_start) begin
+            state_next = LOAD;
+          end else if (!owed) begin
+            state_next = IDLE;
+          end
+        end
         IDLE: if (cap_start) state_next = LOAD;
         LOAD: begin
           if (cap_end) begin
@@ -137,6 +144,17 @@ module rbs_lane_rx
         FINISHED: if (cap_end) state_next = IDLE;
         default: state_next = DISABLED;
       endcase
+    end
+  end
+
+  // A lane owes words while its FPGA may still send some for a step that the lane did not finish.
+  // It owes them when it is disabled in a step, or when a step starts or ends while it is disabled,
+  // and it joins the next step at cap_start instead of going idle, so that it discards them until then.
+  always_ff @(posedge clk) begin
+    if (rst || state_next == LOAD) begin
+      owed <= 1'b0;
+    end else if (state_next == DISABLED && (state == LOAD || state == ACTIVE || state == FINISHED || cap_start || cap_end)) begin
+      owed <= 1'b1;
     end
   end
 

@@ -273,7 +273,8 @@ module rbs_slice
   // status outputs
   assign lane_ready = ready & ~lane_rst;
   assign reg_ack = ack & ~port_rst;
-  assign fill_done = lane_done & {L{~port_rst}};
+  // A lane whose enable has fallen reads done at once, as the timeout does not stop it.
+  assign fill_done = (lane_done | ~lane_enable) & {L{~port_rst}};
   assign fill_crc_err = lane_crc_error & {L{~port_rst}};
   assign fill_drain_busy = drain_busy & ~port_rst;
 

@@ -108,9 +108,11 @@ module rbs_tb;
     end
   end
 
-  // Run selection
+  // Run selection: one test, or several in turn, named in +test and separated by commas
   task automatic run_test();
     string problem;
+    string names [$];
+    int    first;
     $display("[0] %s: seed %0d, core_clk %0.3f ns, step_clk %0.3f ns, step_clk offset %0.3f ns",
              test_name, seed, core_period, step_period, step_offset);
     problem = crc_self_test();
@@ -120,20 +122,31 @@ module rbs_tb;
     $asserton;
     env.resets.wait_core_free();
     env.cycles(4);
-    case (test_name)
-      "workload":      tests.workload();
-      "backpressure":  tests.backpressure();
-      "stalls":        tests.stalls();
-      "sparse":        tests.sparse();
-      "errors":        tests.lane_errors();
-      "config":        tests.configuration();
-      "passthrough":   tests.passthrough();
-      "flush":         tests.flush();
-      "resets":        reset_tests.resets();
-      "step_resets":   reset_tests.step_resets();
-      "random_resets": reset_tests.random_resets();
-      default:         fail("plusargs", $sformatf("no test named %s", test_name));
-    endcase
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      test_name = names[i];
+      case (test_name)
+        "workload":      tests.workload();
+        "backpressure":  tests.backpressure();
+        "stalls":        tests.stalls();
+        "sparse":        tests.sparse();
+        "errors":        tests.lane_errors();
+        "config":        tests.configuration();
+        "passthrough":   tests.passthrough();
+        "flush":         tests.flush();
+        "enables":       tests.lane_enables();
+        "resets":        reset_tests.resets();
+        "step_resets":   reset_tests.step_resets();
+        "random_resets": reset_tests.random_resets();
+        default:         fail("plusargs", $sformatf("no test named %s", test_name));
+      endcase
+    end
     env.finish();
   endtask
 

@@ -15,6 +15,7 @@ package rbs_tb_agents_pkg;
     logic [31:0]      offered;
     logic [31:0]      ready_seen;
     logic [31:0]      hold;
+    logic [31:0]      joining;
     logic [31:0]      must_take;
     int               gap_percent;
     longint           taken [LANES];
@@ -28,6 +29,7 @@ package rbs_tb_agents_pkg;
       offered        = '0;
       ready_seen     = '0;
       hold           = '0;
+      joining        = '0;
       must_take      = '0;
       gap_percent    = 0;
       foreach (taken[l]) begin
@@ -88,7 +90,7 @@ package rbs_tb_agents_pkg;
       for (int l = 0; l < LANES; l++) begin
         if (offered[l] && must_take[l] && ready_seen[l] !== 1'b1 && !bus.core_in_reset)
           fail($sformatf("lane_ready[%0d]", l), $sformatf("low for a word that the %s lane must discard at once",
-                                                        model.lane_armed(l) ? "finished" : "disabled"));
+                                                        model.lane_idle(l) ? "finished" : "disabled"));
         if (offered[l] && ready_seen[l] === 1'b1) begin
           counted = model.counts_next_word(l);
           model.lane_word(l, queue[l].pop_front());
@@ -100,7 +102,7 @@ package rbs_tb_agents_pkg;
           end
         end
         check_pace(l);
-        if (!offered[l] && queue[l].size() > 0 && !hold[l] && !chance(gap_percent)) begin
+        if (!offered[l] && queue[l].size() > 0 && !hold[l] && !joining[l] && !chance(gap_percent)) begin
           offered[l]                  = 1'b1;
           bus.lane_data[32 * l +: 32] = queue[l][0];
         end

@@ -8,6 +8,10 @@ package rbs_tb_env_pkg;
 
   typedef enum int {FAULT_NONE, FAULT_CRC, FAULT_EXTRA, FAULT_SHORT, FAULT_LATE, FAULT_AFTER} fault_t;
 
+  // A lane that owes words joins a step at its cap_start, so its FPGA waits this many core cycles after the step_clk
+  // edge that registers step_stop before it offers the step's words
+  localparam int JOIN_WAIT = 16;
+
   class rbs_env;
     virtual rbs_tb_if bus;
     lane_agent        lanes;
@@ -22,6 +26,12 @@ package rbs_tb_env_pkg;
     int               fault_words [LANES];
     int               stray_words [LANES];
     logic [31:0]      late        [LANES][$];
+    logic [31:0]      given       [LANES][$];
+
+    // Core edges from the step_clk edge that registers step_stop to lane_ready low, for lanes that join a step
+    int               join_edges_min;
+    int               join_edges_max;
+    int               joins_seen;
 
     list_table_t      lists;
     map_table_t       maps;
@@ -38,6 +48,9 @@ package rbs_tb_env_pkg;
       step     = new(bus);
       resets   = new(bus);
       lockstep = 1'b0;
+      join_edges_min = 0;
+      join_edges_max = 0;
+      joins_seen     = 0;
       clear_faults();
       foreach (lists[i]) lists[i] = '0;
       foreach (maps[i]) maps[i] = '0;
@@ -67,6 +80,7 @@ package rbs_tb_env_pkg;
         fault[l]       = FAULT_NONE;
         fault_words[l] = 0;
         stray_words[l] = 0;
+        given[l].delete();
       end
     endfunction
 
@@ -117,7 +131,7 @@ package rbs_tb_env_pkg;
       for (int s = 0; s < SLICES; s++) stimulus::map_full(maps, s, 2048 * s);
     endfunction
 
-    // Load the tables, set the slices and the pack, and let the enables take effect at a cap_end
+    // Load the tables, set the slices and the pack, and close one handshake with RUN at 0
     task setup(int frame_last, logic [7:0] enable, logic [23:0] timeout, logic [11:0] trace_base);
       load_lists();
       load_mapping();
@@ -133,7 +147,7 @@ package rbs_tb_env_pkg;
       logic [31:0] idle_lanes;
       cycles(4);
       if (bus.core_in_reset || cycle - bus.core_rise_cycle < 12) return;
-      for (int l = 0; l < LANES; l++) idle_lanes[l] = model.lane_armed(l);
+      for (int l = 0; l < LANES; l++) idle_lanes[l] = model.lane_idle(l);
       for (int l = 0; l < LANES; l++)
         if (bus.lane_ready[l] !== !idle_lanes[l] && lanes.queue[l].size() == 0)
           fail($sformatf("lane_ready[%0d]", l), $sformatf("%b between steps, with the lane %s", bus.lane_ready[l],
@@ -144,11 +158,31 @@ package rbs_tb_env_pkg;
     task begin_step();
       logic [31:0] words [$];
       int          index;
+      bit          early;
+
+      // Send the stray words of a lane that will join the step before step_stop rises, as its FPGA must
+      early = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (stray_words[lane] == 0 || !model.joins_next(lane)) continue;
+        words.delete();
+        repeat (stray_words[lane]) words.push_back(random_word());
+        lanes.load(lane, words);
+        early = 1'b1;
+      end
+      if (early) lanes.wait_idle(200, "before step_stop, by a lane that owes words");
+
       check_lane_states();
       step.raise();
+      for (int lane = 0; lane < LANES; lane++) lanes.joining[lane] = model.joins_now(lane);
+      if (lanes.joining != '0) begin
+        fork
+          watch_joining(lanes.joining);
+        join_none
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (model.takes_part(lane)) begin
-          stimulus::readback(model.lane_frames(lane), model.lane_frame_last(lane), words);
+          if (given[lane].size() > 0) words = given[lane];
+          else stimulus::readback(model.lane_frames(lane), model.lane_frame_last(lane), words);
           case (fault[lane])
             FAULT_CRC: begin
               if (words.size() > 0) begin
@@ -181,6 +215,34 @@ package rbs_tb_env_pkg;
           release_pairs();
         join_none
       end
+    endtask
+
+    // Hold the FPGAs of joining lanes until their lanes have had cap_start, and measure when lane_ready fell
+    task watch_joining(logic [31:0] joining);
+      logic [31:0] seen;
+      bit          quiet;
+      seen  = '0;
+      quiet = 1'b1;
+      @(posedge bus.step_clk);
+      for (int edges = 1; edges <= JOIN_WAIT; edges++) begin
+        @(posedge bus.core_clk);
+        @(negedge bus.core_clk);
+        quiet = quiet && !bus.core_in_reset && !bus.step_window;
+        for (int l = 0; l < LANES; l++) begin
+          if (!joining[l] || seen[l] || bus.lane_ready[l] !== 1'b0) continue;
+          seen[l] = 1'b1;
+          if (!quiet) continue;
+          if (joins_seen == 0 || edges < join_edges_min) join_edges_min = edges;
+          if (joins_seen == 0 || edges > join_edges_max) join_edges_max = edges;
+          joins_seen++;
+        end
+      end
+      for (int l = 0; l < LANES; l++)
+        if (joining[l] && !seen[l] && quiet)
+          fail($sformatf("lane_ready[%0d]", l),
+               $sformatf("high %0d core edges after the step_clk edge that registered step_stop, with the lane to join the step",
+                         JOIN_WAIT));
+      lanes.joining = lanes.joining & ~joining;
     endtask
 
     // Let each pair of lanes go once both are ready for words
@@ -340,6 +402,9 @@ package rbs_tb_env_pkg;
       lanes.wait_idle(2000, "at the end of the test");
       check_registers();
       model_problems("end");
+      if (joins_seen > 0)
+        progress($sformatf("%0d lanes joined a step, lane_ready low %0d to %0d core edges after the step_clk edge",
+                           joins_seen, join_edges_min, join_edges_max));
       if (errors == 0) begin
         progress($sformatf("%0d steps, %0d beats, %0d packets, %0d pass-through beats, %0d core and %0d step resets",
                            step.handshakes, trace.beats, cfg.packets, host.received, resets.core_resets, resets.step_resets));

@@ -323,9 +323,9 @@ package rbs_tb_reset_tests_pkg;
     task timed_out_handshake(realtime delay);
       realtime start;
       env.cfg.write1(ADDR_TIMEOUT, 32'(ABORT_CYCLES));
-      env.cfg.write1(slice_addr(0, OFFSET_LANE_EN_SET), 32'h1);
       env.write_ctrl(1'b1, 1'b0);
       env.step.handshake();
+      env.cfg.write1(slice_addr(0, OFFSET_LANE_EN_SET), 32'h1);
       env.lanes.hold[0] = 1'b1;
       fork
         begin

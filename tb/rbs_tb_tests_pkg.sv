@@ -299,7 +299,8 @@ package rbs_tb_tests_pkg;
       env.check_registers();
       env.read_log();
 
-      progress("step 1: lane 20 enabled again but discarding until cap_end, lane 12 cleared in mid-step");
+      progress({"step 1: lane 20 enabled again, discarding its stray words until cap_start and then taking part, ",
+                "lane 12 cleared in mid-step"});
       env.cfg.write1(slice_addr(2, OFFSET_LANE_EN_SET), 32'h10);
       env.cfg.read(slice_addr(2, OFFSET_LANE_EN), 1);
       env.clear_flags();
@@ -312,7 +313,7 @@ package rbs_tb_tests_pkg;
       env.end_step();
       env.check_registers();
 
-      progress("step 2: lane 20 takes part again");
+      progress("step 2: lane 12 enabled again, taking part from cap_start");
       env.cfg.write1(slice_addr(1, OFFSET_LANE_EN_SET), 32'h10);
       env.run_step();
       env.check_registers();
@@ -336,7 +337,7 @@ package rbs_tb_tests_pkg;
 
       progress("step 4: twenty CRC errors fill the log and hold step_done");
       for (int l = 0; l < LANES && crc_lanes.size() < 20; l++)
-        if (model.lane_armed(l) && l != 27) crc_lanes.push_back(l);
+        if (model.lane_enabled(l) && l != 27) crc_lanes.push_back(l);
       foreach (crc_lanes[i]) env.fault[crc_lanes[i]] = FAULT_CRC;
       env.begin_step();
       env.lanes.wait_idle(2000, "in the step that fills the log");
@@ -425,7 +426,7 @@ package rbs_tb_tests_pkg;
       env.check_registers();
       env.read_log();
 
-      progress("flags: slices 1 and 3 enabled again but discarding, timeouts in slices 0 and 2");
+      progress("flags: slices 1 and 3 enabled again, discarding their stray words until cap_start, timeouts in slices 0 and 2");
       env.cfg.write1(slice_addr(1, OFFSET_LANE_EN_SET), 32'hff);
       env.cfg.write1(slice_addr(3, OFFSET_LANE_EN_SET), 32'hff);
       slice_strays(1, 6);
@@ -773,6 +774,235 @@ package rbs_tb_tests_pkg;
             fail("trace_valid", $sformatf("slice %0d took %0d cycles for a half of split pairs, more than %0d", late, span, limit));
         end
       end
+    endtask
+
+    // The lane whose late frame is discarded
+    localparam int LATE_LANE = 13;
+
+    // The walker starts a step and loads its timer 4 core edges after the step_clk edge that registers step_stop, two
+    // before a lane that joins the step drops lane_ready, and raises cap_abort TIMEOUT + 1 edges later. With TIMEOUT
+    // 100 the timer runs out while the lists are delivered, and cap_abort rises as the walker starts to wait for the
+    // lanes, 273 edges after that step_clk edge.
+    localparam int START_EDGES      = 4;
+    localparam int LIST_ABORT_EDGES = 273;
+
+    // A LANE_EN_CLR packet posted after one core edge reaches the slice's enable 8 edges later
+    localparam int CLEAR_EDGES = 8;
+
+    longint stop_edge;
+    int     finished_seen;
+    int     stopped_seen;
+
+    function int abort_edge(int timeout);
+      return START_EDGES + timeout + 1;
+    endfunction
+
+    // Four-word frames: entries 0 to 3 of every list keep words 0 to 3 of frame 0, CRC included
+    function void four_word_tables();
+      for (int lane = 0; lane < LANES; lane++)
+        for (int e = 0; e < ENTRIES; e++) env.lists[ENTRIES * lane + e] = list_entry(e < 4, 0, (e < 4) ? e : 0);
+      for (int s = 0; s < SLICES; s++) stimulus::map_full(env.maps, s, 2048 * s);
+    endfunction
+
+    function void counted_frame(logic [31:0] first, output logic [31:0] words [$]);
+      words.delete();
+      for (int i = 0; i < 3; i++) words.push_back(first + 32'(i));
+      words.push_back(crc32(words));
+    endfunction
+
+    // Raise step_stop and note the cycle count at the step_clk edge that registers it
+    task begin_counted_step();
+      env.begin_step();
+      @(posedge env.bus.step_clk);
+      stop_edge = cycle;
+    endtask
+
+    // Return just after the given core edge of the step, counted from that step_clk edge
+    task wait_edge(int edge_count);
+      while (cycle < stop_edge + edge_count - 1) @(negedge env.bus.core_clk);
+      @(posedge env.bus.core_clk);
+    endtask
+
+    // Read FAILED while step_done is high, and tell the model how the lane ended
+    task read_lane_end(int lane, output bit stopped);
+      logic [31:0] data [$];
+      env.wait_done_seen();
+      env.cfg.read_raw(slice_addr(lane / SLICE_LANES, OFFSET_FAILED), 1, data);
+      stopped = data[0][lane % SLICE_LANES] === 1'b1;
+      model.lane_end(lane, stopped);
+      if (stopped) stopped_seen++;
+      else finished_seen++;
+    endtask
+
+    // Check the log and the registers against the lane's end
+    task check_lane_end(int lane, bit stopped);
+      logic [31:0] data [$];
+      logic [31:0] lane_bit;
+      lane_bit = 32'h1 << (lane % SLICE_LANES);
+      env.cfg.read_raw(slice_addr(lane / SLICE_LANES, OFFSET_DISCARD), 1, data);
+      if (!stopped && data[0][lane % SLICE_LANES] !== 1'b0)
+        fail("cfg_out_data", $sformatf("DISCARD set for lane %0d, which finished its frame", lane));
+      env.cfg.write1(slice_addr(lane / SLICE_LANES, OFFSET_DISCARD), lane_bit);
+      env.read_log();
+      env.check_registers();
+    endtask
+
+    // A step in which the lane's last word is taken at the given edge
+    task release_step(int lane, int edge_count);
+      logic [31:0] words [$];
+      logic [31:0] last [$];
+      bit          stopped;
+      stimulus::readback(1, 3, words);
+      last.push_back(words.pop_back());
+      env.given[lane] = words;
+      begin_counted_step();
+      wait_edge(edge_count - 1);
+      env.lanes.load(lane, last);
+      read_lane_end(lane, stopped);
+      env.end_step();
+      check_lane_end(lane, stopped);
+    endtask
+
+    // A step in which the lane waits for its last word, and a LANE_EN_CLR reaches the slice at the given edge
+    task clear_step(int lane, int edge_count);
+      logic [31:0] words [$];
+      bit          stopped;
+      stimulus::readback(1, 3, words);
+      void'(words.pop_back());
+      env.given[lane] = words;
+      begin_counted_step();
+      wait_edge(edge_count - CLEAR_EDGES);
+      env.cfg.post(env.cfg.head(OP_WRITE, 1, slice_addr(lane / SLICE_LANES, OFFSET_LANE_EN_CLR)),
+                   '{32'h1 << (lane % SLICE_LANES)});
+      read_lane_end(lane, stopped);
+      env.cfg.settle();
+      env.end_step();
+      check_lane_end(lane, stopped);
+    endtask
+
+    // Check that the first step after a set-up from a core reset is stored
+    task first_step();
+      progress("first step: core reset of 32 cycles, then four-word frames, LANE_EN 0xff and RUN at 1 with no step between");
+      env.resets.core_pulse(32, 0.5);
+      env.resets.wait_core_free();
+      env.cycles(4);
+      four_word_tables();
+      env.load_lists();
+      env.load_mapping();
+      env.write_slices(3, 8'hff);
+      env.write_ctrl(1'b1, 1'b0);
+      env.run_step();
+      env.cfg.read(ADDR_STATUS, 1);
+      env.check_registers();
+      env.flush_and_drain();
+
+      progress("first step: slice 3 disabled through a step, so that its lanes owe words, then the same after a core reset");
+      env.cfg.write1(slice_addr(3, OFFSET_LANE_EN), 32'h0);
+      env.run_step();
+      env.resets.core_pulse(32, 0.5);
+      env.resets.wait_core_free();
+      env.cycles(4);
+      env.load_lists();
+      env.load_mapping();
+      env.write_slices(3, 8'hff);
+      env.write_ctrl(1'b1, 1'b0);
+      env.run_step();
+      env.cfg.read(ADDR_STATUS, 1);
+      env.check_registers();
+      env.flush_and_drain();
+    endtask
+
+    // Check that a lane enabled again while step_done is high discards its late frame and takes part in the next step
+    task late_frame();
+      logic [31:0] words [$];
+      logic [31:0] lane_bit;
+      int          slice;
+      slice    = LATE_LANE / SLICE_LANES;
+      lane_bit = 32'h1 << (LATE_LANE % SLICE_LANES);
+      progress($sformatf("late frame: TIMEOUT 1000, lane %0d sends nothing and is stopped", LATE_LANE));
+      four_word_tables();
+      env.setup(3, 8'hff, 24'd1000, 12'(pick(0, 4095)));
+      env.write_ctrl(1'b1, 1'b0);
+      env.fault[LATE_LANE]       = FAULT_SHORT;
+      env.fault_words[LATE_LANE] = 4;
+      env.begin_step();
+      env.step.wait_done();
+
+      progress("late frame: log read, lane enabled again and FAILED cleared while step_done is high");
+      env.read_log();
+      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_SET), lane_bit);
+      env.cfg.write1(slice_addr(slice, OFFSET_FAILED), lane_bit);
+      env.lanes.wait_idle(600, "after step_done");
+      env.step.lower();
+      env.step.wait_released();
+      env.clear_faults();
+
+      progress("late frame: sent 30 cycles after step_done falls, and discarded before the next step");
+      env.cycles(30);
+      counted_frame(32'hdead_0000, words);
+      env.lanes.load(LATE_LANE, words);
+      env.lanes.wait_idle(100, "of the late frame");
+      env.cfg.read_expect(slice_addr(slice, OFFSET_DISCARD), lane_bit, lane_bit);
+
+      progress("late frame: the next step, in which the lane joins at cap_start and stores 0xbeef0000 to 0xbeef0002");
+      counted_frame(32'hbeef_0000, env.given[LATE_LANE]);
+      env.run_step();
+      env.check_registers();
+      env.read_log();
+      env.flush_and_drain();
+    endtask
+
+    // Start a sweep from a core reset, so that it needs no lane enabled again
+    task sweep_setup(int timeout, logic [7:0] last_enable);
+      env.resets.core_pulse(32, 0.5);
+      env.resets.wait_core_free();
+      env.cycles(4);
+      four_word_tables();
+      env.setup(3, 8'hff, 24'(timeout), 12'(pick(0, 4095)));
+      env.cfg.write1(slice_addr(SLICES - 1, OFFSET_LANE_EN), {24'h0, last_enable});
+      env.write_ctrl(1'b1, 1'b0);
+      finished_seen = 0;
+      stopped_seen  = 0;
+    endtask
+
+    // Count the ends that a sweep saw, check that it crossed the point from which the timeout stops the lane, and
+    // check the stored steps on trace
+    task sweep_ends(string what);
+      progress($sformatf("%s: the lane finished in %0d steps and was stopped in %0d", what, finished_seen, stopped_seen));
+      if (finished_seen == 0 || stopped_seen == 0) fail("cfg_out_data", $sformatf("%s never crossed the expiry", what));
+      env.flush_and_drain();
+    endtask
+
+    // Check that the timeout log names exactly the lanes whose FAILED bit the timeout sets. Each step of a sweep
+    // takes the next lane, and a lane once stopped or cleared stays out until the next sweep.
+    task timeout_log();
+      progress("timeout log: TIMEOUT 600, the last word of lanes 0 to 16 taken from 16 edges before cap_abort to cap_abort");
+      sweep_setup(600, 8'hff);
+      for (int offset = -16; offset <= 0; offset++) release_step(16 + offset, abort_edge(600) + offset);
+      sweep_ends("last word at TIMEOUT 600");
+
+      progress("timeout log: LANE_EN_CLR of waiting lanes 17 to 29 reaching their slices from 8 edges before cap_abort to 4 after");
+      sweep_setup(600, 8'hff);
+      for (int offset = -8; offset <= 4; offset++) clear_step(25 + offset, abort_edge(600) + offset);
+      sweep_ends("LANE_EN_CLR");
+
+      progress({"timeout log: TIMEOUT 100, lanes 25 to 31 disabled, the last word of lanes 8 to 24 taken from 16 edges ",
+                "before cap_abort to cap_abort"});
+      sweep_setup(100, 8'h01);
+      for (int offset = -16; offset <= 0; offset++) release_step(24 + offset, LIST_ABORT_EDGES + offset);
+      sweep_ends("last word at TIMEOUT 100");
+    endtask
+
+    // Lane enables and the timeout log, or one part alone with +part=NAME
+    task lane_enables();
+      string part;
+      part = "";
+      void'($value$plusargs("part=%s", part));
+      if (part == "" || part == "first_step") first_step();
+      if (part == "" || part == "late_frame") late_frame();
+      if (part == "" || part == "timeout_log") timeout_log();
+      if (part != "" && part != "first_step" && part != "late_frame" && part != "timeout_log")
+        fail("plusargs", $sformatf("no part named %s", part));
     endtask
 
   endclass
