@@ -176,7 +176,7 @@ A core reset empties the pass-through, which discards the up to four beats that 
 Host pass-through
 -----------------
 
-The pass-through carries ``host_in`` to ``host_out`` through two registered skid stages, one in the north channel and one in the south channel. A beat accepted on ``host_in`` at one ``core_clk`` edge can leave on ``host_out`` two edges later, so the latency is two cycles. The pipe takes one beat a cycle and keeps the order of the beats. ``host_in_ready`` comes from a register.
+The pass-through carries ``host_in`` to ``host_out`` through two registered skid stages, one in the north channel and one in the south channel. A beat accepted on ``host_in`` at one ``core_clk`` edge can leave on ``host_out`` two edges later, so the latency is two cycles. The pipe takes one beat a cycle and keeps the order of the beats. After ``host_out_ready`` has been low, the beats that the pipe holds leave one a cycle while you hold ``host_out_ready`` high. ``host_in_ready`` comes from a register.
 
 Supplies and static drop
 ------------------------

@@ -199,7 +199,7 @@ Address map
    * - ``0x2000`` to ``0x23ff``
      - slice registers, slice ``s`` at ``0x2000 + 0x100 s``
 
-Any other address is unmapped. Within a mapped range, an offset that no register occupies reads 0 and ignores writes, with no error.
+Any other address is unmapped. Within a mapped range, an offset that no register occupies reads 0 and ignores writes, with no error. Bits of a register outside its listed fields read 0 and ignore writes.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -243,7 +243,7 @@ Pack registers
      - ``TIMEOUT``
      - RW
      - 0
-     - bits 23:0, step timeout in core cycles; 0 disables it
+     - bits 23:0, step timeout in core cycles; 0 disables it; a write during a step applies from the next step, as the walker loads the count when it starts a step
    * - ``0x1002``
      - ``STATUS``
      - RO
@@ -258,7 +258,7 @@ Pack registers
      - ``DRAIN_STEPS``
      - RO
      - 0
-     - bits 5:0, valid steps of the half drained last (1 to 32)
+     - bits 5:0, valid steps of the half drained last (1 to 32); it takes the new count at the swap, so it reads the count of the half being drained from then on
    * - ``0x1005``
      - ``TRACE_BASE``
      - RW
@@ -413,16 +413,16 @@ Requests that meet
      - The event wins and the bit stays 1.
    * - An ``ERRLOG`` read and a new entry in the same cycle
      - Both happen; the read returns the oldest entry, and the new entry goes to the end. With the log empty the read returns 0 and the new entry stays.
-   * - A step timeout and a lane's last word within a few cycles of each other
+   * - A lane's last word at the edge at which the step timeout expires
      - Either outcome is free: the lane is finished, or it is stopped with ``FAILED`` and a log entry.
    * - ``RUN`` changed during a step
      - The step goes on as it began; the new value applies from the next ``step_stop`` rise.
    * - A ``LANE_EN`` write that reads the register first
      - A timeout can clear a bit between the read and the write, and the write would set it again. Use ``LANE_EN_SET`` and ``LANE_EN_CLR``.
    * - ``trace_ready`` low across a half swap
-     - The beat FIFO fills, the compaction lanes and then the slices' drains stall, and the walker withholds ``step_done`` at the next swap until every slice and the pack have finished the earlier drain. No beat is lost or reordered within a slice.
+     - The beat FIFO fills, the compaction lanes and then the slices' drains stall, and the walker withholds ``step_done`` at the next swap until the slices and the compaction lanes have finished the earlier drain, whose last beats may still wait in the beat FIFO. No beat is lost or reordered within a slice.
    * - A step that arrives while a drain is unfinished
-     - The step fills the other half as usual. Only the step that completes a half waits, with ``step_done`` low, for the earlier drain to end.
+     - The step fills the other half as usual. Only the step that completes a half waits, with ``step_done`` low, until the slices and the compaction lanes have finished the earlier drain.
    * - ``FLUSH`` during a step
      - The flush waits until the walker is between steps, then swaps a partly filled half as below. A step that starts while a flush waits for a drain is taken after the flush.
    * - ``FLUSH`` with no step stored in the filling half

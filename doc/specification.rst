@@ -89,7 +89,7 @@ In the active state a lane counts the frame ``f`` and the word ``w`` within it. 
 Step timeout
 ~~~~~~~~~~~~
 
-``TIMEOUT`` counts core cycles from the walker's start of the step. If it is not 0 and it expires before every lane is done, the walker sends ``cap_abort``. Every enabled lane that is not done then has its ``LANE_EN`` bit cleared and its ``FAILED`` bit set, and goes to disabled, where it discards all further words. The walker logs each stopped lane and completes the step. Configuration enables the lane again. It owes words, so it discards the rest of its frames, and takes part from the next step that starts, as above. A lane that finishes within the few cycles around the expiry may end either way, and ``FAILED`` and the log tell which. So may a pair whose second word arrives within those cycles, or within the few cycles before ``LANE_EN`` is cleared or a core reset begins: it may or may not be written. Rows that a lane did not write in a step (a stopped or disabled lane, pairs beyond a short list) keep their earlier contents, which are unknown after power-up. The error log names the half, step and lane of a timeout, so that you can discard those samples.
+The walker starts a step at the 4th or 5th ``core_clk`` edge after the ``step_clk`` edge that registers ``step_stop``, as the synchronizer resolves. ``TIMEOUT`` counts core cycles from that edge, so it expires ``TIMEOUT`` edges later. The walker checks the timeout once it has delivered the lists, 268 cycles after its start, so a smaller value acts as 268. If ``TIMEOUT`` is not 0 and has expired at a check while a lane is not done, the walker sends ``cap_abort``. Every enabled lane that is not done then has its ``LANE_EN`` bit cleared and its ``FAILED`` bit set, and goes to disabled, where it discards all further words. The walker logs each stopped lane and completes the step. Configuration enables the lane again. It owes words, so it discards the rest of its frames, and takes part from the next step that starts, as above. A lane whose last word is taken at the edge at which the timeout expires may end either way, and ``FAILED`` and the log tell which. A lane whose last word comes earlier finishes, and one whose last word comes later is stopped. A pair whose second word is taken at the edge after the expiry may or may not be written, and so may a pair whose second word is taken at the last edge before a write clears its lane's ``LANE_EN`` bit. Rows that a lane did not write in a step (a stopped or disabled lane, pairs beyond a short list) keep their earlier contents, which are unknown after power-up. The error log names the half, step and lane of a timeout, so that you can discard those samples.
 
 Error log
 ~~~~~~~~~
@@ -101,7 +101,7 @@ Fill and half swap
 
 Each slice has eight 256x64 SRAMs. SRAMs 0 to 3 form half 0 and SRAMs 4 to 7 half 1. SRAM ``k`` of a half holds the slice's lanes ``2k`` and ``2k + 1``, and a row's address is ``{step[4:0], lane[0], pair[1:0]}``. The two lanes of one SRAM each write at most one row in four cycles, so ``rbs_fill_ctl`` serves them in turn with no loss.
 
-``RUN`` is sampled when the walker sees ``step_stop`` rise, so a change during a step applies from the next one. The walker counts the steps stored in the filling half. When a step completes, the count advances, and when it reaches 32 the walker swaps. It waits until every slice and the pack have finished the earlier drain, then makes the filled half the draining one, gives it to the slices with ``cap_drain`` and ``cap_drain_steps`` of 32, resets the count, advances the half sequence number and only then raises ``step_done``.
+``RUN`` is sampled when the walker sees ``step_stop`` rise, so a change during a step applies from the next one. The walker counts the steps stored in the filling half. When a step completes, the count advances, and when it reaches 32 the walker swaps. It waits until the slices and the compaction lanes have finished the earlier drain, whose last beats may still wait in the beat FIFO, then makes the filled half the draining one, gives it to the slices with ``cap_drain`` and ``cap_drain_steps`` of 32, resets the count, advances the half sequence number and only then raises ``step_done``.
 
 Writing 1 to ``FLUSH`` asks for the same swap on a partly filled half. The walker performs it between steps, once the earlier drain has finished, with ``cap_drain_steps`` equal to the stored count. In the records of that half, the samples of steps from the count to 31 are 0. ``DRAIN_STEPS`` gives the count of the half drained last.
 
@@ -124,7 +124,7 @@ The beat FIFO holds 64 beats in two 64x256 SRAMs that share addresses, bits 255:
 Pass-through
 ------------
 
-``rbs_host_pipe`` carries ``host_in`` to ``host_out`` through two ``rbs_skid`` stages, each a two-entry skid buffer with a registered ready, in the north and south channels. A beat accepted at one edge can leave two edges later, and the pipe takes one beat a cycle. Beats leave in order. A core reset discards the up to four beats that the pipe holds, so apply ``core_rst_n`` only while the host link is idle or is reset too.
+``rbs_host_pipe`` carries ``host_in`` to ``host_out`` through two ``rbs_skid`` stages, each a two-entry skid buffer with a registered ready, in the north and south channels. A beat accepted at one edge can leave two edges later, and the pipe takes one beat a cycle. After ``host_out_ready`` has been low, the beats that the pipe holds leave one a cycle while ``host_out_ready`` is high. Beats leave in order. A core reset discards the up to four beats that the pipe holds, so apply ``core_rst_n`` only while the host link is idle or is reset too.
 
 Configuration port
 ------------------
@@ -136,7 +136,7 @@ Resets
 
 Each level registers ``core_rst_n`` through a two-flop synchronizer and one more flop, so its core reset asserts and releases on ``core_clk`` edges, three edges after the port changes. The step domain registers ``step_rst_n`` alike on ``step_clk``. While a level's reset is asserted, every ready and valid output of the domain is 0, every clock gate of the domain is open, and every control register takes its reset value. Data registers take no reset. Outputs change only after a clock edge.
 
-Count the edges of the clock from the first after the reset port falls, which is edge 1. A transfer can still happen at edge 3. From edge 4 on, and up to and including edge 3 after the port rises, no port transfers anything, and a valid is withdrawn without a transfer. A transfer can happen again from edge 4 after the rise. In silicon each of these edges can come one later, since the synchronizer can resolve either way. A table write that is in flight when a core reset begins may or may not be done.
+Count the edges of the clock from the first after the reset port falls, which is edge 1. A transfer can still happen at edge 3. From edge 4 on, and up to and including edge 3 after the port rises, no port transfers anything, and a valid is withdrawn without a transfer. A transfer can happen again from edge 4 after the rise. In silicon each of these edges can come one later, since the synchronizer can resolve either way. A table write that is in flight when a core reset begins may or may not be done. A pair whose second word a lane takes at edge 2 may or may not be written, and one whose second word comes at edge 3 is not.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,7 @@ Sizes and margins
 
 A slice's half is 4 SRAMs of 256 rows, which is 32 steps of 8 lanes of 4 pairs. A half drains in 32 block periods of 32 cycles plus one period for the last block, and its records leave in 1,024 cycles, which is the locked goal. At full probe a slice gives 64 records a block and 2,048 a half, or 128 beats, and four slices give 512 beats a half. The FIFO takes one every two cycles, which is 1,024 cycles, so the pack keeps pace with no stall when the bases of each slice start on a window.
 
-Signal IDs of a half span 8,192, which holds four slices of 2,048 records. With a slice's first base not a multiple of 16, the slice gives 129 beats a half, the FIFO's slots then add up to more than 1,024 cycles, and the drain takes up to eight cycles longer. A pair of records on either side of a window boundary opens two beats, and each such pair can cost the compaction lane up to two more cycles, one FIFO slot. A half in which one slice alone has records, all of them in such split pairs, therefore drains in at most 1,024 cycles plus two for each split pair plus eight.
+Signal IDs of a half span 8,192, which holds four slices of 2,048 records. With a slice's first base not a multiple of 16, the slice gives 129 beats a half, so four slices give 516 beats, which leave the FIFO in at least 1,031 cycles. The drain then takes up to 1,037 cycles, because a slice whose first base lies 15 past a window closes its first beat up to eight cycles before the other slices close theirs, and the trace port can then wait three FIFO slots for the next beat. A pair of records on either side of a window boundary opens two beats, and each such pair can cost the compaction lane up to two more cycles, one FIFO slot. A half in which one slice alone has records, all of them in such split pairs, therefore drains in at most 1,024 cycles plus two for each split pair plus eight.
 
 The bench measures the drain at the trace port, since it sees only ports. ``drain_cycles`` is the number of cycles from the transfer of the first beat of a half to that of its last beat, plus one, in the sustained workload (every bit probed, each slice's first base a multiple of 16, ``trace_ready`` high). The FIFO is then saturated, so a stall anywhere upstream lengthens it. The trace address holds 12 bits of ``TRACE_BASE``, the 7-bit half sequence number and the 9-bit window.
 
