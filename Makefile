@@ -221,7 +221,7 @@ $(RESULTS)/4_cts.odb: $(OUT)/cts.inputs $(RESULTS)/3_place.odb
 
 # global and detailed routing, antenna repair and fill cells
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(ROOT)/flow/common.mk $(ROOT)/flow/$(STEM)/config.mk $(ROOT)/tools/tools.mk \
-  $(ROOT)/tools/post_route.tcl $(GRADE_INPUTS)
+  $(ROOT)/tools/post_route.tcl $(ROUTE_SCRIPTS) $(GRADE_INPUTS)
 
 $(OUT)/route.inputs: $(ROUTE_INPUTS) FORCE
 	$(call record_inputs,$(DONT_USE_CELLS) $(LAYOUT_CORNERS))
