@@ -83,6 +83,7 @@ set a0_clock_wires [eco_clock_wires]
 # Routing the changes can lengthen wires that a round did not touch, so each
 # round is timed on extracted wires and the next one repairs what it broke.
 create_ndr -name eco_wide -width *2 -spacing *2
+create_ndr -name eco_hop -spacing {M7 *3}
 set rounds 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![top_met $figures $over]} {incr round} {
   eco_log "round $round"
@@ -101,22 +102,56 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![top_met $figures $over]} {i
   eco_read_mode func
   eco_lift_controls
   set released [eco_release_slow_nets]
+
+  # keep the released drivers at their size, so that repair buffers their nets
+  # Sized up instead, a BUFx5 of the scan_en tree in the crowded corner beside the
+  # configuration port was legalized 12.7 um away on the A0 top of run 24, over the
+  # ECO's 5 um.
+  foreach object $released {
+    if {![catch {$object getMaster}]} {
+      $object setDoNotTouch 1
+    }
+  }
   repair_design
   eco_keep $released
 
   # size up the drivers of the hops that stay over the bound
   # A hop across a partition has no room for a buffer, and repair left the BUFx16f
   # that drives 98 um across the pack at 93.5 ps. Such a driver takes the
-  # strongest buffer of its Vt.
+  # strongest buffer of its Vt. A net that the round's repair has changed waits for
+  # the next round, which times it placed and routed: on the A0 top of run 24 the
+  # repair gave net17991 a buffer whose input read 126 ps before it was placed, and
+  # the BUFx24 that the net's driver then took was legalized 12.85 um away.
+  # A driver that is already the strongest, such as a channel repeater, which stands
+  # fixed, routes its net again with triple spacing on M7 instead, away from the
+  # neighbours that its capacitance comes from. On the same top the hop from
+  # channel_repeater_185 across the pack read 85.4 ps at SS in the sign-off.
+  set block [ord::get_db_block]
+  set nets_now [lindex [eco_snapshot] 1]
   foreach entry [top_slew_over] {
     set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $entry 0]]]
     if {$net eq ""} {
       continue
     }
+    set name [get_full_name $net]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [dict get $nets_now $name]} {
+      continue
+    }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [get_property $driver instance]]
       set master [[$inst getMaster] getName]
-      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([LR])$} $master -> vt] || $master eq "BUFx24_ASAP7_75t_$vt"} {
+      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([LR])$} $master -> vt]} {
+        continue
+      }
+      if {$master eq "BUFx24_ASAP7_75t_$vt"} {
+        set hop [$block findNet $name]
+        if {[$hop getNonDefaultRule] eq "NULL"} {
+          assign_ndr -ndr eco_hop -net $name
+          if {[$hop getWire] ne "NULL"} {
+            odb::dbWire_destroy [$hop getWire]
+          }
+          eco_log "routing $name again with the rule eco_hop, [lindex $entry 1] ps at [lindex $entry 0]"
+        }
         continue
       }
       set kept [$inst isDoNotTouch]
@@ -153,7 +188,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![top_met $figures $over]} {i
   # The rounds see a net that they route only through the flow's extraction,
   # which reads up to a third less slew than sign-off on a long net, so every
   # changed data net that spans more than ECO_LONG_NET is routed wide.
-  set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   foreach name [eco_changed_nets $cells $nets] {
     set net [$block findNet $name]

@@ -4,18 +4,25 @@
 # them, so it leaves the slew of their trees alone. The sign-off command times those
 # trees too: on the A0 top of run 24 the scan_en tree's load_slew18124, a BUFx2, drove
 # 95 um of routed wire to the next buffer of the tree, 119.2 ps at SS against 110 ps.
+# B1 must then meet 85 ps by an ECO that moves no cell more than 5 um, and on that top
+# the ECO's repair of a scan_en buffer in the crowded corner beside the configuration
+# port was legalized 13 um away. So the A0 top is held to B1's limit here, by the
+# target of C0, which has the same limit.
 # In each round the layout is written out, and OpenROAD extracts and times it as the
 # sign-off does, with the test controls' case analysis lifted (TOP_SLEW_SCRIPT). Every
 # buffer or inverter that drives a pin over SIGNOFF_SLEW_TARGET there takes the
 # smallest size of its kind with at least one and a half times its drive, kept cells
 # of the test control trees too, and its nets, with those of the cells that
-# legalization moves, route again.
+# legalization moves, route again. A channel repeater is the largest buffer and
+# stands fixed, so its net routes again with wider spacing on M7 instead, away from
+# the neighbours that its capacitance comes from.
 
 source $::env(ROUTED_COMMON_TCL)
 
 set block [ord::get_db_block]
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+create_ndr -name wide_hop -spacing $::env(HOP_SPACING)
 set extract_dir [file join $::env(RESULTS_DIR) 5_2_route_extract]
 file mkdir $extract_dir
 
@@ -55,9 +62,21 @@ for {set round 1} {$round <= $::env(SIGNOFF_SLEW_ROUNDS)} {incr round} {
     break
   }
 
-  # size up each driver
+  # size up each driver, or route a channel repeater's net again
   set resized {}
+  set hops {}
   foreach inst [dict values $drivers] {
+    if {[string match channel_repeater_* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+          assign_ndr -ndr wide_hop -net [$net getName]
+          lappend hops $net
+          puts "slew: [$net getName] routes again with the rule wide_hop"
+        }
+      }
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {![regexp {^((BUF|INV)x[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size kind suffix]} {
       puts "slew: [$inst getName] drives a pin over the target, but is a $master"
@@ -83,7 +102,7 @@ for {set round 1} {$round <= $::env(SIGNOFF_SLEW_ROUNDS)} {incr round} {
     lappend resized $inst
     puts "slew: [$inst getName] from $master to $new"
   }
-  if {[llength $resized] == 0} {
+  if {[llength $resized] == 0 && [llength $hops] == 0} {
     break
   }
 
@@ -94,6 +113,9 @@ for {set round 1} {$round <= $::env(SIGNOFF_SLEW_ROUNDS)} {incr round} {
   }
   detailed_placement
   set changed [dict create]
+  foreach net $hops {
+    dict set changed [$net getName] $net
+  }
   foreach inst [$block getInsts] {
     if {$inst in $resized || [dict get $before [$inst getName]] ne [$inst getLocation]} {
       foreach iterm [$inst getITerms] {
@@ -110,5 +132,5 @@ for {set round 1} {$round <= $::env(SIGNOFF_SLEW_ROUNDS)} {incr round} {
     }
   }
   detailed_route -verbose 0
-  puts "slew: [llength $resized] drivers sized up, [dict size $changed] nets routed again"
+  puts "slew: [llength $resized] drivers sized up, [llength $hops] hops and [dict size $changed] nets in all routed again"
 }
