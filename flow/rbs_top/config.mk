@@ -75,6 +75,8 @@ export TRUNK_BRANCHES = north {u_slice0 u_slice1} south {u_slice2 u_slice3} pack
 export CTS_ARGS = -buf_list $(CTS_BUF_LIST)
 # A BUFx12f drove 126 um of routed clock wire within 60 ps at SS, and 152 um in 73.5 ps.
 export CTS_SPLIT_WIRE = 120
+# A clock gate's first buffer stands within this reach of the gate (post_cts.tcl).
+export CTS_GATE_REACH = 4
 # The top's registers and each partition branch are delayed to the latest of them.
 # A branch is measured at one partition pin, plus the partition's mean insertion
 # delay at SS from its own layout check: 180 ps in a slice, 236 ps in the pack.

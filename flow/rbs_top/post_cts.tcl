@@ -61,6 +61,7 @@ foreach net [$block getNets] {
   }
   puts [format "clock: %s split into %d legs of %.1f um in all" [$net getName] [llength $loads] [expr {$wire / double($micron)}]]
 }
+
 detailed_placement
 
 source $::env(FLOW_DIR)/rbs_top/clock_balance.tcl
@@ -139,6 +140,35 @@ foreach object [concat $control_nets $control_buffers] {
 }
 puts "scan: [llength $control_buffers] buffers of $::env(SCAN_CONTROL_PORTS) after the wire length repair"
 
+# move each clock gate's first buffer beside the gate
+# The tree builder places a gate's first buffer among the gate's registers, but the
+# gates are ICGx1 cells of the RTL and drive little wire: on the A0 top of run 24,
+# u_cfg_port.u_out_skid.u_gate_spare drove 12 um to its buffer, 72 ps at SS
+# against the 60 ps clock limit. A gate whose one load is a buffer more than
+# CTS_GATE_REACH away gets it beside itself, and the buffer drives the wire.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set gate_box [$inst getBBox]
+  set buffer_box [$buffer getBBox]
+  set distance [expr {abs([$buffer_box xMin] - [$gate_box xMin]) + abs([$buffer_box yMin] - [$gate_box yMin])}]
+  if {$distance <= $::env(CTS_GATE_REACH) * $micron} {
+    continue
+  }
+  $buffer setLocation [$gate_box xMax] [$gate_box yMin]
+  puts [format "clock: %s moved %.1f um to its gate %s" [$buffer getName] [expr {$distance / double($micron)}] [$inst getName]]
+}
 # restore the func constraints and legalize
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
