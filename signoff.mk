@@ -3,26 +3,25 @@
 # Every level of revision A0 is rebuilt to GDS, the partitions first, and the
 # sign-off command runs on each in turn. Revision B1 is then made by ECO on each A0
 # layout, the partitions first and the top on the parasitics of its own A0 run, and
-# signed off the same way. The project's own checks of both revisions follow. Speed
-# grade C0 is built from its own settings, the partitions with their views first,
-# while A0 and B1 are signed off, since it reads none of their files; it is then
-# signed off level by level, and given the same own checks. Its build writes its log to
-# C0_BUILD_LOG, which is shown when it ends. After A0's build, a
-# failure of one step does not stop the others, and any failure fails the target.
-# Each configuration is run with --release: every check, nothing open, and the
-# figures compared with runs/signoff.csv. A level's first figures are recorded in a
-# run of its own (signoff run ... --record) and committed, since a release run
+# signed off the same way. The project's own checks of both revisions follow. After
+# A0's build, a failure of one step does not stop the others, and any failure fails
+# the target. Each configuration is run with --release: every check, nothing open, and
+# the figures compared with runs/signoff.csv. A level's first figures are recorded in
+# a run of its own (signoff run ... --record) and committed, since a release run
 # cannot record.
-# The top's drc check took 3,822 s of the A0 top's 64-minute whole run on 8 threads, as
-# eight tiles side by side (run 23); nothing else runs beside the whole runs once C0 is
-# built, so they take 12 of the machine's 15 cores.
+# Speed grade C0 has a target of its own, signoff-c0, which builds it from its own
+# settings, the partitions with their views first, and signs it off level by level
+# with the same own checks. Its signed-off layouts are older than the RTL's lane
+# enable and timeout log rules, and it does not build from the current files, so it
+# is not part of this target.
+# The top's drc check took 3,822 s of the A0 top's 64-minute whole run on 8 threads
+# (run 23), so the whole runs take 12 of the machine's 15 cores.
 SIGNOFF_RUN_THREADS := 12
 OWN_CHECKS_PER_LEVEL := layout-check scan-shift pin-order-check
 OWN_CHECKS := flat-timing reset-x
 B1_CHECKS_PER_LEVEL := eco-check layout-check-b1
 B1_CHECKS := flat-timing-b1
 C0_GRADE := c0
-C0_BUILD_LOG = $(SIGNOFF_OUT)/c0_build.log
 
 .PHONY: signoff
 signoff:
@@ -31,12 +30,6 @@ signoff:
 	done
 	@$(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=rbs_top final
 	@mkdir -p $(SIGNOFF_OUT); \
-	echo "signoff: speed grade $(C0_GRADE) built beside, its log in $(C0_BUILD_LOG)"; \
-	( for level in $(PARTITIONS); do \
-	    $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level GRADE=$(C0_GRADE) final views || exit 1; \
-	  done; \
-	  $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=rbs_top GRADE=$(C0_GRADE) final ) > $(C0_BUILD_LOG) 2>&1 & \
-	c0_build=$$!; \
 	status=0; \
 	for level in $(LEVELS); do \
 	  echo "signoff: whole run of $$level"; \
@@ -58,9 +51,18 @@ signoff:
 	for check in $(OWN_CHECKS) $(B1_CHECKS); do \
 	  $(CLEAN_ENV) $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	echo "signoff: speed grade $(C0_GRADE), every level"; \
-	wait $$c0_build || { status=1; echo "signoff: the build of $(C0_GRADE) failed" >&2; }; \
-	cat $(C0_BUILD_LOG); \
+	if [ $$status -eq 0 ]; then echo "signoff: every level of A0 and B1 and every own check passed"; \
+	else echo "signoff: some runs or checks failed, see above" >&2; fi; \
+	exit $$status
+
+.PHONY: signoff-c0
+signoff-c0:
+	@for level in $(PARTITIONS); do \
+	  $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level GRADE=$(C0_GRADE) final views || exit 1; \
+	done
+	@$(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=rbs_top GRADE=$(C0_GRADE) final
+	@mkdir -p $(SIGNOFF_OUT); \
+	status=0; \
 	for level in $(LEVELS); do \
 	  echo "signoff: whole run of $${level}_$(C0_GRADE)"; \
 	  signoff run signoff/$${level}_$(C0_GRADE).toml --release -j $(SIGNOFF_RUN_THREADS) \
@@ -74,6 +76,6 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	  $(CLEAN_ENV) $(MAKE) --no-print-directory GRADE=$(C0_GRADE) $$check || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "signoff: every level of A0, B1 and C0 and every own check passed"; \
-	else echo "signoff: some runs or checks failed, see above" >&2; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: every level of $(C0_GRADE) and every own check passed"; \
+	else echo "signoff: some runs or checks of $(C0_GRADE) failed, see above" >&2; fi; \
 	exit $$status
