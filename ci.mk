@@ -43,8 +43,8 @@ ci-own:
 	  pin-order-check-fails
 ci-released: ci-own
 
-# the released files of A0 and B1, unchanged since release 1.0
-RELEASE_LIST := $(ROOT)/release/1.0.sha256
+# the files of A0 and B1 of release 1.1, unchanged
+RELEASE_LIST := $(ROOT)/release/1.1.sha256
 RELEASE_CHECK = python3 $(ROOT)/scripts/release_files.py --check --list $(RELEASE_LIST)
 RELEASE_BAD_DIR = $(BUILD)/release_check_fails
 

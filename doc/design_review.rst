@@ -192,7 +192,7 @@ The plan of speed grade C0 was read in three rounds by reviewers who had no part
      - the top's C0 ``ir`` check and the drop table with each partition's share added
    * - Parameters with released defaults would change released files, so B1 would no longer be proved against the unchanged RTL.
      - medium
-     - C0's changed modules are copies under ``rtl/c0``, which only C0's design descriptions list, and C0's constraints and settings are files of its own. ``release/1.0.sha256`` lists the released files.
+     - C0's changed modules are copies under ``rtl/c0``, which only C0's design descriptions list, and C0's constraints and settings are files of its own. ``release/1.1.sha256`` lists the released files.
      - ``make release-check`` and its failing case in CI; A0 and B1 rebuilt equal byte for byte (run 17)
    * - The slice's lane pins were given 480 ps outside, which leaves the top 60 ps for its port buffer and channel. The A0 top spends up to 160 ps there on ``lane_data``, a port buffer and two hold buffers, so a slice that used its whole 325 ps would fail at the top.
      - serious

@@ -305,7 +305,7 @@ Speed grade C0 is the same design closed at an 833 ps core period (1,200 MHz), t
 
 Placed utilization (48% in a slice, 52% in the pack), the channel width, the static drop shares, the hold-buffer share and the outside delays at the top's ports are A0's for all three. The outside delays stay A0's because the neighbours are unchanged and still need their time.
 
-C0 is built from its own files, so that A0 and B1 rebuild release 1.0 exactly. A module that C0 changes has a copy of the same name in ``rtl/c0``, which only C0's design descriptions (``designs/<level>_c0.json``, written by ``scripts/c0_designs.py``) and its build list. Its constraints are ``constraints/<level>_c0.<mode>.sdc``, and its flow settings ``flow/<level>_c0/config.mk``, which read the released level's settings and ``flow/c0.mk`` and change only what C0 needs. You build it with ``make LEVEL=<level> GRADE=c0``, in ``build/<level>_c0``.
+C0 is built from its own files, so that its changes leave the files of A0 and B1 as they are. A module that C0 changes has a copy of the same name in ``rtl/c0``, which only C0's design descriptions (``designs/<level>_c0.json``, written by ``scripts/c0_designs.py``) and its build list. Its constraints are ``constraints/<level>_c0.<mode>.sdc``, and its flow settings ``flow/<level>_c0/config.mk``, which read the released level's settings and ``flow/c0.mk`` and change only what C0 needs. You build it with ``make LEVEL=<level> GRADE=c0``, in ``build/<level>_c0``.
 
 .. list-table:: Timing budget at 0.833 ns
    :header-rows: 1

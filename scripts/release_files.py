@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-# the files that build and sign off A0 and B1, and the locked bench and model
+# the files that build and sign off A0 and B1, with the bench and the model
 RELEASED_FOLDERS = ["constraints", "designs", "eco", "flow", "model", "models", "pins", "rtl", "tb", "tools"]
 RELEASED_FILES = ["design.json"]
 RELEASED_PATTERNS = ["signoff/*.toml"]
@@ -30,10 +30,14 @@ def digest(path):
     return hashlib.sha256(path.read_bytes()).hexdigest()
 
 
+def release_name(listing):
+    return Path(listing).name.removesuffix(".sha256")
+
+
 def write_list(root, commit, out):
     paths = released_paths(root, commit)
     with open(out, "w") as handle:
-        handle.write(f"# Checksums of the files of release 1.0 ({commit}) that build and sign off A0 and B1.\n")
+        handle.write(f"# Checksums of the files of release {release_name(out)} ({commit}) that build and sign off A0 and B1.\n")
         handle.write("# Written by scripts/release_files.py --write; check with --check.\n")
         for path in paths:
             blob = subprocess.run(["git", "-C", str(root), "show", f"{commit}:{path}"],
@@ -62,7 +66,7 @@ def check_list(root, listing):
             print(f"release-files: FAIL {path} is missing")
             changed += 1
         elif digest(file) != expected:
-            print(f"release-files: FAIL {path} differs from release 1.0")
+            print(f"release-files: FAIL {path} differs from release {release_name(listing)}")
             changed += 1
     if changed:
         print(f"release-files: FAIL {changed} of {len(entries)} released files are missing or changed")
@@ -74,7 +78,7 @@ def check_list(root, listing):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=".")
-    parser.add_argument("--list", default="release/1.0.sha256")
+    parser.add_argument("--list", default="release/1.1.sha256")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--write", metavar="COMMIT")
     action.add_argument("--check", action="store_true")
