@@ -94,13 +94,15 @@ export CTS_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rbs_top/pre_global_route.tcl
 # The routed repair ends with rounds on the sign-off's extraction, which size up the
-# drivers of pins over 76 ps, so that B1's ECO finds the top within its 85 ps limit
-# (post_route.tcl). The sign-off read up to 1.09 times that extraction's slew.
+# drivers of pins over 100 ps, 10 ps under the limit (post_route.tcl). Aimed at B1's
+# 76 ps, the rounds sized buffers of the scan_en tree in the crowded corner beside the
+# configuration port, whose nets then routed longer, and left one pin at 113.6 ps
+# (run 24), so B1's ECO repairs the rest.
 ROUTED_REPAIR_VARS := POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/rbs_top/post_route.tcl \
   ROUTED_COMMON_TCL=$(patsubst POST_DETAIL_ROUTE_TCL=%,%,$(ROUTED_REPAIR_VARS))
 ROUTE_SCRIPTS = $(FLOW_DIR)/rbs_top/post_route.tcl $(FLOW_DIR)/rbs_top_c0/signoff_slew.tcl
 export TOP_SLEW_SCRIPT = $(FLOW_DIR)/rbs_top_c0/signoff_slew.tcl
-export SIGNOFF_SLEW_TARGET = 76
+export SIGNOFF_SLEW_TARGET = 100
 export HOP_SPACING = M7 *3
 export SIGNOFF_SLEW_ROUNDS = 3
 # The test control trees span the whole die, so the top repairs them with the

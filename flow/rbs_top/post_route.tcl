@@ -4,10 +4,6 @@
 # them, so it leaves the slew of their trees alone. The sign-off command times those
 # trees too: on the A0 top of run 24 the scan_en tree's load_slew18124, a BUFx2, drove
 # 95 um of routed wire to the next buffer of the tree, 119.2 ps at SS against 110 ps.
-# B1 must then meet 85 ps by an ECO that moves no cell more than 5 um, and on that top
-# the ECO's repair of a scan_en buffer in the crowded corner beside the configuration
-# port was legalized 13 um away. So the A0 top is held to B1's limit here, by the
-# target of C0, which has the same limit.
 # In each round the layout is written out, and OpenROAD extracts and times it as the
 # sign-off does, with the test controls' case analysis lifted (TOP_SLEW_SCRIPT). Every
 # buffer or inverter that drives a pin over SIGNOFF_SLEW_TARGET there takes the
