@@ -103,16 +103,21 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![top_met $figures $over]} {i
   eco_lift_controls
   set released [eco_release_slow_nets]
 
-  # keep the released drivers at their size, so that repair buffers their nets
-  # Sized up instead, a BUFx5 of the scan_en tree in the crowded corner beside the
-  # configuration port was legalized 12.7 um away on the A0 top of run 24, over the
-  # ECO's 5 um.
-  foreach object $released {
-    if {![catch {$object getMaster}]} {
-      $object setDoNotTouch 1
+  # keep every cell at its size, so that repair buffers the nets over the target
+  # Sized up, a cell in the crowded channels is legalized away from its place: on the
+  # A0 top of run 24 a BUFx5 of the scan_en tree beside the configuration port moved
+  # 12.7 um and a BUFx12f of the north channel 8.9 um, against the ECO's 5 um.
+  set held_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
     }
   }
   repair_design
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
   eco_keep $released
 
   # size up the drivers of the hops that stay over the bound
@@ -122,10 +127,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![top_met $figures $over]} {i
   # the next round, which times it placed and routed: on the A0 top of run 24 the
   # repair gave net17991 a buffer whose input read 126 ps before it was placed, and
   # the BUFx24 that the net's driver then took was legalized 12.85 um away.
-  # A driver that is already the strongest, such as a channel repeater, which stands
-  # fixed, routes its net again with triple spacing on M7 instead, away from the
-  # neighbours that its capacitance comes from. On the same top the hop from
-  # channel_repeater_185 across the pack read 85.4 ps at SS in the sign-off.
+  # A hop first routes again with triple spacing on M7, away from the neighbours that
+  # its capacitance comes from, and its driver is sized only if it stays over the
+  # bound: on the same top the hop from channel_repeater_185 across the pack, whose
+  # fixed driver is already the strongest, read 85.4 ps at SS in the sign-off, and a
+  # BUFx12f of the north channel sized for 77.04 ps at its load was legalized 12 um
+  # away.
   set block [ord::get_db_block]
   set nets_now [lindex [eco_snapshot] 1]
   foreach entry [top_slew_over] {
@@ -143,15 +150,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![top_met $figures $over]} {i
       if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([LR])$} $master -> vt]} {
         continue
       }
-      if {$master eq "BUFx24_ASAP7_75t_$vt"} {
-        set hop [$block findNet $name]
-        if {[$hop getNonDefaultRule] eq "NULL"} {
-          assign_ndr -ndr eco_hop -net $name
-          if {[$hop getWire] ne "NULL"} {
-            odb::dbWire_destroy [$hop getWire]
-          }
-          eco_log "routing $name again with the rule eco_hop, [lindex $entry 1] ps at [lindex $entry 0]"
+      set hop [$block findNet $name]
+      if {[$hop getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr eco_hop -net $name
+        if {[$hop getWire] ne "NULL"} {
+          odb::dbWire_destroy [$hop getWire]
         }
+        eco_log "routing $name again with the rule eco_hop, [lindex $entry 1] ps at [lindex $entry 0]"
+        continue
+      }
+      if {$master eq "BUFx24_ASAP7_75t_$vt"} {
         continue
       }
       set kept [$inst isDoNotTouch]
