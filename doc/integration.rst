@@ -3,7 +3,7 @@ Lislethread-RBS integration guide
 
 ``rbs_top`` is a hard block of 210 x 462.7 um on ASAP7. It holds four slices (``u_slice0`` to ``u_slice3``) and the pack (``u_pack``) as strips from north to south, with the pass-through stages in the north and south channels. You place it as one macro and clock it at 1,066 MHz. Its signal wires use M1 to M7, and its supply grid ends in straps on M9. The behaviour at the ports is in ``doc/interface.rst`` and ``doc/specification.rst``. This guide gives what you need to place, connect and time the block.
 
-Figures name the run that gave them (``runs/``). The partitions' A0 figures come from run 11 and the top's from run 13. Revision B1 is made by ECO (runs 14 and 15). Both revisions of every level are signed off in the release run of run 15.
+Figures name the run that gave them (``runs/``). The A0 and B1 figures of every level come from run 24, which laid every level out again from the RTL with the current lane enable and timeout log rules, and made B1 from those layouts by ECO. Both revisions of every level give SIGNOFF PASS in whole runs of the sign-off command (run 24).
 
 Hand-off files
 --------------
@@ -104,31 +104,31 @@ Clocks
      - FF
      - Source
    * - ``core_clk``
-     - the top's own, mean
-     - 479.8 ps
-     - 365.4 ps
-     - 301.3 ps
-     - sign-off, run 13
+     - the top's port registers, mean
+     - 483.3 ps
+     - 368.3 ps
+     - 303.9 ps
+     - sign-off, run 24
    * - ``core_clk``
      - each level's mean, flat
-     - 466.5 to 478.6 ps
+     - 468.0 to 475.0 ps
      - not timed
-     - 289.3 to 301.7 ps
-     - flat timing, run 13
+     - 290.4 to 295.8 ps
+     - flat timing, run 24
    * - ``step_clk``
-     - the top's own (the lockup latch), mean
-     - 110.4 ps
-     - 87.3 ps
-     - 74.5 ps
-     - sign-off, run 13
+     - the top's own (the lockup latch)
+     - 115.9 ps
+     - 90.9 ps
+     - 77.0 ps
+     - layout check, run 24
    * - ``step_clk``
      - the pack's six registers, flat
-     - 154.4 ps
+     - 155.7 ps
      - not timed
-     - 98.5 ps
-     - flat timing, run 13
+     - 99.6 ps
+     - flat timing, run 24
 
-The skew of the top's own registers is 23.1 ps and the spread of the four slices' mean latency is 1.9 ps at SS (run 13).
+The skew of the top's own registers is 31.9 ps and the spread of the four slices' mean latency is 1.6 ps at SS (run 24).
 
 Every port budget counts from the mean clock arrival at the top's own registers of its clock (the sign-off rows above), not from the clock pin. The timing views carry that latency in their arcs, so a timer that reads them sees it. If you time with your own budgets instead, the registers that face the block must be clocked at that arrival, or you must count the difference into your paths.
 
@@ -216,7 +216,7 @@ The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain ``k`
 
 Every scan flop shifts the inverse of the flop before it, so a chain keeps or inverts the data according to its length and the inverters on it. The first bit reaches ``scan_out[k]`` after as many edges as the chain holds flops.
 
-.. list-table:: Scan chains (``make scan-shift LEVEL=rbs_top``, run 13)
+.. list-table:: Scan chains (``make scan-shift LEVEL=rbs_top``, run 24)
    :header-rows: 1
 
    * - Chains
@@ -225,13 +225,16 @@ Every scan flop shifts the inverse of the flop before it, so a chain keeps or in
    * - 0
      - 2,045
      - inverted
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+   * - 1, 3, 4, 6, 9, 11, 14
+     - 2,051
+     - inverted
+   * - 8, 13
      - 2,047
      - inverted
-   * - 2, 5, 10, 12
+   * - 2, 5, 10
      - 2,046
      - as shifted in
-   * - 7
+   * - 7, 12
      - 2,050
      - as shifted in
    * - 15
@@ -294,7 +297,7 @@ Revision B1 raises the hold uncertainty from 5 ps to 10 ps and lowers the data t
 
 The B1 constraints are those of A0 with ``constraints/b1_hold.sdc`` read after them in each mode. The B1 files come from ``build/<level>_b1/``, and ``make handoff-b1`` fails until they are all there. ``make LEVEL=<level> pin-order-check`` also holds the B1 layout to the pin order files once it exists.
 
-B1 needs no hold buffer at any level, since every A0 endpoint keeps at least 4.7 ps of hold slack at FF with 10 ps of uncertainty. Its ECO repairs slew to 75 ps: it adds 3 and resizes 12 cells in the slice, adds 194 and resizes 138 in the pack, and moves none by more than 3.4 um (run 14). The top's ECO adds 56 and resizes 30 cells (0.40%) and moves none by more than 1.08 um; four of the resized cells are drivers of hops across the pack given the strongest buffer (run 15). Every level of B1 gives SIGNOFF PASS. At the top, setup is +14.2 ps at SS and hold +4.7 ps at FF with 10 ps of uncertainty, and the worst data transition 80.1 ps (run 15).
+B1 needs no hold buffer at any level, since every A0 endpoint keeps at least 5.4 ps of hold slack at FF with 10 ps of uncertainty. Its ECO repairs slew to 75 ps: it adds 6 and resizes 9 cells in the slice, adds 54 and resizes 47 in the pack, and moves none by more than 0.54 um. The top's ECO adds 75 buffers (0.35%) on the nets over its slew target and resizes none, routes six hops again with triple spacing on M7, and moves no cell by more than 0.49 um (run 24). Every level of B1 gives SIGNOFF PASS. At the top, setup is +46.7 ps at SS and hold +5.4 ps at FF with 10 ps of uncertainty, and the worst data transition 81.7 ps (run 24).
 
 Speed grade C0
 --------------

@@ -82,7 +82,7 @@ A lane is in one of five states.
      - 1
      - ``cap_end``; it goes to idle
 
-Clearing ``LANE_EN`` takes a lane to disabled at once. A disabled lane owes words while its FPGA may still send words of a step that the lane did not finish. It owes them once it is disabled in load, active or finished, or once a step starts (``cap_start``) or ends (``cap_end``) while it is disabled. A core reset leaves no lane owing words. When its ``LANE_EN`` bit is set, a lane that owes no words goes to idle at once and takes part from the next step. A lane that owes words keeps discarding until the walker's next start of a step with ``RUN`` at 1, then goes to load at ``cap_start`` and takes part in that step. ``DISCARD`` shows whether any word was discarded. A late frame is therefore never stored as a later step's data, provided that its FPGA sends every word of the earlier steps before that ``cap_start`` and no word of the new step sooner. The lane sees ``cap_start`` 6 to 7 core cycles after the ``step_clk`` edge that registers ``step_stop``, so an FPGA whose lane was disabled or stopped must wait at least 8 core cycles after that edge before it offers the first word of a step.
+Clearing ``LANE_EN`` takes a lane to disabled at once. A disabled lane owes words while its FPGA may still send words of a step that the lane did not finish. It owes them once it is disabled in load, active or finished, or once a step starts (``cap_start``) or ends (``cap_end``) while it is disabled. A core reset leaves no lane owing words, so after a core reset in the middle of a step, set ``LANE_EN`` once that step's handshake has ended. When its ``LANE_EN`` bit is set, a lane that owes no words goes to idle at once and takes part from the next step. A lane that owes words keeps discarding until the walker's next start of a step with ``RUN`` at 1, then goes to load at ``cap_start`` and takes part in that step. ``DISCARD`` shows whether any word was discarded. A late frame is therefore never stored as a later step's data, provided that its FPGA sends every word of the earlier steps before that ``cap_start`` and no word of the new step sooner. The lane sees ``cap_start`` 6 to 7 core cycles after the ``step_clk`` edge that registers ``step_stop``, so an FPGA whose lane was disabled or stopped must wait at least 8 core cycles after that edge before it offers the first word of a step.
 
 In the active state a lane counts the frame ``f`` and the word ``w`` within it. When the current list entry is valid and names ``(f, w)``, the word is kept and the lane moves to the next entry. The lane compares only the current entry, so an entry that it passes without a match (a word beyond ``FRAME_LAST``, or one out of order) is never kept, and neither is any entry after it. The ``k``-th kept word (``k`` from 0 to 7) goes to word ``k mod 2`` of pair ``k / 2``. A pair is written as one 64-bit row, the even word in bits 31:0, when its second word is kept, or when the lane finishes with only its first word kept (the odd word is then 0). At the CRC word, the lane compares the CRC and sets its ``CRC_ERR`` bit and ``fill_crc_err`` on a mismatch. The kept words are written whatever the CRC.
 

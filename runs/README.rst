@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the partitions of A0 in run 11, the top of A0 in run 13, the partitions of B1 in run 14, the top of B1 in run 15, the C0 slice in run 18, the C0 pack in run 22 and the C0 top in run 23. The release run of run 15 compared every level's figures with them. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: every level of A0 and B1 in run 24, the C0 slice in run 18, the C0 pack in run 22 and the C0 top in run 23. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -375,3 +375,21 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - passes
      - none left by detailed routing
      - A0 and B1 final layouts equal to release 1.0's byte for byte
+   * - `24 <24-lane-enables-and-timeout-log.rst>`_
+     - ``d28dd41``
+     - every level of A0, on the mended RTL
+     - GDS, whole sign-off runs, SIGNOFF PASS
+     - slice +18.4 / +874.7 ps, pack +11.1 / +727.5 ps, top +50.3 / +757.6 ps
+     - 0
+     - slice +16.1 ps, pack +14.1 ps, top +10.4 ps at FF
+     - none left by detailed routing
+     - slice 3,835.6 um2, pack 7,359.9 um2, top 3,474.9 um2 of its own cells
+   * - `24 <24-lane-enables-and-timeout-log.rst>`_
+     - ``d28dd41``
+     - every level of B1, by ECO on those layouts
+     - GDS, whole sign-off runs, SIGNOFF PASS
+     - slice +18.4 / +874.7 ps, pack +10.8 / +727.5 ps, top +46.7 / +757.8 ps
+     - 0
+     - slice +11.8 ps, pack +8.8 ps, top +5.4 ps at FF
+     - none left by detailed routing
+     - slice 3,836.0 um2, pack 7,363.2 um2, top 3,484.7 um2; the ECOs move no cell over 0.54 um

@@ -1,32 +1,32 @@
 name,figure,value
 rbs_pack,bench_drain_cycles,1023
-rbs_pack,cell_area_um2,7475.84
+rbs_pack,cell_area_um2,7359.93
 rbs_pack,core_area_um2,18071.7
 rbs_pack,die_area_um2,18430
 rbs_pack,excepted_endpoints,16
 rbs_pack,exceptions,20
-rbs_pack,hold_slack_ns,0.010184
+rbs_pack,hold_slack_ns,0.014099
 rbs_pack,max_delays_ns,0.938
 rbs_pack,period_ns,0.938
-rbs_pack,power_mw,35.1383
-rbs_pack,setup_slack_ns,0.007205
-rbs_pack,synth_cells,35457
+rbs_pack,power_mw,34.7521
+rbs_pack,setup_slack_ns,0.01113
+rbs_pack,synth_cells,34976
 rbs_pack,timed_endpoints,40426
-rbs_pack,wire_length_um,424575
+rbs_pack,wire_length_um,379765
 rbs_pack_b1,bench_drain_cycles,1023
-rbs_pack_b1,cell_area_um2,7486.44
+rbs_pack_b1,cell_area_um2,7363.19
 rbs_pack_b1,core_area_um2,18071.7
 rbs_pack_b1,die_area_um2,18430
 rbs_pack_b1,excepted_endpoints,16
 rbs_pack_b1,exceptions,20
-rbs_pack_b1,hold_slack_ns,0.005111
+rbs_pack_b1,hold_slack_ns,0.008797
 rbs_pack_b1,max_delays_ns,0.938
 rbs_pack_b1,period_ns,0.938
-rbs_pack_b1,power_mw,35.1437
-rbs_pack_b1,setup_slack_ns,0.006082
-rbs_pack_b1,synth_cells,35457
+rbs_pack_b1,power_mw,34.7537
+rbs_pack_b1,setup_slack_ns,0.010799
+rbs_pack_b1,synth_cells,34976
 rbs_pack_b1,timed_endpoints,40426
-rbs_pack_b1,wire_length_um,423528
+rbs_pack_b1,wire_length_um,379505
 rbs_pack_c0,bench_drain_cycles,1023
 rbs_pack_c0,cell_area_um2,7904.93
 rbs_pack_c0,core_area_um2,18071.7
@@ -42,33 +42,33 @@ rbs_pack_c0,synth_cells,34920
 rbs_pack_c0,timed_endpoints,40458
 rbs_pack_c0,wire_length_um,430478
 rbs_slice,bench_drain_cycles,1023
-rbs_slice,cell_area_um2,3815.02
+rbs_slice,cell_area_um2,3835.63
 rbs_slice,core_area_um2,14061.5
 rbs_slice,die_area_um2,14356
 rbs_slice,excepted_endpoints,4
 rbs_slice,exceptions,8
-rbs_slice,hold_slack_ns,0.015304
+rbs_slice,hold_slack_ns,0.01612
 rbs_slice,max_delays_ns,0.938
 rbs_slice,period_ns,0.938
-rbs_slice,power_mw,42.0872
-rbs_slice,setup_slack_ns,0.02532
-rbs_slice,synth_cells,17290
-rbs_slice,timed_endpoints,21484
-rbs_slice,wire_length_um,170299
+rbs_slice,power_mw,42.3046
+rbs_slice,setup_slack_ns,0.018366
+rbs_slice,synth_cells,17425
+rbs_slice,timed_endpoints,21516
+rbs_slice,wire_length_um,165079
 rbs_slice_b1,bench_drain_cycles,1023
-rbs_slice_b1,cell_area_um2,3815.24
+rbs_slice_b1,cell_area_um2,3836.01
 rbs_slice_b1,core_area_um2,14061.5
 rbs_slice_b1,die_area_um2,14356
 rbs_slice_b1,excepted_endpoints,4
 rbs_slice_b1,exceptions,8
-rbs_slice_b1,hold_slack_ns,0.010131
+rbs_slice_b1,hold_slack_ns,0.011832
 rbs_slice_b1,max_delays_ns,0.938
 rbs_slice_b1,period_ns,0.938
-rbs_slice_b1,power_mw,42.0881
-rbs_slice_b1,setup_slack_ns,0.023595
-rbs_slice_b1,synth_cells,17290
-rbs_slice_b1,timed_endpoints,21484
-rbs_slice_b1,wire_length_um,170310
+rbs_slice_b1,power_mw,42.3058
+rbs_slice_b1,setup_slack_ns,0.018366
+rbs_slice_b1,synth_cells,17425
+rbs_slice_b1,timed_endpoints,21516
+rbs_slice_b1,wire_length_um,165082
 rbs_slice_c0,bench_drain_cycles,1023
 rbs_slice_c0,cell_area_um2,3982.15
 rbs_slice_c0,core_area_um2,14061.5
@@ -84,33 +84,33 @@ rbs_slice_c0,synth_cells,17346
 rbs_slice_c0,timed_endpoints,21504
 rbs_slice_c0,wire_length_um,183647
 rbs_top,bench_drain_cycles,1023
-rbs_top,cell_area_um2,3370.59
+rbs_top,cell_area_um2,3474.9
 rbs_top,core_area_um2,96379.8
 rbs_top,die_area_um2,97167
 rbs_top,excepted_endpoints,32
 rbs_top,exceptions,16
-rbs_top,hold_slack_ns,0.009692
+rbs_top,hold_slack_ns,0.010439
 rbs_top,max_delays_ns,0.938
 rbs_top,period_ns,0.938
-rbs_top,power_mw,207.353
-rbs_top,setup_slack_ns,0.015548
+rbs_top,power_mw,207.945
+rbs_top,setup_slack_ns,0.050283
 rbs_top,synth_cells,6724
 rbs_top,timed_endpoints,16434
-rbs_top,wire_length_um,447185
+rbs_top,wire_length_um,462167
 rbs_top_b1,bench_drain_cycles,1023
-rbs_top_b1,cell_area_um2,3378.39
+rbs_top_b1,cell_area_um2,3484.71
 rbs_top_b1,core_area_um2,96379.8
 rbs_top_b1,die_area_um2,97167
 rbs_top_b1,excepted_endpoints,32
 rbs_top_b1,exceptions,16
-rbs_top_b1,hold_slack_ns,0.004693
+rbs_top_b1,hold_slack_ns,0.005439
 rbs_top_b1,max_delays_ns,0.938
 rbs_top_b1,period_ns,0.938
-rbs_top_b1,power_mw,207.363
-rbs_top_b1,setup_slack_ns,0.014178
+rbs_top_b1,power_mw,207.953
+rbs_top_b1,setup_slack_ns,0.046678
 rbs_top_b1,synth_cells,6724
 rbs_top_b1,timed_endpoints,16434
-rbs_top_b1,wire_length_um,447697
+rbs_top_b1,wire_length_um,462969
 rbs_top_c0,bench_drain_cycles,1023
 rbs_top_c0,cell_area_um2,3768.87
 rbs_top_c0,core_area_um2,96379.8
