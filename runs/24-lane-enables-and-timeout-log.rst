@@ -122,7 +122,7 @@ Each level was judged by ``signoff run signoff/<level>.toml --record -j 12`` on 
      - 1.81%, 1.70%
      - +14.2 ps, +4.7 ps
 
-The own checks pass on every level of both revisions: ``make layout-check``, ``layout-check-b1``, ``eco-check``, ``scan-shift`` and ``pin-order-check`` at each level, and ``flat-timing`` (60 checks), ``flat-timing-b1`` (90 checks) and ``reset-x`` (15 outputs). Flat timing reads setup +31.5 ps at SS and hold +7.6 ps at FF in A0, and +30.7 ps and +2.8 ps in B1. The sign-off's mutants catch 30 of 30 and 20 of 20 at the top and the pack, and 29 of 30 and 19 of 20 at the slice, where the survivors are the reset of a lane's capture-list valid bits and the corner-turn's running flag. CI (``.ci/run``) passed on a clean clone of ``bd5a21b`` in 24 minutes 5 seconds, beside the whole runs.
+The own checks pass on every level of both revisions: ``make layout-check``, ``layout-check-b1``, ``eco-check``, ``scan-shift`` and ``pin-order-check`` at each level, and ``flat-timing`` (60 checks), ``flat-timing-b1`` (90 checks) and ``reset-x`` (15 outputs). Flat timing reads setup +31.5 ps at SS and hold +7.6 ps at FF in A0, and +30.7 ps and +2.8 ps in B1. The sign-off's mutants catch 30 of 30 and 20 of 20 at the top and the pack, and 29 of 30 and 19 of 20 at the slice, where the survivors are the reset of a lane's capture-list valid bits and the corner-turn's running flag. CI (``.ci/run``) passed on a clean clone of ``bd5a21b`` in 24 minutes 5 seconds, beside the whole runs, and on a clean clone of ``e2f194c`` in 18 minutes 32 seconds with nothing beside it.
 
 C0
 --

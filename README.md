@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs three parts side by side, each with its own log in `build/`. The released grade's part places the slice and checks it (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and scan targets, and the floorplan check on its bad input in `tests/cases/`), proves the placed slice equal to the RTL, places and checks the pack, synthesizes the top, runs the sign-off command's early checks on every level, and its lock, design, bench and mutant checks on every level, with coverage on the top. It also runs the four-state reset check, the failing cases of the own checks that need no layout, and the check that the files of release 1.1 are unchanged, with its failing case. C0's layout part does the same for the C0 slice, pack and top up to their early sign-off, after holding C0's design descriptions to `scripts/c0_designs.py`, and C0's bench part runs lock, design and bench on every C0 level, coverage and mutants on the C0 top, and the reset check on C0's RTL.
+It runs three parts side by side, each with its own log in `build/`. The released grade's part places the slice and checks it (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and scan targets, and the floorplan check on its bad input in `tests/cases/`), proves the placed slice equal to the RTL, places and checks the pack, synthesizes the top, runs the sign-off command's early checks on every level, and its lock, design, bench and mutant checks on every level, with coverage on the top. It also runs the four-state reset check, the failing cases of the own checks that need no layout, and the check that the files of release 1.1 are unchanged, with its failing case. C0's layout part does the same for the C0 slice, pack and top up to their early sign-off, after holding C0's design descriptions to `scripts/c0_designs.py`, and C0's bench part runs lock, design and bench on every C0 level, coverage and mutants on the C0 top, and the reset check on C0's RTL. On a clean clone of `e2f194c` with nothing beside it, CI passed in 18 minutes 32 seconds (run 24).
 
     make signoff
 
@@ -105,7 +105,6 @@ A0 and B1 have no open target. Speed grade C0 is open: its layouts are of the RT
 - C0's signed-off layouts (runs 18 to 23, up to `fad2ffe`) are of the RTL before the mend of the lane enables and the timeout log, and C0 does not build from the current files (run 24): its partitions route (the pack at -1.6 ps of setup at SS in the router's timing), but its top misses setup by 169.5 ps at SS after the clock tree, and its routed step stops in `flow/rbs_top_c0/post_route.tcl` at line 186 on a net whose wire the step has destroyed. The scripts of C0's top and pack stay in the tree and run on `fad2ffe`; `make signoff-c0` runs C0 and fails for now.
 - The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
 - Release 1.1 is not declared. Its release run (one `make signoff` from a clean checkout: A0 and B1 rebuilt, made by ECO and signed off in release runs, with every own check) is still to be made. Run 24 recorded every level's figures in whole runs on this work tree's builds, which the release run compares within 2%.
-- CI took 24 minutes 5 seconds on a clean clone of `bd5a21b`, beside the whole runs and layout builds of run 24, against the 20 minutes that it is meant to take; on `05c9d1a` with nothing beside it it took 27 minutes 28 seconds (run 23).
 
 Not a miss, but close to its limit: the C0 slice's worst data transition is 81.3 ps at a `scan_en` leaf, 3.7 ps under 85 ps (run 18, `5d6a5b7`).
 
