@@ -100,7 +100,7 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 
 ## Open items
 
-A0 and B1 have no open target. Speed grade C0 is open: its layouts are of the RTL before the mend, and one of its own checks, which `signoff/pending` gives with its figure, is missed. The other items below are not targets of a check, so they have no row there:
+A0 and B1 have no open target. Speed grade C0 is open: its layouts are of the RTL before the mend, and one of its own checks is missed. `signoff/pending` gives each open item below with its figure (`c0-mended-rtl`, `c0-pack-floorplan-check`, `release-1.1-run`):
 
 - C0's signed-off layouts (runs 18 to 23, up to `fad2ffe`) are of the RTL before the mend of the lane enables and the timeout log, and C0 does not build from the current files (run 24): its partitions route (the pack at -1.6 ps of setup at SS in the router's timing), but its top misses setup by 169.5 ps at SS after the clock tree, and its routed step stops in `flow/rbs_top_c0/post_route.tcl` at line 186 on a net whose wire the step has destroyed. The scripts of C0's top and pack stay in the tree and run on `fad2ffe`; `make signoff-c0` runs C0 and fails for now.
 - The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
