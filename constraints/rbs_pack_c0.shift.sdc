@@ -50,7 +50,7 @@ set_output_delay {*}$core_arrival -min 0 $record_outputs
 
 # Capture control and fill status
 set fill_inputs [get_ports {fill*_done[*] fill*_crc_err[*] fill*_drain_busy}]
-set capture_outputs [get_ports {cap*_valid cap*_lane[*] cap*_index[*] cap*_entry[*] cap*_start cap*_step[*]
+set capture_outputs [get_ports {cap*_valid cap*_lane[*] cap*_index[*] cap*_entry[*] cap*_open cap*_start cap*_step[*]
     cap*_half cap*_end cap*_abort cap*_drain cap*_drain_steps[*]}]
 set_input_delay {*}$core_arrival -max $core_port_delay $fill_inputs
 set_input_delay {*}$core_arrival -min 0 $fill_inputs

@@ -53,7 +53,7 @@ set_output_delay {*}$core_arrival -max $port_delay $record_outputs
 set_output_delay {*}$core_arrival -min 0 $record_outputs
 
 # Capture control and fill status
-set capture_inputs [get_ports {cap_valid cap_lane[*] cap_index[*] cap_entry[*] cap_start cap_step[*] cap_half
+set capture_inputs [get_ports {cap_valid cap_lane[*] cap_index[*] cap_entry[*] cap_open cap_start cap_step[*] cap_half
     cap_end cap_abort cap_drain cap_drain_steps[*]}]
 set fill_outputs [get_ports {fill_done[*] fill_crc_err[*] fill_drain_busy}]
 set_input_delay {*}$core_arrival -max $port_delay $capture_inputs

@@ -118,8 +118,8 @@ The specification changed the plan in several places, so it was reviewed in the 
      - Cover
    * - A disabled lane is enabled in the middle of step N. It goes idle with ``lane_ready`` low, its FPGA holds the second frame of step N, and in step N+1 the lane takes that frame as its first, with a good CRC. The offset can last from step to step, and nothing at the ports tells the host when enabling is safe. A core reset leaves the same state.
      - serious
-     - A lane that was disabled or stopped in a step, or that missed a step, owes words. Setting its ``LANE_EN`` bit makes it discard until the next ``cap_start`` and then take part in that step, so its FPGA's late words are discarded. A lane that owes nothing goes to idle at once. ``DISCARD`` flags words discarded while disabled, and ``STATUS`` bit 26 shows a step in progress.
-     - bench ``errors,enables`` (re-enabled lanes, a late frame, the first step after reset), bench ``resets``
+     - A lane that was disabled or stopped in a step, that missed a step or that has left a core reset owes words. Setting its ``LANE_EN`` bit makes it discard until the walker next opens a step (``cap_open``, a fixed time after the ``step_clk`` edge, even for a step behind a flush) and then take part in that step, so its FPGA's late words are discarded. A lane that owes nothing goes to idle at once. ``DISCARD`` flags words discarded while disabled, and ``STATUS`` bit 26 shows a step in progress.
+     - bench ``errors,enables`` (re-enabled lanes, a late frame, the first step after reset, a step behind a flush, a step cut by a core reset), bench ``resets``
    * - ``drain_cycles`` is defined nowhere, and with a slice's first base at 8 the FIFO needs 516 slots, so a trace-port figure is 1,031.
      - minor
      - The figure is defined at the trace port in the sustained workload with bases on window boundaries, and the longer drain for unaligned bases is stated.

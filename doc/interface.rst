@@ -346,7 +346,7 @@ Offsets from ``0x2000 + 0x100 s``.
      - ``LANE_EN``
      - RW
      - 0
-     - bits 7:0, lane enables; a step timeout clears the bit of every lane that had not finished; a set bit takes the lane to idle at once, or, if the lane owes words of an earlier step, to load at the next ``cap_start`` (see the specification)
+     - bits 7:0, lane enables; a step timeout clears the bit of every lane that had not finished; a set bit takes the lane to idle at once, or, if the lane owes words of an earlier step or has left a core reset, to open at the next ``cap_open`` (see the specification)
    * - ``0x01``
      - ``FRAME_LAST``
      - RW
@@ -471,6 +471,10 @@ Every partition port is registered inside its partition, and the record bus betw
      - 1, 3, 3, 12
      - in
      - one capture-list entry: ``{valid, frame[2:0], word[7:0]}``
+   * - ``cap_open``
+     - 1
+     - in
+     - the walker has seen ``step_stop`` rise with ``RUN`` at 1, also for a step that waits behind a flush
    * - ``cap_start``, ``cap_step``, ``cap_half``
      - 1, 5, 1
      - in

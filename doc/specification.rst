@@ -52,7 +52,7 @@ Frames and lanes
 
 A lane carries 32-bit words. A frame is ``FRAME_LAST + 1`` words (``FRAME_WORDS``, 2 to 256), of which the last is the CRC of the others. A ``FRAME_LAST`` of 0 gives frames of one word, which must be 0, the CRC of no data. Write ``FRAME_LAST`` only between steps, since a lane in a step may use either value. The CRC is CRC-32 of IEEE 802.3, as ``zlib.crc32`` computes it, over the frame's other words, each sent least significant byte first. A lane's readback for a step is the frames that its list names, in list order, with no gap.
 
-A lane is in one of five states.
+A lane is in one of six states.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +64,12 @@ A lane is in one of five states.
    * - disabled
      - high, every word discarded with ``DISCARD``
      - 1
-     - its ``LANE_EN`` bit is set; it goes to idle at once, or to load at the next ``cap_start`` if it owes words
+     - its ``LANE_EN`` bit is set; it goes to idle at once, or to open at the next ``cap_open`` if it owes words
    * - idle
+     - low
+     - 1
+     - ``cap_open``; it goes to open
+   * - open
      - low
      - 1
      - ``cap_start``; it goes to load
@@ -82,14 +86,14 @@ A lane is in one of five states.
      - 1
      - ``cap_end``; it goes to idle
 
-Clearing ``LANE_EN`` takes a lane to disabled at once. A disabled lane owes words while its FPGA may still send words of a step that the lane did not finish. It owes them once it is disabled in load, active or finished, or once a step starts (``cap_start``) or ends (``cap_end``) while it is disabled. A core reset leaves no lane owing words, so after a core reset in the middle of a step, set ``LANE_EN`` once that step's handshake has ended. When its ``LANE_EN`` bit is set, a lane that owes no words goes to idle at once and takes part from the next step. A lane that owes words keeps discarding until the walker's next start of a step with ``RUN`` at 1, then goes to load at ``cap_start`` and takes part in that step. ``DISCARD`` shows whether any word was discarded. A late frame is therefore never stored as a later step's data, provided that its FPGA sends every word of the earlier steps before that ``cap_start`` and no word of the new step sooner. The lane sees ``cap_start`` 6 to 7 core cycles after the ``step_clk`` edge that registers ``step_stop``, so an FPGA whose lane was disabled or stopped must wait at least 8 core cycles after that edge before it offers the first word of a step.
+Clearing ``LANE_EN`` takes a lane to disabled at once. A disabled lane owes words while its FPGA may still send words of a step that the lane did not finish. It owes them after a core reset, once it is disabled in open, load, active or finished, and once a step opens (``cap_open``), starts (``cap_start``) or ends (``cap_end``) while it is disabled. When its ``LANE_EN`` bit is set, a lane that owes no words goes to idle at once and takes part from the next step. A lane that owes words keeps discarding until the walker next opens a step with ``RUN`` at 1, then goes to open at ``cap_open`` and takes part in that step. ``DISCARD`` shows whether any word was discarded. The walker opens a step when it first sees ``step_stop`` high, and the lane goes to open at ``cap_open``, with ``lane_ready`` low, at the 5th or 6th core edge after the ``step_clk`` edge that registers ``step_stop``, as the synchronizer resolves, for every step, one that waits behind a flush too. An FPGA whose lane was disabled or stopped, or that has left a core reset, therefore offers every word of earlier steps early enough that the lane takes it by the 5th core edge after that ``step_clk`` edge, and waits at least 8 core cycles after that edge before it offers the first word of a step. A late frame is then never stored as a later step's data.
 
 In the active state a lane counts the frame ``f`` and the word ``w`` within it. When the current list entry is valid and names ``(f, w)``, the word is kept and the lane moves to the next entry. The lane compares only the current entry, so an entry that it passes without a match (a word beyond ``FRAME_LAST``, or one out of order) is never kept, and neither is any entry after it. The ``k``-th kept word (``k`` from 0 to 7) goes to word ``k mod 2`` of pair ``k / 2``. A pair is written as one 64-bit row, the even word in bits 31:0, when its second word is kept, or when the lane finishes with only its first word kept (the odd word is then 0). At the CRC word, the lane compares the CRC and sets its ``CRC_ERR`` bit and ``fill_crc_err`` on a mismatch. The kept words are written whatever the CRC.
 
 Step timeout
 ~~~~~~~~~~~~
 
-The walker starts a step at the 4th or 5th ``core_clk`` edge after the ``step_clk`` edge that registers ``step_stop``, as the synchronizer resolves. ``TIMEOUT`` counts core cycles from that edge, so it expires ``TIMEOUT`` edges later. The walker checks the timeout once it has delivered the lists, 268 cycles after its start, so a smaller value acts as 268. If ``TIMEOUT`` is not 0 and has expired at a check while a lane is not done, the walker sends ``cap_abort``. Every enabled lane that is not done then has its ``LANE_EN`` bit cleared and its ``FAILED`` bit set, and goes to disabled, where it discards all further words. The walker logs each stopped lane and completes the step. Configuration enables the lane again. It owes words, so it discards the rest of its frames, and takes part from the next step that starts, as above. A lane whose last word is taken at the edge at which the timeout expires may end either way, and ``FAILED`` and the log tell which. A lane whose last word comes earlier finishes, and one whose last word comes later is stopped. A pair whose second word is taken at the edge after the expiry may or may not be written, and so may a pair whose second word is taken at the last edge before a write clears its lane's ``LANE_EN`` bit. Rows that a lane did not write in a step (a stopped or disabled lane, pairs beyond a short list) keep their earlier contents, which are unknown after power-up. The error log names the half, step and lane of a timeout, so that you can discard those samples.
+The walker starts a step at the 4th or 5th ``core_clk`` edge after the ``step_clk`` edge that registers ``step_stop``, as the synchronizer resolves. ``TIMEOUT`` counts core cycles from that edge, so it expires ``TIMEOUT`` edges later. A step that opens while a flush waits for a drain starts at the edge after the flush's swap instead, and its ``TIMEOUT`` counts from the 3rd edge before that swap. The walker checks the timeout once it has delivered the lists, 268 cycles after its start, so a smaller value acts as 268. If ``TIMEOUT`` is not 0 and has expired at a check while a lane is not done, the walker sends ``cap_abort``. Every enabled lane that is not done then has its ``LANE_EN`` bit cleared and its ``FAILED`` bit set, and goes to disabled, where it discards all further words. The walker logs each stopped lane and completes the step. Configuration enables the lane again. It owes words, so it discards the rest of its frames, and takes part from the next step that opens, as above. A lane whose last word is taken at the edge at which the timeout expires may end either way, and ``FAILED`` and the log tell which. A lane whose last word comes earlier finishes, and one whose last word comes later is stopped. A pair whose second word is taken at the edge after the expiry may or may not be written, and so may a pair whose second word is taken at the last edge before a write clears its lane's ``LANE_EN`` bit. Rows that a lane did not write in a step (a stopped or disabled lane, pairs beyond a short list) keep their earlier contents, which are unknown after power-up. The error log names the half, step and lane of a timeout, so that you can discard those samples.
 
 Error log
 ~~~~~~~~~
@@ -101,7 +105,7 @@ Fill and half swap
 
 Each slice has eight 256x64 SRAMs. SRAMs 0 to 3 form half 0 and SRAMs 4 to 7 half 1. SRAM ``k`` of a half holds the slice's lanes ``2k`` and ``2k + 1``, and a row's address is ``{step[4:0], lane[0], pair[1:0]}``. The two lanes of one SRAM each write at most one row in four cycles, so ``rbs_fill_ctl`` serves them in turn with no loss.
 
-``RUN`` is sampled when the walker sees ``step_stop`` rise, so a change during a step applies from the next one. The walker counts the steps stored in the filling half. When a step completes, the count advances, and when it reaches 32 the walker swaps. It waits until the slices and the compaction lanes have finished the earlier drain, whose last beats may still wait in the beat FIFO, then makes the filled half the draining one, gives it to the slices with ``cap_drain`` and ``cap_drain_steps`` of 32, resets the count, advances the half sequence number and only then raises ``step_done``.
+``RUN`` is sampled when the walker sees ``step_stop`` rise, which opens the step, so a change during a step, or while the step waits behind a flush, applies from the next one. The walker counts the steps stored in the filling half. When a step completes, the count advances, and when it reaches 32 the walker swaps. It waits until the slices and the compaction lanes have finished the earlier drain, whose last beats may still wait in the beat FIFO, then makes the filled half the draining one, gives it to the slices with ``cap_drain`` and ``cap_drain_steps`` of 32, resets the count, advances the half sequence number and only then raises ``step_done``.
 
 Writing 1 to ``FLUSH`` asks for the same swap on a partly filled half. The walker performs it between steps, once the earlier drain has finished, with ``cap_drain_steps`` equal to the stored count. In the records of that half, the samples of steps from the count to 31 are 0. ``DRAIN_STEPS`` gives the count of the half drained last.
 
@@ -146,7 +150,7 @@ Count the edges of the clock from the first after the reset port falls, which is
      - What it does alone
    * - ``core_rst_n``
      - 32 ``core_clk`` cycles with both clocks running
-     - Clears every core register of control, the register contents and the walker's done bit. Lanes become disabled and discard words. The beat FIFO, the record pipeline and the pass-through are emptied. ``step_done`` falls within four ``step_clk`` cycles of the core reset's third edge, and a step in progress is answered once the reset ends, as for ``RUN`` at 0. SRAM contents stay.
+     - Clears every core register of control, the register contents and the walker's done bit. Lanes become disabled, owe words and discard them. The beat FIFO, the record pipeline and the pass-through are emptied. ``step_done`` falls within four ``step_clk`` cycles of the core reset's third edge, and a step in progress is answered once the reset ends, as for ``RUN`` at 0. SRAM contents stay.
    * - ``step_rst_n``
      - 4 ``step_clk`` cycles
      - Holds ``step_done`` low. The step-side copy of ``step_stop`` and the done synchronizer keep running, so after the reset ``step_done`` again shows the walker's done bit. The core side is not disturbed.

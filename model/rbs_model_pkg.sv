@@ -330,7 +330,7 @@ package rbs_model_pkg;
       for (int lane = 0; lane < LANES; lane++) sent[lane].delete();
     endfunction
 
-    // Core reset: control registers to their reset values, SRAM contents kept
+    // Core reset: control registers to their reset values, every lane owing words, SRAM contents kept
     function void core_reset();
       scratch      = '0;
       run          = 1'b0;
@@ -340,7 +340,7 @@ package rbs_model_pkg;
       map_hi_known = 1'b1;
       for (int s = 0; s < SLICES; s++) begin
         lane_en[s]     = '0;
-        owed[s]        = '0;
+        owed[s]        = '1;
         for (int l = 0; l < SLICE_LANES; l++) lane_change_cycle[SLICE_LANES * s + l] = now;
         frame_last[s]  = 8'd63;
         crc_err[s]     = '0;
@@ -616,7 +616,7 @@ package rbs_model_pkg;
     endfunction
 
     // Clearing LANE_EN disables the lane at once. In a step with RUN at 1 it then owes words, either from its own
-    // part in the step or from the cap_start or cap_end that it sees disabled.
+    // part in the step or from the cap_open, cap_start or cap_end that it sees disabled.
     function void clear_lane(int lane);
       int slice;
       int local_lane;
@@ -725,7 +725,7 @@ package rbs_model_pkg;
       return lane_enabled(lane) && !lane_owes(lane);
     endfunction
 
-    // An enabled lane that owes words joins the next step with RUN at 1 at its cap_start
+    // An enabled lane that owes words joins the next step with RUN at 1 at its cap_open
     function bit joins_next(int lane);
       return run && lane_enabled(lane) && lane_owes(lane);
     endfunction

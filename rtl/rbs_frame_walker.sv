@@ -10,6 +10,7 @@ module rbs_frame_walker
   output logic [2:0]                             cap_lane,
   output logic [2:0]                             cap_index,
   output logic [11:0]                            cap_entry,
+  output logic                                   cap_open,
   output logic                                   cap_start,
   output logic [4:0]                             cap_step,
   output logic                                   cap_half,
@@ -61,6 +62,10 @@ module rbs_frame_walker
   state_t state;
 
   logic        run;
+  logic        stop_seen;
+  logic        step_open;
+  logic        step_run;
+  logic        capture;
   logic        flush_pending;
   logic [23:0] timeout;
   logic [4:0]  count;
@@ -147,6 +152,26 @@ module rbs_frame_walker
 
   assign log_push = (state == LOG) && (error_pending != '0) && (log_count != 5'(LOG_DEPTH));
 
+  // A step opens when the walker first sees stop high. RUN of that cycle decides whether the step is
+  // captured, also for a step that waits behind a flush, and cap_open tells the lanes at once, so
+  // that a lane that owes words stops discarding a fixed time after the step_clk edge.
+  assign step_open = stop & ~stop_seen;
+  assign capture = step_open ? run : step_run;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stop_seen <= 1'b0;
+      step_run <= 1'b0;
+      cap_open <= 1'b0;
+    end else begin
+      stop_seen <= stop;
+      if (step_open) begin
+        step_run <= run;
+      end
+      cap_open <= step_open & run;
+    end
+  end
+
   // sequence the step
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -191,7 +216,7 @@ module rbs_frame_walker
             end else begin
               state <= FLUSH;
             end
-          end else if (!run || done) begin
+          end else if (!capture || done) begin
             done <= stop;
             if (done && !stop) begin
               cap_end <= 1'b1;

@@ -9,6 +9,7 @@ module rbs_lane_rx
   output logic                    lane_ready,
   input  logic                    enable,
   input  logic [7:0]              frame_last,
+  input  logic                    cap_open,
   input  logic                    cap_start,
   input  logic                    cap_end,
   input  logic                    cap_abort,
@@ -31,6 +32,7 @@ module rbs_lane_rx
   typedef enum logic [2:0] {
     DISABLED,
     IDLE,
+    OPEN,
     LOAD,
     ACTIVE,
     FINISHED
@@ -120,13 +122,20 @@ module rbs_lane_rx
     end else begin
       case (state)
         DISABLED: begin
-          if (cap_start) begin
-            state_next = LOAD;
+          if (cap_open) begin
+            state_next = OPEN;
           end else if (!owed) begin
             state_next = IDLE;
           end
         end
-        IDLE: if (cap_start) state_next = LOAD;
+        IDLE: if (cap_open) state_next = OPEN;
+        OPEN: begin
+          if (cap_start) begin
+            state_next = LOAD;
+          end else if (cap_end) begin
+            state_next = IDLE;
+          end
+        end
         LOAD: begin
           if (cap_end) begin
             state_next = IDLE;
@@ -148,12 +157,17 @@ module rbs_lane_rx
   end
 
   // A lane owes words while its FPGA may still send some for a step that the lane did not finish.
-  // It owes them when it is disabled in a step, or when a step starts or ends while it is disabled,
-  // and it joins the next step at cap_start instead of going idle, so that it discards them until then.
+  // It owes them after a core reset, which may cut a step short, when it is disabled after a step
+  // has opened, and when a step opens, starts or ends while it is disabled. It stops discarding
+  // only when the next step opens (cap_open), a fixed time after the step_clk edge that registers
+  // step_stop, even if the step's cap_start waits behind a flush.
   always_ff @(posedge clk) begin
-    if (rst || state_next == LOAD) begin
+    if (rst) begin
+      owed <= 1'b1;
+    end else if (state_next == OPEN) begin
       owed <= 1'b0;
-    end else if (state_next == DISABLED && (state == LOAD || state == ACTIVE || state == FINISHED || cap_start || cap_end)) begin
+    end else if (state_next == DISABLED && (state == OPEN || state == LOAD || state == ACTIVE || state == FINISHED ||
+                                            cap_open || cap_start || cap_end)) begin
       owed <= 1'b1;
     end
   end
@@ -179,7 +193,7 @@ module rbs_lane_rx
     end else begin
       state <= state_next;
       active <= (state_next == ACTIVE);
-      done <= (state_next == DISABLED) || (state_next == IDLE) || (state_next == FINISHED);
+      done <= (state_next == DISABLED) || (state_next == IDLE) || (state_next == OPEN) || (state_next == FINISHED);
       lane_ready <= ready_next;
       hold1 <= word_valid | (state == LOAD && state_next == ACTIVE);
       hold2 <= hold1;

@@ -11,6 +11,7 @@ module rbs_pack
   output logic [2:0]                  cap0_lane,
   output logic [2:0]                  cap0_index,
   output logic [11:0]                 cap0_entry,
+  output logic                        cap0_open,
   output logic                        cap0_start,
   output logic [4:0]                  cap0_step,
   output logic                        cap0_half,
@@ -30,6 +31,7 @@ module rbs_pack
   output logic [2:0]                  cap1_lane,
   output logic [2:0]                  cap1_index,
   output logic [11:0]                 cap1_entry,
+  output logic                        cap1_open,
   output logic                        cap1_start,
   output logic [4:0]                  cap1_step,
   output logic                        cap1_half,
@@ -49,6 +51,7 @@ module rbs_pack
   output logic [2:0]                  cap2_lane,
   output logic [2:0]                  cap2_index,
   output logic [11:0]                 cap2_entry,
+  output logic                        cap2_open,
   output logic                        cap2_start,
   output logic [4:0]                  cap2_step,
   output logic                        cap2_half,
@@ -68,6 +71,7 @@ module rbs_pack
   output logic [2:0]                  cap3_lane,
   output logic [2:0]                  cap3_index,
   output logic [11:0]                 cap3_entry,
+  output logic                        cap3_open,
   output logic                        cap3_start,
   output logic [4:0]                  cap3_step,
   output logic                        cap3_half,
@@ -124,6 +128,7 @@ module rbs_pack
   logic [2:0]                              cap_lane;
   logic [2:0]                              cap_index;
   logic [11:0]                             cap_entry;
+  logic                                    cap_open;
   logic                                    cap_start;
   logic [4:0]                              cap_step;
   logic                                    cap_half;
@@ -209,6 +214,7 @@ module rbs_pack
   assign cap0_lane = cap_lane;
   assign cap0_index = cap_index;
   assign cap0_entry = cap_entry;
+  assign cap0_open = cap_open & ~slice_port_rst[0];
   assign cap0_start = cap_start & ~slice_port_rst[0];
   assign cap0_step = cap_step;
   assign cap0_half = cap_half;
@@ -221,6 +227,7 @@ module rbs_pack
   assign cap1_lane = cap_lane;
   assign cap1_index = cap_index;
   assign cap1_entry = cap_entry;
+  assign cap1_open = cap_open & ~slice_port_rst[1];
   assign cap1_start = cap_start & ~slice_port_rst[1];
   assign cap1_step = cap_step;
   assign cap1_half = cap_half;
@@ -233,6 +240,7 @@ module rbs_pack
   assign cap2_lane = cap_lane;
   assign cap2_index = cap_index;
   assign cap2_entry = cap_entry;
+  assign cap2_open = cap_open & ~slice_port_rst[2];
   assign cap2_start = cap_start & ~slice_port_rst[2];
   assign cap2_step = cap_step;
   assign cap2_half = cap_half;
@@ -245,6 +253,7 @@ module rbs_pack
   assign cap3_lane = cap_lane;
   assign cap3_index = cap_index;
   assign cap3_entry = cap_entry;
+  assign cap3_open = cap_open & ~slice_port_rst[3];
   assign cap3_start = cap_start & ~slice_port_rst[3];
   assign cap3_step = cap_step;
   assign cap3_half = cap_half;
@@ -317,6 +326,7 @@ module rbs_pack
     .cap_lane(cap_lane),
     .cap_index(cap_index),
     .cap_entry(cap_entry),
+    .cap_open(cap_open),
     .cap_start(cap_start),
     .cap_step(cap_step),
     .cap_half(cap_half),

@@ -16,6 +16,7 @@ module rbs_slice
   input  logic [2:0]                          cap_lane,
   input  logic [2:0]                          cap_index,
   input  logic [11:0]                         cap_entry,
+  input  logic                                cap_open,
   input  logic                                cap_start,
   input  logic [4:0]                          cap_step,
   input  logic                                cap_half,
@@ -80,6 +81,7 @@ module rbs_slice
   logic [2:0]             list_lane;
   logic [2:0]             list_index;
   logic [11:0]            list_entry;
+  logic                   step_open;
   logic                   step_start;
   logic [4:0]             step;
   logic                   half;
@@ -91,12 +93,14 @@ module rbs_slice
   always_ff @(posedge core_clk) begin
     if (rst) begin
       list_valid <= 1'b0;
+      step_open <= 1'b0;
       step_start <= 1'b0;
       step_end <= 1'b0;
       step_abort <= 1'b0;
       drain_start <= 1'b0;
     end else begin
       list_valid <= cap_valid;
+      step_open <= cap_open;
       step_start <= cap_start;
       step_end <= cap_end;
       step_abort <= cap_abort;
@@ -159,6 +163,7 @@ module rbs_slice
       .lane_ready(ready[l]),
       .enable(lane_enable[l]),
       .frame_last(frame_last),
+      .cap_open(step_open),
       .cap_start(step_start),
       .cap_end(step_end),
       .cap_abort(step_abort),

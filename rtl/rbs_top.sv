@@ -52,6 +52,7 @@ module rbs_top
   logic [2:0]                cap_lane [SLICES];
   logic [2:0]                cap_index [SLICES];
   logic [11:0]               cap_entry [SLICES];
+  logic [SLICES-1:0]         cap_open;
   logic [SLICES-1:0]         cap_start;
   logic [4:0]                cap_step [SLICES];
   logic [SLICES-1:0]         cap_half;
@@ -173,6 +174,7 @@ module rbs_top
     .cap_lane(cap_lane[0]),
     .cap_index(cap_index[0]),
     .cap_entry(cap_entry[0]),
+    .cap_open(cap_open[0]),
     .cap_start(cap_start[0]),
     .cap_step(cap_step[0]),
     .cap_half(cap_half[0]),
@@ -210,6 +212,7 @@ module rbs_top
     .cap_lane(cap_lane[1]),
     .cap_index(cap_index[1]),
     .cap_entry(cap_entry[1]),
+    .cap_open(cap_open[1]),
     .cap_start(cap_start[1]),
     .cap_step(cap_step[1]),
     .cap_half(cap_half[1]),
@@ -247,6 +250,7 @@ module rbs_top
     .cap_lane(cap_lane[2]),
     .cap_index(cap_index[2]),
     .cap_entry(cap_entry[2]),
+    .cap_open(cap_open[2]),
     .cap_start(cap_start[2]),
     .cap_step(cap_step[2]),
     .cap_half(cap_half[2]),
@@ -284,6 +288,7 @@ module rbs_top
     .cap_lane(cap_lane[3]),
     .cap_index(cap_index[3]),
     .cap_entry(cap_entry[3]),
+    .cap_open(cap_open[3]),
     .cap_start(cap_start[3]),
     .cap_step(cap_step[3]),
     .cap_half(cap_half[3]),
@@ -321,6 +326,7 @@ module rbs_top
     .cap0_lane(cap_lane[0]),
     .cap0_index(cap_index[0]),
     .cap0_entry(cap_entry[0]),
+    .cap0_open(cap_open[0]),
     .cap0_start(cap_start[0]),
     .cap0_step(cap_step[0]),
     .cap0_half(cap_half[0]),
@@ -340,6 +346,7 @@ module rbs_top
     .cap1_lane(cap_lane[1]),
     .cap1_index(cap_index[1]),
     .cap1_entry(cap_entry[1]),
+    .cap1_open(cap_open[1]),
     .cap1_start(cap_start[1]),
     .cap1_step(cap_step[1]),
     .cap1_half(cap_half[1]),
@@ -359,6 +366,7 @@ module rbs_top
     .cap2_lane(cap_lane[2]),
     .cap2_index(cap_index[2]),
     .cap2_entry(cap_entry[2]),
+    .cap2_open(cap_open[2]),
     .cap2_start(cap_start[2]),
     .cap2_step(cap_step[2]),
     .cap2_half(cap_half[2]),
@@ -378,6 +386,7 @@ module rbs_top
     .cap3_lane(cap_lane[3]),
     .cap3_index(cap_index[3]),
     .cap3_entry(cap_entry[3]),
+    .cap3_open(cap_open[3]),
     .cap3_start(cap_start[3]),
     .cap3_step(cap_step[3]),
     .cap3_half(cap_half[3]),

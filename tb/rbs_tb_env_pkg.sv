@@ -8,7 +8,7 @@ package rbs_tb_env_pkg;
 
   typedef enum int {FAULT_NONE, FAULT_CRC, FAULT_EXTRA, FAULT_SHORT, FAULT_LATE, FAULT_AFTER} fault_t;
 
-  // A lane that owes words joins a step at its cap_start, so its FPGA waits this many core cycles after the step_clk
+  // A lane that owes words joins a step at its cap_open, so its FPGA waits this many core cycles after the step_clk
   // edge that registers step_stop before it offers the step's words
   localparam int JOIN_WAIT = 16;
 
@@ -217,7 +217,7 @@ package rbs_tb_env_pkg;
       end
     endtask
 
-    // Hold the FPGAs of joining lanes until their lanes have had cap_start, and measure when lane_ready fell
+    // Hold the FPGAs of joining lanes until their lanes have had cap_open, and measure when lane_ready fell
     task watch_joining(logic [31:0] joining);
       logic [31:0] seen;
       bit          quiet;

@@ -299,7 +299,7 @@ package rbs_tb_tests_pkg;
       env.check_registers();
       env.read_log();
 
-      progress({"step 1: lane 20 enabled again, discarding its stray words until cap_start and then taking part, ",
+      progress({"step 1: lane 20 enabled again, discarding its stray words until cap_open and then taking part, ",
                 "lane 12 cleared in mid-step"});
       env.cfg.write1(slice_addr(2, OFFSET_LANE_EN_SET), 32'h10);
       env.cfg.read(slice_addr(2, OFFSET_LANE_EN), 1);
@@ -313,7 +313,7 @@ package rbs_tb_tests_pkg;
       env.end_step();
       env.check_registers();
 
-      progress("step 2: lane 12 enabled again, taking part from cap_start");
+      progress("step 2: lane 12 enabled again, taking part from cap_open");
       env.cfg.write1(slice_addr(1, OFFSET_LANE_EN_SET), 32'h10);
       env.run_step();
       env.check_registers();
@@ -426,7 +426,7 @@ package rbs_tb_tests_pkg;
       env.check_registers();
       env.read_log();
 
-      progress("flags: slices 1 and 3 enabled again, discarding their stray words until cap_start, timeouts in slices 0 and 2");
+      progress("flags: slices 1 and 3 enabled again, discarding their stray words until cap_open, timeouts in slices 0 and 2");
       env.cfg.write1(slice_addr(1, OFFSET_LANE_EN_SET), 32'hff);
       env.cfg.write1(slice_addr(3, OFFSET_LANE_EN_SET), 32'hff);
       slice_strays(1, 6);
@@ -779,7 +779,7 @@ package rbs_tb_tests_pkg;
     // The lane whose late frame is discarded
     localparam int LATE_LANE = 13;
 
-    // The walker starts a step and loads its timer 4 core edges after the step_clk edge that registers step_stop, two
+    // The walker starts a step and loads its timer 4 core edges after the step_clk edge that registers step_stop, one
     // before a lane that joins the step drops lane_ready, and raises cap_abort TIMEOUT + 1 edges later. With TIMEOUT
     // 100 the timer runs out while the lists are delivered, and cap_abort rises as the walker starts to wait for the
     // lanes, 273 edges after that step_clk edge.
@@ -944,9 +944,142 @@ package rbs_tb_tests_pkg;
       env.lanes.wait_idle(100, "of the late frame");
       env.cfg.read_expect(slice_addr(slice, OFFSET_DISCARD), lane_bit, lane_bit);
 
-      progress("late frame: the next step, in which the lane joins at cap_start and stores 0xbeef0000 to 0xbeef0002");
+      progress("late frame: the next step, in which the lane joins at cap_open and stores 0xbeef0000 to 0xbeef0002");
       counted_frame(32'hbeef_0000, env.given[LATE_LANE]);
       env.run_step();
+      env.check_registers();
+      env.read_log();
+      env.flush_and_drain();
+    endtask
+
+    // The lane that owes words in the flush and reset parts
+    localparam int OWING_LANE = 21;
+
+    // A lane that joins a step holds lane_ready low from this core edge after the step_clk edge that registers step_stop
+    localparam int OPEN_EDGES = 6;
+
+    // Set up from a core reset with four-word frames and RUN at 1. LANE_EN is set only after the set-up's handshake,
+    // whose cap_end leaves the disabled lanes owing words, so that the part does not rest on what the core reset left.
+    task owing_setup();
+      env.resets.core_pulse(32, 0.5);
+      env.resets.wait_core_free();
+      env.cycles(4);
+      four_word_tables();
+      env.setup(3, 8'h00, 24'h0, 12'(pick(0, 4095)));
+      for (int s = 0; s < SLICES; s++) env.cfg.write1(slice_addr(s, OFFSET_LANE_EN), 32'hff);
+      env.write_ctrl(1'b1, 1'b0);
+    endtask
+
+    // Check that a lane that owes words keeps its frame of a step that waits behind a flush
+    task flush_join();
+      logic [31:0] lane_bit;
+      longint      taken;
+      int          slice;
+      int          offer_edge;
+      slice    = OWING_LANE / SLICE_LANES;
+      lane_bit = 32'h1 << (OWING_LANE % SLICE_LANES);
+      progress("flush join: core reset, four-word frames, every lane enabled and RUN at 1");
+      owing_setup();
+
+      progress("flush join: two steps, then FLUSH with trace_ready held low, so that their drain cannot end");
+      env.run_steps(2);
+      env.trace.stalled = 1'b1;
+      env.write_ctrl(1'b1, 1'b1);
+      env.wait_flush();
+
+      progress($sformatf("flush join: lane %0d cleared through one step, so that it owes words, then enabled again", OWING_LANE));
+      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_CLR), lane_bit);
+      env.run_step();
+      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_SET), lane_bit);
+
+      progress("flush join: FLUSH behind the stalled drain, then a step that opens behind it");
+      env.write_ctrl(1'b1, 1'b1);
+      offer_edge = pick(18, 22);
+      taken      = env.lanes.taken[OWING_LANE];
+      env.lanes.hold[OWING_LANE] = 1'b1;
+      begin_counted_step();
+      wait_edge(OPEN_EDGES);
+      @(negedge env.bus.core_clk);
+      if (env.bus.lane_ready[OWING_LANE] !== 1'b0)
+        fail($sformatf("lane_ready[%0d]", OWING_LANE),
+             $sformatf({"high %0d core edges after the step_clk edge that registered step_stop, with the lane owing words ",
+                        "and the step behind a flush"}, OPEN_EDGES));
+
+      progress($sformatf("flush join: lane %0d offers its frame %0d core edges after that step_clk edge", OWING_LANE, offer_edge));
+      wait_edge(offer_edge);
+      env.lanes.hold[OWING_LANE] = 1'b0;
+      env.cycles(400);
+      env.cfg.read_expect(ADDR_STATUS, 32'h0200_0000, 32'h0200_0000);
+      if (env.lanes.taken[OWING_LANE] != taken)
+        fail($sformatf("lane_ready[%0d]", OWING_LANE),
+             $sformatf("%0d words taken while the step waited behind the flush", env.lanes.taken[OWING_LANE] - taken));
+
+      progress("flush join: trace_ready released, so that the flush swaps and the step starts");
+      env.trace.stalled = 1'b0;
+      env.end_step();
+      env.wait_flush();
+      env.check_registers();
+      env.read_log();
+      env.flush_and_drain();
+    endtask
+
+    // Check that the frame of a step cut short by a core reset is discarded, and is not stored as the next step's data
+    task reset_step();
+      logic [31:0] words [$];
+      logic [31:0] lane_bit;
+      logic [63:0] row;
+      bit          half;
+      int          index;
+      int          slice;
+      int          reset_edge;
+      int          offer_cycles;
+      slice        = OWING_LANE / SLICE_LANES;
+      lane_bit     = 32'h1 << (OWING_LANE % SLICE_LANES);
+      reset_edge   = START_EDGES + pick(20, 100);
+      offer_cycles = pick(20, 60);
+      progress("reset step: core reset, four-word frames, every lane enabled and RUN at 1");
+      owing_setup();
+
+      progress($sformatf("reset step: step_stop raised with no word offered, core reset from edge %0d after the step_clk edge",
+                         reset_edge));
+      env.step.raise();
+      @(posedge env.bus.step_clk);
+      stop_edge = cycle;
+      wait_edge(reset_edge);
+      env.resets.core_pulse(32, 0.5);
+      env.resets.wait_core_free();
+
+      // FRAME_LAST waits for the end of the handshake, because it is written only between steps
+      progress("reset step: LANE_EN and RUN written again with step_stop still high");
+      for (int s = 0; s < SLICES; s++) env.cfg.write1(slice_addr(s, OFFSET_LANE_EN), 32'hff);
+      env.write_ctrl(1'b1, 1'b0);
+      @(negedge env.bus.core_clk);
+      if (env.bus.lane_ready[OWING_LANE] !== 1'b1)
+        fail($sformatf("lane_ready[%0d]", OWING_LANE), "low after a core reset and LANE_EN set, with the lane owing words");
+
+      progress($sformatf("reset step: lane %0d offers its frame of the cut step %0d cycles later, to be discarded",
+                         OWING_LANE, offer_cycles));
+      env.cycles(offer_cycles);
+      counted_frame(32'hdead_0000, words);
+      env.lanes.load(OWING_LANE, words);
+      env.lanes.wait_idle(100, "of the frame of the cut step");
+      env.cfg.read_expect(slice_addr(slice, OFFSET_DISCARD), lane_bit, lane_bit);
+      env.end_step();
+      write_frame_last('{3, 3, 3, 3});
+
+      progress("reset step: the next step, in which the lane stores 0xbeef0000 to 0xbeef0002");
+      counted_frame(32'hbeef_0000, env.given[OWING_LANE]);
+      half  = model.fill_half;
+      index = model.stored;
+      env.run_step();
+
+      // Check the row that the scoreboard will want on trace, which holds the words that the lane took in the step
+      row = model.rows[slice][half][OWING_LANE % SLICE_LANES][0][index];
+      if (row !== 64'hbeef_0001_beef_0000)
+        fail("trace_data", $sformatf("pair 0 of lane %0d in the step after the cut one holds %016h, expected beef0001beef0000",
+                                     OWING_LANE, row));
+      env.cfg.read_expect(slice_addr(slice, OFFSET_OVERRUN), 32'h0, lane_bit);
+      env.cfg.read_expect(slice_addr(slice, OFFSET_CRC_ERR), 32'h0, lane_bit);
       env.check_registers();
       env.read_log();
       env.flush_and_drain();
@@ -1001,7 +1134,10 @@ package rbs_tb_tests_pkg;
       if (part == "" || part == "first_step") first_step();
       if (part == "" || part == "late_frame") late_frame();
       if (part == "" || part == "timeout_log") timeout_log();
-      if (part != "" && part != "first_step" && part != "late_frame" && part != "timeout_log")
+      if (part == "" || part == "flush_join") flush_join();
+      if (part == "" || part == "reset_step") reset_step();
+      if (part != "" && part != "first_step" && part != "late_frame" && part != "timeout_log" && part != "flush_join" &&
+          part != "reset_step")
         fail("plusargs", $sformatf("no part named %s", part));
     endtask
 
