@@ -214,7 +214,7 @@ $(OUT)/cts.inputs: $(CTS_INPUTS) FORCE
 
 $(RESULTS)/4_cts.odb: $(OUT)/cts.inputs $(RESULTS)/3_place.odb
 	@echo "$(LEVEL): scan chains and clock tree"
-	@rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	@rm -rf $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(call orfs_stages,4_cts,$(LAYOUT_VARS) do-4_1_cts do-4_cts)
 	@grep -h -E '^(scan|clock):' $(LOGS)/4_1_cts.log
 	$(call layout_report,4_cts,4_2_cts_report,placement)
@@ -228,7 +228,7 @@ $(OUT)/route.inputs: $(ROUTE_INPUTS) FORCE
 
 $(RESULTS)/5_route.odb: $(OUT)/route.inputs $(RESULTS)/4_cts.odb
 	@echo "$(LEVEL): routing"
-	@rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	@rm -rf $(RESULTS)/5_* $(RESULTS)/6_*
 	$(call orfs_stages,5_route,$(LAYOUT_VARS) $(ROUTED_REPAIR_VARS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@grep -h -E '^\[INFO (GRT-0096|DRT-0199|ANT-0002)\]|violations|Number of violations' $(LOGS)/5_1_grt.log \
 	  $(LOGS)/5_2_route.log | tail -n 8

@@ -26,3 +26,9 @@ export PLACE_DENSITY = 0.60
 
 # routing
 export MAX_ROUTING_LAYER = M6
+
+# test control trees
+# Repaired to 44 ps on estimated wires, the scan_en tree of lane 3 routed to 112.9 ps
+# at SS, since one buffer of the tree serves flops from the SRAM row's west end to the
+# lane's receiver. The slice takes the margin of its C0 copy, which aims at 35 ps.
+export SCAN_CONTROL_SLEW_MARGIN = 68

@@ -131,6 +131,32 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# keep the output port buffers
+# Setup repair can merge a port's buffer or inverter into the gate before it, which
+# left rec1_ready of the pack driven by an AND2 (run 25). Every buffer or inverter
+# that a gate feeds and that drives an output port is kept. Its net stays free, so
+# that repair can still buffer it. One fed by a register, such as a scan output
+# buffer, cannot be merged and is left free to be sized.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set source NULL
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set source [net_driver [$iterm getNet]]
+    }
+  }
+  if {$source ne "NULL" && ![[[$source getInst] getMaster] isSequential]} {
+    [$driver getInst] setDoNotTouch 1
+  }
+}
+
 # repair slew, setup and hold in func
 repair_design_helper
 repair_timing_helper
@@ -188,7 +214,11 @@ foreach net [$block getNets] {
   }
 }
 unset_case_analysis [get_ports $::env(SCAN_CONTROL_PORTS)]
-repair_design -slew_margin $::env(SCAN_CONTROL_SLEW_MARGIN) -verbose
+set wire_limit {}
+if {[info exists ::env(SCAN_CONTROL_REPAIR_WIRE)]} {
+  set wire_limit [list -max_wire_length $::env(SCAN_CONTROL_REPAIR_WIRE)]
+}
+repair_design {*}$wire_limit -slew_margin $::env(SCAN_CONTROL_SLEW_MARGIN) -verbose
 foreach net $held {
   $net setDoNotTouch 0
 }
