@@ -29,11 +29,21 @@ export PLACE_DENSITY = 0.62
 
 # routing
 export MAX_ROUTING_LAYER = M5
+# The trace registers that do not fit in the trace column beside the high FIFO half
+# stand below it, and their nets to the trace pins cross the most crowded gcells of
+# the pack (135% at 190.4, 22.8 um), where routing takes them round. The routed
+# repair left 27 pins over its 82 ps there, and the sign-off read up to 142.5 ps
+# (run 25), so the pack's routed repair aims at 70 ps.
+export ROUTED_MAX_TRANSITION = 70
 
 # clock tree completion, with port buffers
 # The test control trees span the whole pack, and their routed wires reach the
 # slew limit at the slice's margin, so the pack repairs them with a wider one.
 export SCAN_CONTROL_SLEW_MARGIN = 75
+# The root of the scan_mode tree drives the group buffers at the north and south
+# edges, and its net routed to 221 um, 198 ps at SS at the far group (run 25), so
+# the repair also cuts every net of the trees at 60 um.
+export SCAN_CONTROL_REPAIR_WIRE = 60
 export POST_CTS_TCL = $(FLOW_DIR)/rbs_pack/post_cts.tcl
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 export PORT_TREE_PORTS = scan_mode
