@@ -1023,6 +1023,82 @@ package rbs_tb_tests_pkg;
       env.flush_and_drain();
     endtask
 
+    // Check that a lane cleared between steps owes no words from its idle state, but does once a step opens while it
+    // is disabled, even a step that waits behind a flush
+    task idle_clear();
+      logic [31:0] words [$];
+      logic [31:0] lane_bit;
+      int          lane;
+      int          slice;
+      lane     = pick(0, LANES - 1);
+      slice    = lane / SLICE_LANES;
+      lane_bit = 32'h1 << (lane % SLICE_LANES);
+      progress("idle clear: core reset, four-word frames, every lane enabled and RUN at 1, then one step");
+      env.resets.core_pulse(32, 0.5);
+      env.resets.wait_core_free();
+      env.cycles(4);
+      four_word_tables();
+      env.setup(3, 8'hff, 24'h0, 12'(pick(0, 4095)));
+      env.write_ctrl(1'b1, 1'b0);
+      env.run_step();
+
+      progress($sformatf("idle clear: lane %0d cleared and set again between steps, so that it goes back to idle at once",
+                         lane));
+      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_CLR), lane_bit);
+      env.cycles(16);
+      env.check_lane_states();
+      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_SET), lane_bit);
+      env.cycles(16);
+      env.check_lane_states();
+
+      progress($sformatf("idle clear: the next step, in which lane %0d takes part", lane));
+      env.run_step();
+      env.check_registers();
+
+      progress("idle clear: FLUSH with trace_ready held low, so that its drain cannot end");
+      env.trace.stalled = 1'b1;
+      env.write_ctrl(1'b1, 1'b1);
+      env.wait_flush();
+      env.run_step();
+
+      progress($sformatf("idle clear: lane %0d cleared between steps, then FLUSH and a step that opens behind it", lane));
+      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_CLR), lane_bit);
+      env.write_ctrl(1'b1, 1'b1);
+      begin_counted_step();
+      wait_edge(OPEN_EDGES);
+
+      // The lane was disabled when the step opened, so it owes words and must keep discarding until the next step
+      progress($sformatf("idle clear: lane %0d set again while the step waits, and offers a frame to be discarded", lane));
+      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_SET), lane_bit);
+      env.cycles(16);
+      @(negedge env.bus.core_clk);
+      if (env.bus.lane_ready[lane] !== 1'b1)
+        fail($sformatf("lane_ready[%0d]", lane),
+             "low after LANE_EN set in a step that opened with the lane disabled and waits behind a flush");
+      counted_frame(32'hdead_0000, words);
+      env.lanes.load(lane, words);
+
+      // The other lanes hold their frames until the step starts, so only this lane's queue is awaited
+      repeat (100) if (env.lanes.queue[lane].size() > 0) @(negedge env.bus.core_clk);
+      if (env.lanes.queue[lane].size() > 0)
+        fail($sformatf("lane_ready[%0d]", lane), $sformatf("%0d words not taken of the frame offered while the step waits",
+                                                         env.lanes.queue[lane].size()));
+      env.cfg.read_expect(slice_addr(slice, OFFSET_DISCARD), lane_bit, lane_bit);
+      env.cfg.read_expect(ADDR_STATUS, 32'h0200_0000, 32'h0200_0000);
+
+      progress($sformatf("idle clear: trace_ready released, so that the step completes without lane %0d", lane));
+      env.trace.stalled = 1'b0;
+      env.end_step();
+      env.wait_flush();
+      env.check_registers();
+      env.read_log();
+
+      progress($sformatf("idle clear: the next step, in which lane %0d joins at cap_open", lane));
+      env.run_step();
+      env.check_registers();
+      env.flush_and_drain();
+    endtask
+
     // Check that the frame of a step cut short by a core reset is discarded, and is not stored as the next step's data
     task reset_step();
       logic [31:0] words [$];
@@ -1136,8 +1212,9 @@ package rbs_tb_tests_pkg;
       if (part == "" || part == "timeout_log") timeout_log();
       if (part == "" || part == "flush_join") flush_join();
       if (part == "" || part == "reset_step") reset_step();
+      if (part == "" || part == "idle_clear") idle_clear();
       if (part != "" && part != "first_step" && part != "late_frame" && part != "timeout_log" && part != "flush_join" &&
-          part != "reset_step")
+          part != "reset_step" && part != "idle_clear")
         fail("plusargs", $sformatf("no part named %s", part));
     endtask
 
