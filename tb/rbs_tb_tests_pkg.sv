@@ -1023,16 +1023,14 @@ package rbs_tb_tests_pkg;
       env.flush_and_drain();
     endtask
 
-    // Check that a lane cleared between steps owes no words from its idle state, but does once a step opens while it
-    // is disabled, even a step that waits behind a flush
+    // Check that lanes cleared between steps owe no words from their idle state, but do once a step opens while they
+    // are disabled, even a step that waits behind a flush; every lane position of a slice is covered
     task idle_clear();
       logic [31:0] words [$];
-      logic [31:0] lane_bit;
-      int          lane;
+      int          first;
       int          slice;
-      lane     = pick(0, LANES - 1);
-      slice    = lane / SLICE_LANES;
-      lane_bit = 32'h1 << (lane % SLICE_LANES);
+      slice = pick(0, SLICES - 1);
+      first = slice * SLICE_LANES;
       progress("idle clear: core reset, four-word frames, every lane enabled and RUN at 1, then one step");
       env.resets.core_pulse(32, 0.5);
       env.resets.wait_core_free();
@@ -1042,16 +1040,15 @@ package rbs_tb_tests_pkg;
       env.write_ctrl(1'b1, 1'b0);
       env.run_step();
 
-      progress($sformatf("idle clear: lane %0d cleared and set again between steps, so that it goes back to idle at once",
-                         lane));
-      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_CLR), lane_bit);
+      progress("idle clear: every lane cleared and set again between steps, so that each goes back to idle at once");
+      for (int s = 0; s < SLICES; s++) env.cfg.write1(slice_addr(s, OFFSET_LANE_EN_CLR), 32'hff);
       env.cycles(16);
       env.check_lane_states();
-      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_SET), lane_bit);
+      for (int s = 0; s < SLICES; s++) env.cfg.write1(slice_addr(s, OFFSET_LANE_EN_SET), 32'hff);
       env.cycles(16);
       env.check_lane_states();
 
-      progress($sformatf("idle clear: the next step, in which lane %0d takes part", lane));
+      progress("idle clear: the next step, in which every lane takes part");
       env.run_step();
       env.check_registers();
 
@@ -1061,39 +1058,53 @@ package rbs_tb_tests_pkg;
       env.wait_flush();
       env.run_step();
 
-      progress($sformatf("idle clear: lane %0d cleared between steps, then FLUSH and a step that opens behind it", lane));
-      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_CLR), lane_bit);
+      progress($sformatf("idle clear: lanes %0d to %0d cleared between steps, then FLUSH and a step that opens behind it",
+                         first, first + SLICE_LANES - 1));
+      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_CLR), 32'hff);
       env.write_ctrl(1'b1, 1'b1);
       begin_counted_step();
       wait_edge(OPEN_EDGES);
 
-      // The lane was disabled when the step opened, so it owes words and must keep discarding until the next step
-      progress($sformatf("idle clear: lane %0d set again while the step waits, and offers a frame to be discarded", lane));
-      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_SET), lane_bit);
+      // The lanes were disabled when the step opened, so they owe words and must keep discarding until the next step
+      progress($sformatf("idle clear: lanes %0d to %0d set again while the step waits, and each offers a frame to be discarded",
+                         first, first + SLICE_LANES - 1));
+      env.cfg.write1(slice_addr(slice, OFFSET_LANE_EN_SET), 32'hff);
       env.cycles(16);
       @(negedge env.bus.core_clk);
-      if (env.bus.lane_ready[lane] !== 1'b1)
-        fail($sformatf("lane_ready[%0d]", lane),
-             "low after LANE_EN set in a step that opened with the lane disabled and waits behind a flush");
-      counted_frame(32'hdead_0000, words);
-      env.lanes.load(lane, words);
+      for (int lane = first; lane < first + SLICE_LANES; lane++)
+        if (env.bus.lane_ready[lane] !== 1'b1)
+          fail($sformatf("lane_ready[%0d]", lane),
+               "low after LANE_EN set in a step that opened with the lane disabled and waits behind a flush");
+      for (int lane = first; lane < first + SLICE_LANES; lane++) begin
+        counted_frame(32'hdead_0000 + 32'(lane << 4), words);
+        env.lanes.load(lane, words);
+      end
 
-      // The other lanes hold their frames until the step starts, so only this lane's queue is awaited
-      repeat (100) if (env.lanes.queue[lane].size() > 0) @(negedge env.bus.core_clk);
-      if (env.lanes.queue[lane].size() > 0)
-        fail($sformatf("lane_ready[%0d]", lane), $sformatf("%0d words not taken of the frame offered while the step waits",
-                                                         env.lanes.queue[lane].size()));
-      env.cfg.read_expect(slice_addr(slice, OFFSET_DISCARD), lane_bit, lane_bit);
+      // The other lanes hold their frames until the step starts, so only this slice's queues are awaited
+      for (int i = 0; i < 100; i++) begin
+        int left;
+        left = 0;
+        for (int lane = first; lane < first + SLICE_LANES; lane++) left += env.lanes.queue[lane].size();
+        if (left == 0) break;
+        @(negedge env.bus.core_clk);
+      end
+      for (int lane = first; lane < first + SLICE_LANES; lane++)
+        if (env.lanes.queue[lane].size() > 0)
+          fail($sformatf("lane_ready[%0d]", lane), $sformatf("%0d words not taken of the frame offered while the step waits",
+                                                           env.lanes.queue[lane].size()));
+      env.cfg.read_expect(slice_addr(slice, OFFSET_DISCARD), 32'hff, 32'hff);
       env.cfg.read_expect(ADDR_STATUS, 32'h0200_0000, 32'h0200_0000);
 
-      progress($sformatf("idle clear: trace_ready released, so that the step completes without lane %0d", lane));
+      progress($sformatf("idle clear: trace_ready released, so that the step completes without lanes %0d to %0d",
+                         first, first + SLICE_LANES - 1));
       env.trace.stalled = 1'b0;
       env.end_step();
       env.wait_flush();
       env.check_registers();
       env.read_log();
 
-      progress($sformatf("idle clear: the next step, in which lane %0d joins at cap_open", lane));
+      progress($sformatf("idle clear: the next step, in which lanes %0d to %0d join at cap_open",
+                         first, first + SLICE_LANES - 1));
       env.run_step();
       env.check_registers();
       env.flush_and_drain();
