@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: every level of A0 and B1 in run 24, the C0 slice in run 18, the C0 pack in run 22 and the C0 top in run 23. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the slice of A0 and B1 in run 25, the pack and the top of A0 and B1 in run 24, the C0 slice in run 18, the C0 pack in run 22 and the C0 top in run 23. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +393,21 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - slice +11.8 ps, pack +8.8 ps, top +5.4 ps at FF
      - none left by detailed routing
      - slice 3,836.0 um2, pack 7,363.2 um2, top 3,484.7 um2; the ECOs move no cell over 0.54 um
+   * - `25 <25-lane-join-at-step-open.rst>`_
+     - ``77fcf7e``
+     - ``rbs_slice`` of A0 and B1, on the RTL with ``cap_open``
+     - GDS, whole sign-off runs, SIGNOFF PASS
+     - A0 +20.9 / +855.1 ps, B1 +20.9 / +855.1 ps
+     - 0
+     - A0 +16.4 ps, B1 +11.4 ps at FF
+     - none left by detailed routing
+     - A0 3,898.7 um2, B1 3,898.8 um2; the ECO moves no cell
+   * - `25 <25-lane-join-at-step-open.rst>`_
+     - ``a4d4f50``
+     - ``rbs_pack`` of A0, on the RTL with ``cap_open``
+     - GDS, sign-off's ``slack`` and ``electrical`` only, FAIL on slew
+     - +12.3 / not read
+     - 0
+     - +9.9 ps at FF
+     - none left by detailed routing
+     - 7,573.5 um2; 9 pins over 110 ps, worst 131.9 ps

@@ -42,33 +42,33 @@ rbs_pack_c0,synth_cells,34920
 rbs_pack_c0,timed_endpoints,40458
 rbs_pack_c0,wire_length_um,430478
 rbs_slice,bench_drain_cycles,1023
-rbs_slice,cell_area_um2,3835.63
+rbs_slice,cell_area_um2,3898.69
 rbs_slice,core_area_um2,14061.5
 rbs_slice,die_area_um2,14356
 rbs_slice,excepted_endpoints,4
 rbs_slice,exceptions,8
-rbs_slice,hold_slack_ns,0.01612
+rbs_slice,hold_slack_ns,0.016351
 rbs_slice,max_delays_ns,0.938
 rbs_slice,period_ns,0.938
-rbs_slice,power_mw,42.3046
-rbs_slice,setup_slack_ns,0.018366
-rbs_slice,synth_cells,17425
-rbs_slice,timed_endpoints,21516
-rbs_slice,wire_length_um,165079
+rbs_slice,power_mw,42.4168
+rbs_slice,setup_slack_ns,0.020921
+rbs_slice,synth_cells,17206
+rbs_slice,timed_endpoints,21520
+rbs_slice,wire_length_um,169195
 rbs_slice_b1,bench_drain_cycles,1023
-rbs_slice_b1,cell_area_um2,3836.01
+rbs_slice_b1,cell_area_um2,3898.81
 rbs_slice_b1,core_area_um2,14061.5
 rbs_slice_b1,die_area_um2,14356
 rbs_slice_b1,excepted_endpoints,4
 rbs_slice_b1,exceptions,8
-rbs_slice_b1,hold_slack_ns,0.011832
+rbs_slice_b1,hold_slack_ns,0.011351
 rbs_slice_b1,max_delays_ns,0.938
 rbs_slice_b1,period_ns,0.938
-rbs_slice_b1,power_mw,42.3058
-rbs_slice_b1,setup_slack_ns,0.018366
-rbs_slice_b1,synth_cells,17425
-rbs_slice_b1,timed_endpoints,21516
-rbs_slice_b1,wire_length_um,165082
+rbs_slice_b1,power_mw,42.4173
+rbs_slice_b1,setup_slack_ns,0.020919
+rbs_slice_b1,synth_cells,17206
+rbs_slice_b1,timed_endpoints,21520
+rbs_slice_b1,wire_length_um,169202
 rbs_slice_c0,bench_drain_cycles,1023
 rbs_slice_c0,cell_area_um2,3982.15
 rbs_slice_c0,core_area_um2,14061.5

@@ -4,21 +4,21 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 <img src="doc/images/top_routed.png" alt="Routed top: four slices and the pack as strips, with the channels between them" width="144">
 
-The picture is the routed A0 top of run 24 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 24. `doc/images/top_c0_routed.png` shows the nineteenth C0 top of run 23, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`; both are of the RTL before the mend.
+The picture is the routed A0 top of run 24, on the RTL before run 25 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 24 too. `doc/images/top_c0_routed.png` shows the nineteenth C0 top of run 23, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`; both are of the RTL before the mend.
 
-**Status: the RTL's lane enable and timeout log rules were mended after release 1.0, and A0 and B1 were laid out again from the mended RTL (run 24). Every level of A0 and B1 gives SIGNOFF PASS in its whole run, and every own check of both revisions passes. Speed grade C0's signed-off layouts (runs 18 to 23) are of the RTL before the mend, at `fad2ffe`, and C0 does not build from the current files, so C0 is open. Release 1.1 is not declared: its release run (`make signoff` from a clean checkout) is still to be made.** Release 1.0 (`f514f6a`) was signed off by one `make signoff` from a clean checkout of `7fc34c3` (run 15). `release/1.1.sha256` lists the files that now build and sign off A0 and B1, and `make ci` holds them unchanged.
+**Status: after release 1.0 the RTL's lane enable and timeout log rules were mended (run 24), and then the rule by which a lane that owes words joins a step (run 25): a lane now joins when the walker opens the step (`cap_open`), even one that waits behind a flush, and a core reset leaves every lane owing words. On the RTL of run 25, A0's slice gives SIGNOFF PASS in its whole run, and so does B1's slice, made from it by ECO. A0's pack, laid out on that RTL, fails the sign-off's slew check (9 pins over 110 ps, worst 131.9 ps), so B1's pack and both tops were not made again: A0 and B1 are open until they are. The signed-off pack and tops of run 24 are of the RTL before run 25, which has no `cap_open`, so they do not fit the new slice. Speed grade C0's signed-off layouts (runs 18 to 23) are of the RTL before both mends, at `fad2ffe`, so C0 is open too. Release 1.1 is not declared.** Release 1.0 (`f514f6a`) was signed off by one `make signoff` from a clean checkout of `7fc34c3` (run 15). `release/1.1.sha256` lists the files that now build A0 and B1, and `make ci` holds them unchanged.
 
-Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 23). Its layouts were signed off on the RTL before the mend: the C0 slice in its whole run (run 18, `5d6a5b7`, and again in runs 20 and 22), the C0 pack of `c10ce1d` (run 22, attempt 23) with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and the nineteenth C0 top of `2aee92f` (run 23) with setup +7.4 ps, hold +0.6 ps and its worst data transition at 78.7 ps, each with SIGNOFF PASS in its whole run and its own checks passing but for the pack's placed utilization (53.1% against 52%). Built from the current files (run 24), the C0 partitions route, but the top misses setup by 169.5 ps at the slow corner after its clock tree, and its routed step (`flow/rbs_top_c0/post_route.tcl`, line 186) stops on a net whose wire it has destroyed. `make signoff-c0` builds and signs off C0; it fails for that reason.
+Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 23). Its layouts were signed off on the RTL before the mend: the C0 slice in its whole run (run 18, `5d6a5b7`, and again in runs 20 and 22), the C0 pack of `c10ce1d` (run 22, attempt 23) with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and the nineteenth C0 top of `2aee92f` (run 23) with setup +7.4 ps, hold +0.6 ps and its worst data transition at 78.7 ps, each with SIGNOFF PASS in its whole run and its own checks passing but for the pack's placed utilization (53.1% against 52%). Built from the files of run 24, the C0 partitions route, but the top misses setup by 169.5 ps at the slow corner after its clock tree, and its routed step (`flow/rbs_top_c0/post_route.tcl`, line 186) stops on a net whose wire it has destroyed. `make signoff-c0` builds and signs off C0; it fails for that reason.
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The A0 and B1 columns give run 24: every level laid out again from the mended RTL, its figures recorded in its whole sign-off run (`signoff run ... --record`), A0's layouts from the files of `d28dd41` and B1 made from them by ECO. The layout-check, flat-timing, hold-buffer, ECO and SLVT figures come from the project's checks on the same layouts, and the placed utilization from the floorplan check in CI. The C0 column gives the layouts of the RTL before the mend: the C0 slice signed off at `5d6a5b7` (run 18, attempt 8), the C0 pack of `c10ce1d` (run 22, attempt 23) and the nineteenth C0 top of `2aee92f` on those partitions (run 23), each in its whole sign-off run. Earlier runs are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. In the Clock, Hold, Data transition and Sign-off rows, the A0 and B1 columns give the slice of run 25, laid out on the RTL of run 25 and recorded in its whole sign-off runs, and name the run of every other figure. Every other figure in those columns is of run 24, on the RTL before run 25 (the pack of run 25 is under Open items): every level laid out again from the mended RTL, its figures recorded in its whole sign-off run (`signoff run ... --record`), A0's layouts from the files of `d28dd41` and B1 made from them by ECO. The layout-check, flat-timing, hold-buffer, ECO and SLVT figures come from the project's checks on the same layouts, and the placed utilization from the floorplan check in CI. The C0 column gives the layouts of the RTL before the mend: the C0 slice signed off at `5d6a5b7` (run 18, attempt 8), the C0 pack of `c10ce1d` (run 22, attempt 23) and the nineteenth C0 top of `2aee92f` on those partitions (run 23), each in its whole sign-off run. Earlier runs are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
 | Target | Limit | A0 | B1 | C0 | Runs |
 |---|---|---|---|---|---|
-| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +18.4 ps, pack +11.1 ps, top +50.3 ps; flat +31.5 ps | slice +18.4 ps, pack +10.8 ps, top +46.7 ps; flat +30.7 ps | slice +20.6 ps; pack +3.1 ps; top +7.4 ps; flat +2.0 ps | 24, 18, 22, 23 |
-| Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +16.1 ps, pack +14.1 ps, top +10.4 ps; flat +7.6 ps | slice +11.8 ps, pack +8.8 ps, top +5.4 ps; flat +2.8 ps | slice +10.0 ps; pack +1.7 ps; top +0.6 ps; flat +4.7 ps | 24, 18, 22, 23 |
-| Data transition | A0 110 ps, B1 and C0 85 ps | slice 77.1 ps, pack 101.8 ps, top 104.3 ps | slice 74.7 ps, pack 75.7 ps, top 81.7 ps | slice 81.3 ps; pack 79.9 ps; top 78.7 ps | 24, 18, 22, 23 |
+| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +20.9 ps (run 25); pack +11.1 ps, top +50.3 ps; flat +31.5 ps (run 24) | slice +20.9 ps (run 25); pack +10.8 ps, top +46.7 ps; flat +30.7 ps (run 24) | slice +20.6 ps; pack +3.1 ps; top +7.4 ps; flat +2.0 ps | 25, 24, 18, 22, 23 |
+| Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +16.4 ps (run 25); pack +14.1 ps, top +10.4 ps; flat +7.6 ps (run 24) | slice +11.4 ps (run 25); pack +8.8 ps, top +5.4 ps; flat +2.8 ps (run 24) | slice +10.0 ps; pack +1.7 ps; top +0.6 ps; flat +4.7 ps | 25, 24, 18, 22, 23 |
+| Data transition | A0 110 ps, B1 and C0 85 ps | slice 80.6 ps (run 25); pack 101.8 ps, top 104.3 ps (run 24) | slice 78.5 ps (run 25); pack 75.7 ps, top 81.7 ps (run 24) | slice 81.3 ps; pack 79.9 ps; top 78.7 ps | 25, 24, 18, 22, 23 |
 | Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 42.9 ps, pack 52.5 ps, top 53.0 ps, skew 31.9 ps | slice 42.9 ps, pack 52.6 ps, top 53.0 ps | slice 49.3 ps; pack 54.4 ps, skew 34.3 ps at SS; top 52.8 ps, skew 35.4 ps at SS (41 ps) | 24, 18, 22, 23 |
 | Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.29%, top 1.81% (VDD) and 1.70% (VSS); worst rail 2.09% in all | slice 0.74%, pack 0.29%, top 1.81% (VDD) and 1.70% (VSS) | slice 0.91%, pack 0.37%; top 1.17% (VDD) and 1.04% (VSS); worst rail 2.07% in all | 24, 18, 22, 23 |
 | Hold buffers | under 10% of cell area | slice 2.33%, pack 3.18%, top 3.57% | slice 2.33%, pack 3.18%, top 3.56% | slice 2.71%, pack 3.87%, top 4.88% | 24, 18, 22, 23 |
@@ -31,7 +31,7 @@ Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty
 | Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,403 in the final layout | 21,478 | 6,825 at synthesis, the five partitions included; 23,101 in the final layout | 24, 22, 23 |
 | Die | 210 x 462.7 um, fixed at RTL freeze | 210 x 462.7 um | the same | the same | 24, 18 |
 | Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | the same | the same floorplan | 04, 19 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top | **SIGNOFF PASS** at slice, pack and top, on the RTL before the mend | 24, 18, 20, 22, 23 |
+| Sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (run 25); pack: FAIL on the RTL of run 25, slew (run 25); top: not laid out on the RTL of run 25 | slice: **SIGNOFF PASS** (run 25); pack and top not made on the RTL of run 25 | **SIGNOFF PASS** at slice, pack and top, on the RTL before the mend | 25, 24, 18, 20, 22, 23 |
 
 Static drop per rail in A0 (run 24), the top's share at each partition's supply pins with that partition's own drop added. B1 leaves the grid as it is:
 
@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs three parts side by side, each with its own log in `build/`. The released grade's part places the slice and checks it (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and scan targets, and the floorplan check on its bad input in `tests/cases/`), proves the placed slice equal to the RTL, places and checks the pack, synthesizes the top, runs the sign-off command's early checks on every level, and its lock, design, bench and mutant checks on every level, with coverage on the top. It also runs the four-state reset check, the failing cases of the own checks that need no layout, and the check that the files of release 1.1 are unchanged, with its failing case. C0's layout part does the same for the C0 slice, pack and top up to their early sign-off, after holding C0's design descriptions to `scripts/c0_designs.py`, and C0's bench part runs lock, design and bench on every C0 level, coverage and mutants on the C0 top, and the reset check on C0's RTL. On a clean clone of `e2f194c` with nothing beside it, CI passed in 18 minutes 32 seconds (run 24).
+It runs three parts side by side, each with its own log in `build/`. The released grade's part places the slice and checks it (constraints that match nothing, unconstrained endpoints, macros, supplies, the floorplan and scan targets, and the floorplan check on its bad input in `tests/cases/`), proves the placed slice equal to the RTL, places and checks the pack, synthesizes the top, runs the sign-off command's early checks on every level, and its lock, design, bench and mutant checks on every level, with coverage on the top. It also runs the four-state reset check, the failing cases of the own checks that need no layout, and the check that the files of release 1.1 are unchanged, with its failing case. C0's layout part does the same for the C0 slice, pack and top up to their early sign-off, after holding C0's design descriptions to `scripts/c0_designs.py`, and C0's bench part runs lock, design and bench on every C0 level, coverage and mutants on the C0 top, and the reset check on C0's RTL. On a clean clone of `3ac0f74`, beside a whole sign-off run, CI passed in 16 minutes 50 seconds (run 25).
 
     make signoff
 
@@ -100,23 +100,27 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 
 ## Open items
 
-A0 and B1 have no open target. Speed grade C0 is open: its layouts are of the RTL before the mend, and one of its own checks is missed. `signoff/pending` gives each open item below with its figure (`c0-mended-rtl`, `c0-pack-floorplan-check`, `release-1.1-run`):
+A0 and B1 are open at the pack and the top on the RTL of run 25, and C0 is open: its layouts are of the RTL before both mends, and one of its own checks is missed. `signoff/pending` gives each open item below with its figure (`a0-pack-mended-rtl`, `top-mended-rtl`, `c0-mended-rtl`, `c0-pack-floorplan-check`, `release-1.1-run`):
 
-- C0's signed-off layouts (runs 18 to 23, up to `fad2ffe`) are of the RTL before the mend of the lane enables and the timeout log, and C0 does not build from the current files (run 24): its partitions route (the pack at -1.6 ps of setup at SS in the router's timing), but its top misses setup by 169.5 ps at SS after the clock tree, and its routed step stops in `flow/rbs_top_c0/post_route.tcl` at line 186 on a net whose wire the step has destroyed. The scripts of C0's top and pack stay in the tree and run on `fad2ffe`; `make signoff-c0` runs C0 and fails for now.
+- The A0 pack laid out on the RTL of run 25 fails the sign-off's slew check: 9 pins over 110 ps at SS, worst `output798/A` at 131.9 ps, with setup +12.3 ps and hold +9.9 ps (run 25, attempt 7). The failing nets run from the trace registers that stand below the high FIFO half to the output buffers at the trace pins, through the pack's most crowded gcells (135% at 190.4, 22.8 um), where routing takes them round, to about twice their spread. Neither the top's rounds of sizing on the sign-off's extraction nor a routed repair aimed at 70 ps closed them in seven attempts. B1's pack was not made from it. The scripts of the pack's flow run as committed and give that layout.
+- The A0 and B1 tops were not laid out on the RTL of run 25, which adds `cap_open` between the pack and the slices. They need the pack first. Their signed-off layouts (run 24) are of the RTL of `d28dd41`.
+- C0's signed-off layouts (runs 18 to 23, up to `fad2ffe`) are of the RTL before the mend of the lane enables and the timeout log (run 24) and before lanes joined a step at `cap_open` (run 25). C0 was not built from the files of run 25, and it did not build from those of run 24: its partitions route (the pack at -1.6 ps of setup at SS in the router's timing), but its top misses setup by 169.5 ps at SS after the clock tree, and its routed step stops in `flow/rbs_top_c0/post_route.tcl` at line 186 on a net whose wire the step has destroyed. The scripts of C0's top and pack stay in the tree and run on `fad2ffe`; `make signoff-c0` runs C0 and fails for now.
 - The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
-- Release 1.1 is not declared. Its release run (one `make signoff` from a clean checkout: A0 and B1 rebuilt, made by ECO and signed off in release runs, with every own check) is still to be made. Run 24 recorded every level's figures in whole runs on this work tree's builds, which the release run compares within 2%.
+- Release 1.1 is not declared. Its release run (one `make signoff` from a clean checkout: A0 and B1 rebuilt, made by ECO and signed off in release runs, with every own check) is still to be made, and the pack and the tops must first sign off on the RTL of run 25. The slices' figures of run 25 and the pack's and tops' of run 24 are recorded in `runs/signoff.csv`.
 
 Not a miss, but close to its limit: the C0 slice's worst data transition is 81.3 ps at a `scan_en` leaf, 3.7 ps under 85 ps (run 18, `5d6a5b7`).
 
 What remains weak in the released grade:
 
-- A lane enabled again after it was stopped, cleared in a step or missed a step joins the next step at its `cap_start` and discards every word that comes before. The bench offers such a lane's words 16 core cycles after the `step_clk` edge that registers `step_stop`, where the lane joined after 6; an FPGA that answers sooner loses its first words. After a core reset no lane owes words, so a bit set before the handshake that the reset interrupted has ended takes its lane to idle at once, and words that its FPGA still sends for that step are taken as the next step's.
+- A lane that owes words joins a step at its `cap_open`, 5 core edges after the `step_clk` edge that registers `step_stop` in every join of the bench (the specification allows the 5th or 6th). The bench offers a joining lane's words 16 core cycles after that edge, so no test offers them at the 8th, the earliest that the specification allows.
+- While a step waits behind a flush, its lanes are open, so `LANE_DONE` reads 1 for them and `STATUS` bit 26 reads 0 until the walker starts the step. The reference model predicts `LANE_DONE` 0 for a lane that joined and bit 26 at 1 in that window, and no test reads either there. The model also counts a timeout from the rise of `step_stop`, where the walker counts a step behind a flush from the 3rd edge before the swap, so the bench checks less than it could there.
+- The specification does not say whether `FRAME_LAST` may be written in the rest of a handshake that a core reset cut short, which the walker answers as for `RUN` at 0. The bench writes it after that handshake has ended.
 - The A0 top's worst data pin reads 104.3 ps against 110 ps (`load_slew18006/A`, run 24), in the `scan_en` tree's crowded corner beside the configuration port, where sizing a driver lengthened its routed net. B1's ECO buffers the nets over its target there instead of sizing their drivers, and its largest move was 0.49 um.
 - B1's flat hold at FF is +2.8 ps with 10 ps of uncertainty (run 24).
 - The workload holds a half with each slice's first base off a window to 1,032 cycles, while the specification gives up to 1,037 cycles for first-base offsets such as 15, 1, 1, 1. The offsets that its seed draws do not reach the bound; the check is left as it is.
 - The top's ECO judges its rounds on OpenROAD's extraction of its DEF against 77 ps, because the sign-off read up to 1.09 times that extraction's slew on the pins over 70 ps. That ratio was measured on one layout, that of run 14. The A0 top's routed rounds use the same extraction, and the sign-off read 84.0 ps at `load_slew18127/A`, a pin that those rounds had read at 76 ps or less (run 24).
 - The hand-off SPEF files are extracted by OpenROAD from the final DEF, and on the B1 top the sign-off read up to 1.18 times their slew (median 1.007; measured on the hand-off of `eaf4317` against the release run's parasitics, run 15), since it sets its own via resistances. The sign-off's SPEF files of each level are in `build/signoff/` after `make signoff` (see `doc/integration.rst`).
-- Mutant survivors in the whole runs of run 24, both in the slice and within the bars: the corner-turn's running flag, equivalent because no row is queued between a drain's last record and the next `cap_drain`, and the reset of a lane's capture-list valid bits, which are read only after `cap_start` has cleared them. The reset gating of the pack's capture outputs is not in the current draw, and the bench cannot assert it, because the sign-off bench may not reach inside the design and every partition takes the same reset.
+- Mutant survivors in the slice's whole run of run 25, within the bars: the corner-turn's running flag, equivalent because no row is queued between a drain's last record and the next `cap_drain`; the reset of a lane's capture-list valid bits, which are read only after `cap_start` has cleared them; and a lane's row request cleared only at `cap_end` and not when the lane leaves active, which no test tells apart. The sign-off's mutants catch 29 of 30 and 18 of 20 in the slice (run 25). The reset gating of the pack's capture outputs is not in the current draw, and the bench cannot assert it, because the sign-off bench may not reach inside the design and every partition takes the same reset.
 - The handed-off top constraints count `step_stop` and `step_done` from the edge of `step_clk` at its port, because the router's copy of the mean-arrival helper leaves out the scan lockup latch that the sign-off counts from, about 110 ps later at SS, against budgets of 2.0 ns (run 17).
 - The SRAM timing views are typical only, so every path through an SRAM is an estimate with a 10% derate.
 - For C0, flat timing (`flow/scripts/flat_timing.tcl`) bounds the paths into the pack's two synchronizers and the resets' first stages at A0's 938 ps, not C0's 833 ps. The reset paths keep at least 537.6 ps of slack against 938 ps, and the pack's own sign-off bounds its synchronizer paths at 833 ps; the flat check itself was not run at 833 ps (run 21).
