@@ -68,12 +68,12 @@ The pack's slew misses lie on nets from the trace registers that stand below the
      - +12.3 ps
      - 9 pins over, worst ``output798/A`` 131.9 ps
 
-The rounds sized drivers that were already large (``BUFx10`` to ``BUFx16f``), whose nets are limited by their wires, and each round's routing moved the misses: 4, 12 and 4 pins over 100 ps in the three rounds of attempt 6. The routed repair of attempt 7 ended with 161 pins over its own 70 ps. The committed flow gives attempt 7. B1's pack was not made from it, and the tops were not laid out on the RTL of run 25.
+The rounds sized drivers that were already large (``BUFx10`` to ``BUFx16f``), whose nets are limited by their wires, and each round's routing moved the misses: 4, 12 and 4 pins over 100 ps in the three rounds of attempt 6. The routed repair of attempt 7 ended with 161 pins over its own 70 ps. The committed flow (``a4d4f50``) gives attempt 7. B1's pack was not made from it, and the tops were not laid out on the RTL of run 25.
 
 Whole runs
 ----------
 
-The slices were judged by ``signoff run signoff/<level>.toml --record -j 12``, and their figures written to ``signoff.csv``.
+The slices were judged by ``signoff run signoff/<level>.toml --record -j 12`` on the files of ``3ac0f74``, and their figures written to ``signoff.csv``.
 
 .. code-block:: text
 

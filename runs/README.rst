@@ -394,7 +394,7 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - none left by detailed routing
      - slice 3,836.0 um2, pack 7,363.2 um2, top 3,484.7 um2; the ECOs move no cell over 0.54 um
    * - `25 <25-lane-join-at-step-open.rst>`_
-     - ``77fcf7e``
+     - ``3ac0f74``
      - ``rbs_slice`` of A0 and B1, on the RTL with ``cap_open``
      - GDS, whole sign-off runs, SIGNOFF PASS
      - A0 +20.9 / +855.1 ps, B1 +20.9 / +855.1 ps

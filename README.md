@@ -6,13 +6,13 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 The picture is the routed A0 top of run 24, on the RTL before run 25 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 24 too. `doc/images/top_c0_routed.png` shows the nineteenth C0 top of run 23, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`; both are of the RTL before the mend.
 
-**Status: after release 1.0 the RTL's lane enable and timeout log rules were mended (run 24), and then the rule by which a lane that owes words joins a step (run 25): a lane now joins when the walker opens the step (`cap_open`), even one that waits behind a flush, and a core reset leaves every lane owing words. On the RTL of run 25, A0's slice gives SIGNOFF PASS in its whole run, and so does B1's slice, made from it by ECO. A0's pack, laid out on that RTL, fails the sign-off's slew check (9 pins over 110 ps, worst 131.9 ps), so B1's pack and both tops were not made again: A0 and B1 are open until they are. The signed-off pack and tops of run 24 are of the RTL before run 25, which has no `cap_open`, so they do not fit the new slice. Speed grade C0's signed-off layouts (runs 18 to 23) are of the RTL before both mends, at `fad2ffe`, so C0 is open too. Release 1.1 is not declared.** Release 1.0 (`f514f6a`) was signed off by one `make signoff` from a clean checkout of `7fc34c3` (run 15). `release/1.1.sha256` lists the files that now build A0 and B1, and `make ci` holds them unchanged.
+**Status: after release 1.0 the RTL's lane enable and timeout log rules were mended (run 24), and then the rule by which a lane that owes words joins a step (run 25): a lane now joins when the walker opens the step (`cap_open`), even one that waits behind a flush, and a core reset leaves every lane owing words. On the RTL of run 25, A0's slice gives SIGNOFF PASS in its whole run, and so does B1's slice, made from it by ECO (run 25, `3ac0f74`). A0's pack, laid out on that RTL, fails the sign-off's slew check (9 pins over 110 ps, worst 131.9 ps; run 25, `a4d4f50`), so B1's pack and both tops were not made again: A0 and B1 are open until they are. The signed-off pack and tops of run 24 are of the RTL before run 25, which has no `cap_open`, so they do not fit the new slice. Speed grade C0's signed-off layouts (runs 18 to 23) are of the RTL before both mends, at `fad2ffe`, so C0 is open too. Release 1.1 is not declared.** Release 1.0 (`f514f6a`) was signed off by one `make signoff` from a clean checkout of `7fc34c3` (run 15). `release/1.1.sha256` lists the files that now build A0 and B1, and `make ci` holds them unchanged.
 
 Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 23). Its layouts were signed off on the RTL before the mend: the C0 slice in its whole run (run 18, `5d6a5b7`, and again in runs 20 and 22), the C0 pack of `c10ce1d` (run 22, attempt 23) with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and the nineteenth C0 top of `2aee92f` (run 23) with setup +7.4 ps, hold +0.6 ps and its worst data transition at 78.7 ps, each with SIGNOFF PASS in its whole run and its own checks passing but for the pack's placed utilization (53.1% against 52%). Built from the files of run 24, the C0 partitions route, but the top misses setup by 169.5 ps at the slow corner after its clock tree, and its routed step (`flow/rbs_top_c0/post_route.tcl`, line 186) stops on a net whose wire it has destroyed. `make signoff-c0` builds and signs off C0; it fails for that reason.
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. In the Clock, Hold, Data transition and Sign-off rows, the A0 and B1 columns give the slice of run 25, laid out on the RTL of run 25 and recorded in its whole sign-off runs, and name the run of every other figure. Every other figure in those columns is of run 24, on the RTL before run 25 (the pack of run 25 is under Open items): every level laid out again from the mended RTL, its figures recorded in its whole sign-off run (`signoff run ... --record`), A0's layouts from the files of `d28dd41` and B1 made from them by ECO. The layout-check, flat-timing, hold-buffer, ECO and SLVT figures come from the project's checks on the same layouts, and the placed utilization from the floorplan check in CI. The C0 column gives the layouts of the RTL before the mend: the C0 slice signed off at `5d6a5b7` (run 18, attempt 8), the C0 pack of `c10ce1d` (run 22, attempt 23) and the nineteenth C0 top of `2aee92f` on those partitions (run 23), each in its whole sign-off run. Earlier runs are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. In the Clock, Hold, Data transition and Sign-off rows, the A0 and B1 columns give the slice of run 25, laid out on the RTL of run 25 from the files of `3ac0f74` (the slice's layout files are unchanged since `8d39c07`) and recorded in its whole sign-off runs on that commit, and name the run of every other figure. Every other figure in those columns is of run 24, on the RTL before run 25 (the pack of run 25 is under Open items): every level laid out again from the mended RTL, its figures recorded in its whole sign-off run (`signoff run ... --record`), A0's layouts from the files of `d28dd41` and B1 made from them by ECO. The layout-check, flat-timing, hold-buffer, ECO and SLVT figures come from the project's checks on the same layouts, and the placed utilization from the floorplan check in CI. The C0 column gives the layouts of the RTL before the mend: the C0 slice signed off at `5d6a5b7` (run 18, attempt 8), the C0 pack of `c10ce1d` (run 22, attempt 23) and the nineteenth C0 top of `2aee92f` on those partitions (run 23), each in its whole sign-off run. Earlier runs are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
 | Target | Limit | A0 | B1 | C0 | Runs |
 |---|---|---|---|---|---|
@@ -102,7 +102,7 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 
 A0 and B1 are open at the pack and the top on the RTL of run 25, and C0 is open: its layouts are of the RTL before both mends, and one of its own checks is missed. `signoff/pending` gives each open item below with its figure (`a0-pack-mended-rtl`, `top-mended-rtl`, `c0-mended-rtl`, `c0-pack-floorplan-check`, `release-1.1-run`):
 
-- The A0 pack laid out on the RTL of run 25 fails the sign-off's slew check: 9 pins over 110 ps at SS, worst `output798/A` at 131.9 ps, with setup +12.3 ps and hold +9.9 ps (run 25, attempt 7). The failing nets run from the trace registers that stand below the high FIFO half to the output buffers at the trace pins, through the pack's most crowded gcells (135% at 190.4, 22.8 um), where routing takes them round, to about twice their spread. Neither the top's rounds of sizing on the sign-off's extraction nor a routed repair aimed at 70 ps closed them in seven attempts. B1's pack was not made from it. The scripts of the pack's flow run as committed and give that layout.
+- The A0 pack laid out on the RTL of run 25 fails the sign-off's slew check: 9 pins over 110 ps at SS, worst `output798/A` at 131.9 ps, with setup +12.3 ps and hold +9.9 ps (run 25, attempt 7, `a4d4f50`). The failing nets run from the trace registers that stand below the high FIFO half to the output buffers at the trace pins, through the pack's most crowded gcells (135% at 190.4, 22.8 um), where routing takes them round, to about twice their spread. Neither the top's rounds of sizing on the sign-off's extraction nor a routed repair aimed at 70 ps closed them in seven attempts. B1's pack was not made from it. The scripts of the pack's flow run as committed and give that layout.
 - The A0 and B1 tops were not laid out on the RTL of run 25, which adds `cap_open` between the pack and the slices. They need the pack first. Their signed-off layouts (run 24) are of the RTL of `d28dd41`.
 - C0's signed-off layouts (runs 18 to 23, up to `fad2ffe`) are of the RTL before the mend of the lane enables and the timeout log (run 24) and before lanes joined a step at `cap_open` (run 25). C0 was not built from the files of run 25, and it did not build from those of run 24: its partitions route (the pack at -1.6 ps of setup at SS in the router's timing), but its top misses setup by 169.5 ps at SS after the clock tree, and its routed step stops in `flow/rbs_top_c0/post_route.tcl` at line 186 on a net whose wire the step has destroyed. The scripts of C0's top and pack stay in the tree and run on `fad2ffe`; `make signoff-c0` runs C0 and fails for now.
 - The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
