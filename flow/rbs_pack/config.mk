@@ -19,6 +19,8 @@ export SRAM_CHANNEL_WIDTH = 10
 export SRAM_CHANNEL_DENSITY = 50
 export TRACE_COLUMN_WIDTH = 12
 export MAP_TO_FIFO_DISTANCE = 40
+# The beat FIFO stands this far below the middle, towards the band with fewer wires.
+export FIFO_SOUTH_SHIFT = 3.5
 export FRAME_LIST_FROM_WEST = 22
 
 # power grid
@@ -29,11 +31,9 @@ export PLACE_DENSITY = 0.62
 
 # routing
 export MAX_ROUTING_LAYER = M5
-# The trace registers that do not fit in the trace column beside the high FIFO half
-# stand below it, and their nets to the trace pins cross the most crowded gcells of
-# the pack (135% at 190.4, 22.8 um), where routing takes them round. The routed
-# repair left 27 pins over its 82 ps there, and the sign-off read up to 142.5 ps
-# (run 25), so the pack's routed repair aims at 70 ps.
+# The bands above and below the beat FIFO are the most crowded gcells of the pack,
+# and routing takes some nets round them, well past their spread, so the pack's
+# routed repair aims at 70 ps (run 25).
 export ROUTED_MAX_TRANSITION = 70
 
 # clock tree completion, with port buffers

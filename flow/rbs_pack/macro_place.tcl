@@ -23,12 +23,24 @@ proc middle_y {inst} {
   return [expr {($::core_bottom + $::core_top - [macro_height $inst]) / 2.0}]
 }
 
+# The beat FIFO stands FIFO_SOUTH_SHIFT below the middle. The band above it carries
+# the low half's read data to the trace registers besides the nets that pass the
+# FIFO, about 1.35 times the horizontal wires of the band below it (run 26).
+proc fifo_y {inst} {
+  return [expr {[middle_y $inst] - $::env(FIFO_SOUTH_SHIFT)}]
+}
+
 # Place the beat FIFO at the east end, back to back. The high half is mirrored so
 # that its read data leave east, into the column of the trace registers.
 set x [expr {$::core_right - $::env(TRACE_COLUMN_WIDTH) - [macro_width $fifo_high]}]
-set high_left [lindex [place_fixed $fifo_high $x [middle_y $fifo_high] MY] 0]
+set high_left [lindex [place_fixed $fifo_high $x [fifo_y $fifo_high] MY] 0]
+# The low half is mirrored about the x axis, so that its read data leave at the
+# north end of its west edge, towards the band above the FIFO and the trace pins of
+# the low half in the north half of the east edge. Unmirrored, its read data left at
+# the south end, and its trace registers stood in the band below the FIFO, beside
+# those of the high half, with their nets to the pins up the crowded column.
 set x [expr {$high_left - 2.0 * $halo - [macro_width $fifo_low]}]
-set low_left [lindex [place_fixed $fifo_low $x [middle_y $fifo_low] R0] 0]
+set low_left [lindex [place_fixed $fifo_low $x [fifo_y $fifo_low] MX] 0]
 
 # place the mapping SRAM
 set x [expr {$low_left - $::env(MAP_TO_FIFO_DISTANCE) - [macro_width $map]}]
