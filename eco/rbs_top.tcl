@@ -150,8 +150,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![top_met $figures $over]} {i
       if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([LR])$} $master -> vt]} {
         continue
       }
+      # A hop that a round widened because its repair changed it takes the hop rule
+      # instead: on the B1 top of run 26 the hop from channel_repeater_697 across the
+      # pack, widened after repair put a buffer at its far end, read 87.4 ps with its
+      # BUFx24 driver, round after round.
       set hop [$block findNet $name]
-      if {[$hop getNonDefaultRule] eq "NULL"} {
+      set rule [$hop getNonDefaultRule]
+      if {$rule eq "NULL" || [$rule getName] ne "eco_hop"} {
         assign_ndr -ndr eco_hop -net $name
         if {[$hop getWire] ne "NULL"} {
           odb::dbWire_destroy [$hop getWire]
