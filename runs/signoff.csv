@@ -1,32 +1,32 @@
 name,figure,value
 rbs_pack,bench_drain_cycles,1023
-rbs_pack,cell_area_um2,7359.93
+rbs_pack,cell_area_um2,7492.05
 rbs_pack,core_area_um2,18071.7
 rbs_pack,die_area_um2,18430
 rbs_pack,excepted_endpoints,16
 rbs_pack,exceptions,20
-rbs_pack,hold_slack_ns,0.014099
+rbs_pack,hold_slack_ns,0.012027
 rbs_pack,max_delays_ns,0.938
 rbs_pack,period_ns,0.938
-rbs_pack,power_mw,34.7521
-rbs_pack,setup_slack_ns,0.01113
-rbs_pack,synth_cells,34976
-rbs_pack,timed_endpoints,40426
-rbs_pack,wire_length_um,379765
+rbs_pack,power_mw,34.8038
+rbs_pack,setup_slack_ns,0.002743
+rbs_pack,synth_cells,35006
+rbs_pack,timed_endpoints,40446
+rbs_pack,wire_length_um,396239
 rbs_pack_b1,bench_drain_cycles,1023
-rbs_pack_b1,cell_area_um2,7363.19
+rbs_pack_b1,cell_area_um2,7492.73
 rbs_pack_b1,core_area_um2,18071.7
 rbs_pack_b1,die_area_um2,18430
 rbs_pack_b1,excepted_endpoints,16
 rbs_pack_b1,exceptions,20
-rbs_pack_b1,hold_slack_ns,0.008797
+rbs_pack_b1,hold_slack_ns,0.006924
 rbs_pack_b1,max_delays_ns,0.938
 rbs_pack_b1,period_ns,0.938
-rbs_pack_b1,power_mw,34.7537
-rbs_pack_b1,setup_slack_ns,0.010799
-rbs_pack_b1,synth_cells,34976
-rbs_pack_b1,timed_endpoints,40426
-rbs_pack_b1,wire_length_um,379505
+rbs_pack_b1,power_mw,34.8054
+rbs_pack_b1,setup_slack_ns,0.007654
+rbs_pack_b1,synth_cells,35006
+rbs_pack_b1,timed_endpoints,40446
+rbs_pack_b1,wire_length_um,396254
 rbs_pack_c0,bench_drain_cycles,1023
 rbs_pack_c0,cell_area_um2,7904.93
 rbs_pack_c0,core_area_um2,18071.7
