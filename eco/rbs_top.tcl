@@ -194,6 +194,44 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![top_met $figures $over]} {i
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
   }
 
+  # size up the port buffers of outputs short of the setup margin
+  # An output's path is mostly the partition's clock-to-output, whose arc grows with
+  # its load, and setup repair took back every step on it: on the B1 top of run 26,
+  # trace_addr[22] stayed 4.8 ps at SS against the 5 ps margin, behind a BUFx3 port
+  # buffer, where a BUFx6f gave 9.3 ps. Each such buffer takes the buffer of its Vt
+  # that gives its port the most slack at SS, and keeps its size if none gains.
+  foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100 \
+      -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set port [get_ports -quiet [get_full_name [get_property $path endpoint]]]
+    if {$port eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_property $driver instance]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([LR])$} $master -> vt]} {
+      continue
+    }
+    set best $master
+    set best_slack [get_property $path slack]
+    foreach size {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
+      replace_cell [$inst getName] ${size}_ASAP7_75t_$vt
+      set slack [get_property [find_timing_paths -path_delay max -corner SS -to $port] slack]
+      if {$slack > $best_slack} {
+        set best ${size}_ASAP7_75t_$vt
+        set best_slack $slack
+      }
+    }
+    replace_cell [$inst getName] $best
+    if {$best ne $master} {
+      eco_log [format "sized %s from %s to %s for %s, %.1f ps at SS" [$inst getName] $master $best \
+        [get_full_name $port] $best_slack]
+    }
+  }
+
   # place the changes
   eco_place $cells
 
