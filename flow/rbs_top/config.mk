@@ -75,6 +75,7 @@ export TRUNK_BRANCHES = north {u_slice0 u_slice1} south {u_slice2 u_slice3} pack
 export CTS_ARGS = -buf_list $(CTS_BUF_LIST)
 # A BUFx12f drove 126 um of routed clock wire within 60 ps at SS, and 152 um in 73.5 ps.
 export CTS_SPLIT_WIRE = 120
+export CTS_CHAIN_DETOUR = 1.3
 # A clock gate's first buffer stands within this reach of the gate (post_cts.tcl).
 export CTS_GATE_REACH = 4
 # The top's registers and each partition branch are delayed to the latest of them.
@@ -100,7 +101,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rbs_top/pre_global_route.tcl
 # (run 24), so B1's ECO repairs the rest.
 ROUTED_REPAIR_VARS := POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/rbs_top/post_route.tcl \
   ROUTED_COMMON_TCL=$(patsubst POST_DETAIL_ROUTE_TCL=%,%,$(ROUTED_REPAIR_VARS))
-ROUTE_SCRIPTS = $(FLOW_DIR)/rbs_top/post_route.tcl $(FLOW_DIR)/rbs_top_c0/signoff_slew.tcl
+# The clock nets with a load over ROUTED_CLOCK_SLEW at SS route again after detailed
+# routing, and their drivers take the next size if still over (run 26).
+export ROUTED_CLOCK_SLEW = 55
+export ROUTED_CLOCK_TCL = $(FLOW_DIR)/../tools/post_route_clock.tcl
+ROUTE_SCRIPTS = $(FLOW_DIR)/rbs_top/post_route.tcl $(FLOW_DIR)/rbs_top_c0/signoff_slew.tcl $(ROUTED_CLOCK_TCL)
 export TOP_SLEW_SCRIPT = $(FLOW_DIR)/rbs_top_c0/signoff_slew.tcl
 export SIGNOFF_SLEW_TARGET = 100
 export HOP_SPACING = M7 *3

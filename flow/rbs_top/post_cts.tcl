@@ -11,6 +11,75 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# pull detoured chains of tree buffers to their ends
+# The tree builder can string buffers with one load each round a partition: on the
+# A0 top of run 26, clkbuf_5_2_0 and clkbuf_6_3_0 of the register tree stood in the
+# west channel, on the way from clkbuf_4_2_0 in the channel north of slice 1 to
+# clkbuf_7_3__f in the channel south of it, 163 um of path for 116 um between the
+# two. The net into the chain routed 184.5 um for its 96 um of span and read
+# 89.8 ps at SS against the 60 ps clock limit, even routed again with a larger
+# driver. A chain of tree buffers with one tree buffer load each whose path is over
+# CTS_CHAIN_DETOUR times the distance from the chain's driver to its last buffer,
+# where that distance is within CTS_SPLIT_WIRE, moves to its last buffer, so that
+# its long wire is the net into it, which crosses the partition on M7. A chain that
+# runs straight is a line of repeaters and stays.
+proc sole_buffer_load {inst} {
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    return ""
+  }
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] != 1 || ![string match clkbuf_* [[lindex $loads 0] getName]]} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+proc inst_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+proc chain_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL"} {
+      return [[[$iterm getNet] getFirstOutput] getInst]
+    }
+  }
+  return ""
+}
+set pulled 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  # start only at the first buffer of a chain
+  set driver [chain_driver $inst]
+  if {$driver eq "" || [sole_buffer_load $inst] eq "" || [sole_buffer_load $driver] eq $inst} {
+    continue
+  }
+  set chain [list $inst]
+  set path [inst_distance $driver $inst]
+  set end $inst
+  while {[set next [sole_buffer_load $end]] ne ""} {
+    set path [expr {$path + [inst_distance $end $next]}]
+    lappend chain $next
+    set end $next
+  }
+  set direct [inst_distance $driver $end]
+  if {$direct > $::env(CTS_SPLIT_WIRE) || $path <= $::env(CTS_CHAIN_DETOUR) * $direct} {
+    continue
+  }
+  lassign [$end getLocation] end_x end_y
+  foreach member [lrange $chain 0 end-1] {
+    $member setLocation $end_x $end_y
+    incr pulled
+  }
+  puts [format "clock: chain of %s pulled to %s, %.1f um of path for %.1f um from %s" \
+    [join [lmap member [lrange $chain 0 end-1] {$member getName}] {, }] [$end getName] $path $direct [$driver getName]]
+}
+puts "clock: $pulled tree buffers pulled to the ends of detoured chains"
+detailed_placement
+
 # split the long clock nets of the register trees
 # The tree builder prices clock wires on M5, but the channels route them lower, and a
 # buffer that drove two legs of 70 um into two channels reached 73.5 ps at SS. A net

@@ -13,6 +13,11 @@
 # stands fixed, so its net routes again with wider spacing on M7 instead, away from
 # the neighbours that its capacitance comes from.
 
+# clock nets that routing took the long way route again first, so that the
+# routed repair sees their final arrivals
+if {[info exists ::env(ROUTED_CLOCK_SLEW)]} {
+  source $::env(ROUTED_CLOCK_TCL)
+}
 source $::env(ROUTED_COMMON_TCL)
 
 set block [ord::get_db_block]
