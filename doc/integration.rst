@@ -3,7 +3,7 @@ Lislethread-RBS integration guide
 
 ``rbs_top`` is a hard block of 210 x 462.7 um on ASAP7. It holds four slices (``u_slice0`` to ``u_slice3``) and the pack (``u_pack``) as strips from north to south, with the pass-through stages in the north and south channels. You place it as one macro and clock it at 1,066 MHz. Its signal wires use M1 to M7, and its supply grid ends in straps on M9. The behaviour at the ports is in ``doc/interface.rst`` and ``doc/specification.rst``. This guide gives what you need to place, connect and time the block.
 
-Figures name the run that gave them (``runs/``). The A0 and B1 figures of every level come from run 24, which laid every level out again from the RTL with the current lane enable and timeout log rules, and made B1 from those layouts by ECO. Both revisions of every level give SIGNOFF PASS in whole runs of the sign-off command (run 24).
+Figures name the run that gave them (``runs/``). The A0 and B1 figures come from the layouts of the RTL with the current lane enable rules: the slices of run 25, and the pack and the top of run 26, which laid the pack out again with its low beat FIFO half mirrored and the top on the new partitions, and made B1 from each A0 layout by ECO. The slices and the packs of both revisions give SIGNOFF PASS in whole runs of the sign-off command (runs 25 and 26). A0's top passed every check of its whole run but one, which asks for the slice's own run on the same build, and B1's top passed the sign-off's timing and slew checks without a whole run (run 26); see the README's open items.
 
 Hand-off files
 --------------
@@ -105,30 +105,30 @@ Clocks
      - Source
    * - ``core_clk``
      - the top's port registers, mean
-     - 483.3 ps
-     - 368.3 ps
-     - 303.9 ps
-     - sign-off, run 24
+     - 479.9 ps
+     - 365.7 ps
+     - 301.9 ps
+     - sign-off, run 26
    * - ``core_clk``
      - each level's mean, flat
-     - 468.0 to 475.0 ps
+     - 469.6 to 475.2 ps
      - not timed
-     - 290.4 to 295.8 ps
-     - flat timing, run 24
+     - 293.2 to 302.0 ps
+     - flat timing, run 26
    * - ``step_clk``
      - the top's own (the lockup latch)
-     - 115.9 ps
-     - 90.9 ps
-     - 77.0 ps
-     - layout check, run 24
+     - 116.3 ps
+     - 91.1 ps
+     - 77.2 ps
+     - layout check, run 26
    * - ``step_clk``
      - the pack's six registers, flat
-     - 155.7 ps
+     - 156.5 ps
      - not timed
-     - 99.6 ps
-     - flat timing, run 24
+     - 99.8 ps
+     - flat timing, run 26
 
-The skew of the top's own registers is 31.9 ps and the spread of the four slices' mean latency is 1.6 ps at SS (run 24).
+The skew of the top's own registers is 34.0 ps and the spread of the four slices' mean latency is 1.8 ps at SS (run 26).
 
 Every port budget counts from the mean clock arrival at the top's own registers of its clock (the sign-off rows above), not from the clock pin. The timing views carry that latency in their arcs, so a timer that reads them sees it. If you time with your own budgets instead, the registers that face the block must be clocked at that arrival, or you must count the difference into your paths.
 
@@ -216,7 +216,7 @@ The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain ``k`
 
 Every scan flop shifts the inverse of the flop before it, so a chain keeps or inverts the data according to its length and the inverters on it. The first bit reaches ``scan_out[k]`` after as many edges as the chain holds flops.
 
-.. list-table:: Scan chains (``make scan-shift LEVEL=rbs_top``, run 24)
+.. list-table:: Scan chains (``make scan-shift LEVEL=rbs_top``, run 26)
    :header-rows: 1
 
    * - Chains
@@ -225,16 +225,13 @@ Every scan flop shifts the inverse of the flop before it, so a chain keeps or in
    * - 0
      - 2,045
      - inverted
-   * - 1, 3, 4, 6, 9, 11, 14
+   * - 1, 2, 4, 7, 8, 11, 13, 14
      - 2,051
      - inverted
-   * - 8, 13
+   * - 3, 6, 9, 12
      - 2,047
      - inverted
-   * - 2, 5, 10
-     - 2,046
-     - as shifted in
-   * - 7, 12
+   * - 5, 10
      - 2,050
      - as shifted in
    * - 15
@@ -297,7 +294,7 @@ Revision B1 raises the hold uncertainty from 5 ps to 10 ps and lowers the data t
 
 The B1 constraints are those of A0 with ``constraints/b1_hold.sdc`` read after them in each mode. The B1 files come from ``build/<level>_b1/``, and ``make handoff-b1`` fails until they are all there. ``make LEVEL=<level> pin-order-check`` also holds the B1 layout to the pin order files once it exists.
 
-B1 needs no hold buffer at any level, since every A0 endpoint keeps at least 5.4 ps of hold slack at FF with 10 ps of uncertainty. Its ECO repairs slew to 75 ps: it adds 6 and resizes 9 cells in the slice, adds 54 and resizes 47 in the pack, and moves none by more than 0.54 um. The top's ECO adds 75 buffers (0.35%) on the nets over its slew target and resizes none, routes six hops again with triple spacing on M7, and moves no cell by more than 0.49 um (run 24). Every level of B1 gives SIGNOFF PASS. At the top, setup is +46.7 ps at SS and hold +5.4 ps at FF with 10 ps of uncertainty, and the worst data transition 81.7 ps (run 24).
+B1's ECO repairs slew to 75 ps and hold at FF with 10 ps of uncertainty: it adds 2 cells and resizes 6 in the slice and moves none (run 25), adds 6 and resizes 23 in the pack and moves none by more than 3.08 um, and adds 58 buffers (0.28%) in the top, resizes none there, routes two hops across the partitions again with triple spacing on M7, and moves no cell by more than 0.32 um (run 26). At the top, the sign-off's timing and slew checks read setup +45.9 ps at SS and hold +4.9 ps at FF with 10 ps of uncertainty, and the worst data transition 83.4 ps (run 26).
 
 Speed grade C0
 --------------

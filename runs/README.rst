@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the slice of A0 and B1 in run 25, the pack and the top of A0 and B1 in run 24, the C0 slice in run 18, the C0 pack in run 22 and the C0 top in run 23. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the slice of A0 and B1 in run 25, the pack and the top of A0 and B1 in run 26, the C0 slice in run 18, the C0 pack in run 22 and the C0 top in run 23. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -411,3 +411,39 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - +9.9 ps at FF
      - none left by detailed routing
      - 7,573.5 um2; 9 pins over 110 ps, worst 131.9 ps
+   * - `26 <26-beat-fifo-floorplan.rst>`_
+     - ``1f484e1``
+     - ``rbs_pack`` of A0, low FIFO half mirrored, FIFO 3.5 um south
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +2.7 / +757.5 ps
+     - 0
+     - +12.0 ps at FF
+     - 6,822 tracks at global route; none left by detailed routing
+     - 7,492.0 um2; worst data pin 95.8 ps
+   * - `26 <26-beat-fifo-floorplan.rst>`_
+     - ``1f484e1``
+     - ``rbs_pack`` of B1, by ECO on it
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +7.7 / +757.5 ps
+     - 0
+     - +6.9 ps at FF
+     - none left by detailed routing
+     - 7,492.7 um2; the ECO moves no cell over 3.08 um
+   * - `26 <26-beat-fifo-floorplan.rst>`_
+     - ``193b267``
+     - ``rbs_top`` of A0, detoured tree chains pulled to their ends
+     - GDS, whole sign-off run, FAIL on ``levels`` only
+     - +46.3 / +741.0 ps
+     - 0
+     - +7.8 ps at FF
+     - none left by detailed routing
+     - 3,363.5 um2 of its own cells
+   * - `26 <26-beat-fifo-floorplan.rst>`_
+     - ``193b267``
+     - ``rbs_top`` of B1, by ECO on it
+     - GDS, sign-off's ``slack`` and ``electrical`` only, PASS
+     - +45.9 / +741.0 ps
+     - 0
+     - +4.9 ps at FF
+     - none left by detailed routing
+     - not read; the ECO moves no cell over 0.32 um

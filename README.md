@@ -4,36 +4,36 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 <img src="doc/images/top_routed.png" alt="Routed top: four slices and the pack as strips, with the channels between them" width="144">
 
-The picture is the routed A0 top of run 24, on the RTL before run 25 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed partitions of run 24 too. `doc/images/top_c0_routed.png` shows the nineteenth C0 top of run 23, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`; both are of the RTL before the mend.
+The picture is the routed A0 top of run 26 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed A0 partitions of run 26 too. `doc/images/top_c0_routed.png` shows the nineteenth C0 top of run 23, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`; both are of the RTL before the mend.
 
-**Status: after release 1.0 the RTL's lane enable and timeout log rules were mended (run 24), and then the rule by which a lane that owes words joins a step (run 25): a lane now joins when the walker opens the step (`cap_open`), even one that waits behind a flush, and a core reset leaves every lane owing words. On the RTL of run 25, A0's slice gives SIGNOFF PASS in its whole run, and so does B1's slice, made from it by ECO (run 25, `3ac0f74`). A0's pack, laid out on that RTL, fails the sign-off's slew check (9 pins over 110 ps, worst 131.9 ps; run 25, `a4d4f50`), so B1's pack and both tops were not made again: A0 and B1 are open until they are. The signed-off pack and tops of run 24 are of the RTL before run 25, which has no `cap_open`, so they do not fit the new slice. Speed grade C0's signed-off layouts (runs 18 to 23) are of the RTL before both mends, at `fad2ffe`, so C0 is open too. Release 1.1 is not declared.** Release 1.0 (`f514f6a`) was signed off by one `make signoff` from a clean checkout of `7fc34c3` (run 15). `release/1.1.sha256` lists the files that now build A0 and B1, and `make ci` holds them unchanged.
+**Status: after release 1.0 the RTL's lane enable and timeout log rules were mended (run 24), and then the rule by which a lane that owes words joins a step (run 25): a lane now joins when the walker opens the step (`cap_open`), even one that waits behind a flush, and a core reset leaves every lane owing words. On that RTL, A0's and B1's slices gave SIGNOFF PASS in their whole runs of run 25 (`3ac0f74`), and A0's and B1's packs in run 26 (`1f484e1`), where the pack's low beat FIFO half is mirrored about the x axis so that its trace registers stand by their pins. A0's top of run 26 (`193b267`) passed every check of its whole run but `levels`: the slice layout that it places was rebuilt in run 26 and had not been judged by a whole run of its own in that build, so the sign-off does not count it. B1's top, made from it by ECO, passed the sign-off's `slack` and `electrical` checks but has had no whole run. A0 and B1 are therefore open at the top. Speed grade C0's signed-off layouts (runs 18 to 23) are of the RTL before both mends, at `fad2ffe`, so C0 is open too. Release 1.1 is not declared.** Release 1.0 (`f514f6a`) was signed off by one `make signoff` from a clean checkout of `7fc34c3` (run 15). `release/1.1.sha256` lists the files that now build A0 and B1, and `make ci` holds them unchanged.
 
 Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 23). Its layouts were signed off on the RTL before the mend: the C0 slice in its whole run (run 18, `5d6a5b7`, and again in runs 20 and 22), the C0 pack of `c10ce1d` (run 22, attempt 23) with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and the nineteenth C0 top of `2aee92f` (run 23) with setup +7.4 ps, hold +0.6 ps and its worst data transition at 78.7 ps, each with SIGNOFF PASS in its whole run and its own checks passing but for the pack's placed utilization (53.1% against 52%). Built from the files of run 24, the C0 partitions route, but the top misses setup by 169.5 ps at the slow corner after its clock tree, and its routed step (`flow/rbs_top_c0/post_route.tcl`, line 186) stops on a net whose wire it has destroyed. `make signoff-c0` builds and signs off C0; it fails for that reason.
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. In the Clock, Hold, Data transition and Sign-off rows, the A0 and B1 columns give the slice of run 25, laid out on the RTL of run 25 from the files of `3ac0f74` (the slice's layout files are unchanged since `8d39c07`) and recorded in its whole sign-off runs on that commit, and name the run of every other figure. Every other figure in those columns is of run 24, on the RTL before run 25 (the pack of run 25 is under Open items): every level laid out again from the mended RTL, its figures recorded in its whole sign-off run (`signoff run ... --record`), A0's layouts from the files of `d28dd41` and B1 made from them by ECO. The layout-check, flat-timing, hold-buffer, ECO and SLVT figures come from the project's checks on the same layouts, and the placed utilization from the floorplan check in CI. The C0 column gives the layouts of the RTL before the mend: the C0 slice signed off at `5d6a5b7` (run 18, attempt 8), the C0 pack of `c10ce1d` (run 22, attempt 23) and the nineteenth C0 top of `2aee92f` on those partitions (run 23), each in its whole sign-off run. Earlier runs are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The A0 and B1 columns give the layouts of the RTL of run 25, each recorded in its whole sign-off run (`signoff run ... --record`): the slices of run 25, laid out from the files of `3ac0f74` (the slice's layout files are unchanged since `8d39c07`), and the pack of run 26, laid out from the files of `1f484e1`, and the top of run 26, laid out from the files of `193b267`, B1 made from A0 by ECO at each level. The top's figures come from its whole run, which failed only `levels` (see Open items), and B1's top's from the sign-off's `slack` and `electrical` checks alone. The layout-check, flat-timing, hold-buffer, ECO and SLVT figures come from the project's checks on the layouts of run 26 (the slices rebuilt there gave the same layouts as in run 25), and the placed utilization from the floorplan check. The C0 column gives the layouts of the RTL before the mends: the C0 slice signed off at `5d6a5b7` (run 18, attempt 8), the C0 pack of `c10ce1d` (run 22, attempt 23) and the nineteenth C0 top of `2aee92f` on those partitions (run 23), each in its whole sign-off run. Earlier runs are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
 | Target | Limit | A0 | B1 | C0 | Runs |
 |---|---|---|---|---|---|
-| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +20.9 ps (run 25); pack +11.1 ps, top +50.3 ps; flat +31.5 ps (run 24) | slice +20.9 ps (run 25); pack +10.8 ps, top +46.7 ps; flat +30.7 ps (run 24) | slice +20.6 ps; pack +3.1 ps; top +7.4 ps; flat +2.0 ps | 25, 24, 18, 22, 23 |
-| Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +16.4 ps (run 25); pack +14.1 ps, top +10.4 ps; flat +7.6 ps (run 24) | slice +11.4 ps (run 25); pack +8.8 ps, top +5.4 ps; flat +2.8 ps (run 24) | slice +10.0 ps; pack +1.7 ps; top +0.6 ps; flat +4.7 ps | 25, 24, 18, 22, 23 |
-| Data transition | A0 110 ps, B1 and C0 85 ps | slice 80.6 ps (run 25); pack 101.8 ps, top 104.3 ps (run 24) | slice 78.5 ps (run 25); pack 75.7 ps, top 81.7 ps (run 24) | slice 81.3 ps; pack 79.9 ps; top 78.7 ps | 25, 24, 18, 22, 23 |
-| Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 42.9 ps, pack 52.5 ps, top 53.0 ps, skew 31.9 ps | slice 42.9 ps, pack 52.6 ps, top 53.0 ps | slice 49.3 ps; pack 54.4 ps, skew 34.3 ps at SS; top 52.8 ps, skew 35.4 ps at SS (41 ps) | 24, 18, 22, 23 |
-| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74%, pack 0.29%, top 1.81% (VDD) and 1.70% (VSS); worst rail 2.09% in all | slice 0.74%, pack 0.29%, top 1.81% (VDD) and 1.70% (VSS) | slice 0.91%, pack 0.37%; top 1.17% (VDD) and 1.04% (VSS); worst rail 2.07% in all | 24, 18, 22, 23 |
-| Hold buffers | under 10% of cell area | slice 2.33%, pack 3.18%, top 3.57% | slice 2.33%, pack 3.18%, top 3.56% | slice 2.71%, pack 3.87%, top 4.88% | 24, 18, 22, 23 |
-| SLVT share | at most 32% of cells | 0% at every level | 0% | slice 4.0%, pack 9.64%, top 16.39% | 24, 18, 22, 23 |
-| Cells changed by the ECO | at most 3% of A0's, none moved over 5 um |  | slice 0.06% (0.54 um), pack 0.20% (0.11 um), top 0.35% (0.49 um) |  | 24 |
+| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +20.9 ps (run 25); pack +2.7 ps, top +46.3 ps; flat +2.1 ps (run 26) | slice +20.9 ps (run 25); pack +7.7 ps, top +45.9 ps (slack check only); flat +12.4 ps (run 26) | slice +20.6 ps; pack +3.1 ps; top +7.4 ps; flat +2.0 ps | 26, 25, 18, 22, 23 |
+| Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +16.4 ps (run 25); pack +12.0 ps, top +7.8 ps; flat +10.1 ps (run 26) | slice +11.4 ps (run 25); pack +6.9 ps, top +4.9 ps (slack check only); flat +5.1 ps (run 26) | slice +10.0 ps; pack +1.7 ps; top +0.6 ps; flat +4.7 ps | 26, 25, 18, 22, 23 |
+| Data transition | A0 110 ps, B1 and C0 85 ps | slice 80.6 ps (run 25); pack 95.8 ps, top 95.1 ps (run 26) | slice 78.5 ps (run 25); pack 72.6 ps, top 83.4 ps (electrical check only) (run 26) | slice 81.3 ps; pack 79.9 ps; top 78.7 ps | 26, 25, 18, 22, 23 |
+| Clock-net transition | 60 ps at every tree pin, every corner | worst at SS: slice 46.5 ps, pack 55.3 ps, top 54.9 ps; skew at SS: slice 19.2 ps, pack 29.6 ps, top 34.0 ps | slice 46.5 ps, pack 55.3 ps, top 54.9 ps | slice 49.3 ps; pack 54.4 ps, skew 34.3 ps at SS; top 52.8 ps, skew 35.4 ps at SS (41 ps) | 26, 18, 22, 23 |
+| Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74% (run 25), pack 0.27% (VDD) and 0.31% (VSS), top 1.81% (VDD) and 1.70% (VSS), worst at the pack, 2.08% and 2.01% with the pack's own | the same grid | slice 0.91%, pack 0.37%; top 1.17% (VDD) and 1.04% (VSS); worst rail 2.07% in all | 26, 25, 18, 22, 23 |
+| Hold buffers | under 10% of cell area | slice 2.29%, pack 3.51%, top 4.38% | slice 2.29%, pack 3.51%, top 4.37% | slice 2.71%, pack 3.87%, top 4.88% | 26, 18, 22, 23 |
+| SLVT share | at most 32% of cells | 0% at every level | 0% | slice 4.0%, pack 9.64%, top 16.39% | 26, 18, 22, 23 |
+| Cells changed by the ECO | at most 3% of A0's, none moved over 5 um |  | slice 0.03% (no move), pack 0.06% (3.08 um), top 0.28% (0.32 um) |  | 26 |
 | Drain of a half | at most 1,024 cycles | `drain_cycles 1023` | same RTL | `drain_cycles 1023` at 833 ps | 24, 18, 21 |
-| Utilization, placed | slice 48%, pack 52% | 47.4%, 50.6% (final layout 45.4%, 52.9%) | placement unchanged | slice 47.7%; pack 53.1%, over 52% (within 52% no routed pack met timing) | 24, 18, 22 |
-| Slice cells | 21,000 planned (42,000 locked) | 17,425 at synthesis, 25,376 in the final layout | 25,382 | 17,346 at synthesis, 26,191 in the final layout | 24, 18 |
-| Pack cells | 19,000 planned (38,000 locked) | 34,976 at synthesis, 50,327 in the final layout | 50,381 | 34,924 at synthesis, 59,797 in the final layout | 24, 18, 22 |
-| Top cells of its own | 10,000 planned (20,000 locked) | 6,724 at synthesis, 21,403 in the final layout | 21,478 | 6,825 at synthesis, the five partitions included; 23,101 in the final layout | 24, 22, 23 |
+| Utilization, placed | slice 48%, pack 52% | 47.8%, 51.3% (final layout 46.2%, 53.9%) | placement unchanged | slice 47.7%; pack 53.1%, over 52% (within 52% no routed pack met timing) | 26, 18, 22 |
+| Slice cells | 21,000 planned (42,000 locked) | 17,206 at synthesis, 25,847 in the final layout | 25,849 | 17,346 at synthesis, 26,191 in the final layout | 25, 26, 18 |
+| Pack cells | 19,000 planned (38,000 locked) | 35,006 at synthesis, 52,164 in the final layout | 52,170 | 34,924 at synthesis, 59,797 in the final layout | 26, 18, 22 |
+| Top cells of its own | 10,000 planned (20,000 locked) | 6,719 at synthesis, 20,798 in the final layout | 20,856 | 6,825 at synthesis, the five partitions included; 23,101 in the final layout | 26, 22, 23 |
 | Die | 210 x 462.7 um, fixed at RTL freeze | 210 x 462.7 um | the same | the same | 24, 18 |
 | Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | the same | the same floorplan | 04, 19 |
-| Sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (run 25); pack: FAIL on the RTL of run 25, slew (run 25); top: not laid out on the RTL of run 25 | slice: **SIGNOFF PASS** (run 25); pack and top not made on the RTL of run 25 | **SIGNOFF PASS** at slice, pack and top, on the RTL before the mend | 25, 24, 18, 20, 22, 23 |
+| Sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** (run 25); pack: **SIGNOFF PASS** (run 26); top: FAIL on `levels` only, the slice not judged in that build (run 26) | slice: **SIGNOFF PASS** (run 25); pack: **SIGNOFF PASS** (run 26); top: no whole run; `slack` and `electrical` pass (run 26) | **SIGNOFF PASS** at slice, pack and top, on the RTL before the mend | 26, 25, 18, 20, 22, 23 |
 
-Static drop per rail in A0 (run 24), the top's share at each partition's supply pins with that partition's own drop added. B1 leaves the grid as it is:
+In run 26 the A0 top's worst static drop is 1.81% (VDD) and 1.70% (VSS), at the pack's supply pins, and with the pack's own 0.27% and 0.31% it comes to 2.08% and 2.01%; the per-rail table below is of run 24. Static drop per rail in A0 (run 24), the top's share at each partition's supply pins with that partition's own drop added. B1 leaves the grid as it is:
 
 | Rail | Slices, worst | Pack |
 |---|---|---|
@@ -100,13 +100,13 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 
 ## Open items
 
-A0 and B1 are open at the pack and the top on the RTL of run 25, and C0 is open: its layouts are of the RTL before both mends, and one of its own checks is missed. `signoff/pending` gives each open item below with its figure (`a0-pack-mended-rtl`, `top-mended-rtl`, `c0-mended-rtl`, `c0-pack-floorplan-check`, `release-1.1-run`):
+A0 and B1 are open at the top, C0 is open (its layouts are of the RTL before both mends, and one of its own checks is missed), and release 1.1 is not declared. `signoff/pending` gives each open item below with its figure (`a0-top-levels`, `b1-top-whole-run`, `c0-mended-rtl`, `c0-pack-floorplan-check`, `release-1.1-run`):
 
-- The A0 pack laid out on the RTL of run 25 fails the sign-off's slew check: 9 pins over 110 ps at SS, worst `output798/A` at 131.9 ps, with setup +12.3 ps and hold +9.9 ps (run 25, attempt 7, `a4d4f50`). The failing nets run from the trace registers that stand below the high FIFO half to the output buffers at the trace pins, through the pack's most crowded gcells (135% at 190.4, 22.8 um), where routing takes them round, to about twice their spread. Neither the top's rounds of sizing on the sign-off's extraction nor a routed repair aimed at 70 ps closed them in seven attempts. B1's pack was not made from it. The scripts of the pack's flow run as committed and give that layout.
-- The A0 and B1 tops were not laid out on the RTL of run 25, which adds `cap_open` between the pack and the slices. They need the pack first. Their signed-off layouts (run 24) are of the RTL of `d28dd41`.
-- C0's signed-off layouts (runs 18 to 23, up to `fad2ffe`) are of the RTL before the mend of the lane enables and the timeout log (run 24) and before lanes joined a step at `cap_open` (run 25). C0 was not built from the files of run 25, and it did not build from those of run 24: its partitions route (the pack at -1.6 ps of setup at SS in the router's timing), but its top misses setup by 169.5 ps at SS after the clock tree, and its routed step stops in `flow/rbs_top_c0/post_route.tcl` at line 186 on a net whose wire the step has destroyed. The scripts of C0's top and pack stay in the tree and run on `fad2ffe`; `make signoff-c0` runs C0 and fails for now.
+- A0's top of run 26 (`193b267`) failed one check of its whole run, `levels`: `rbs_slice: no run of its own has judged this GDS`. The slice's layout files are those of run 25, whose whole runs passed, but the slice was rebuilt in a new build folder in run 26 and the sign-off judges the GDS of that build; the other 28 checks passed (setup +46.3 ps at SS, hold +7.8 ps at FF, 95.1 ps of data transition). The top's power in that run counts only its own cells, since the sign-off adds each partition's power from the partition's own run. The top needs a whole run after the slice's.
+- B1's top, made from that A0 top by ECO (58 buffers added, 0.28%, no move over 0.32 um; `eco-check`, `layout-check-b1` and flat timing of B1 pass), passed the sign-off's `slack` and `electrical` checks (setup +45.9 ps, hold +4.9 ps, 83.4 ps), but has had no whole run, and B1's slice has had none in the build of run 26.
+- C0's signed-off layouts (runs 18 to 23, up to `fad2ffe`) are of the RTL before the mend of the lane enables and the timeout log (run 24) and before lanes joined a step at `cap_open` (run 25). C0 was not built from the files of runs 25 or 26, and it did not build from those of run 24: its partitions route (the pack at -1.6 ps of setup at SS in the router's timing), but its top misses setup by 169.5 ps at SS after the clock tree, and its routed step stops in `flow/rbs_top_c0/post_route.tcl` at line 186 on a net whose wire the step has destroyed. The scripts of C0's top and pack stay in the tree and run on `fad2ffe`; `make signoff-c0` runs C0 and fails for now. C0's pack keeps the released beat FIFO floorplan, with the low half unmirrored.
 - The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
-- Release 1.1 is not declared. Its release run (one `make signoff` from a clean checkout: A0 and B1 rebuilt, made by ECO and signed off in release runs, with every own check) is still to be made, and the pack and the tops must first sign off on the RTL of run 25. The slices' figures of run 25 and the pack's and tops' of run 24 are recorded in `runs/signoff.csv`.
+- Release 1.1 is not declared. Its release run (one `make signoff` from a clean checkout: A0 and B1 rebuilt, made by ECO and signed off in release runs, with every own check) is still to be made. The figures of run 25's slices and run 26's packs and tops are recorded in `runs/signoff.csv`.
 
 Not a miss, but close to its limit: the C0 slice's worst data transition is 81.3 ps at a `scan_en` leaf, 3.7 ps under 85 ps (run 18, `5d6a5b7`).
 
@@ -115,8 +115,10 @@ What remains weak in the released grade:
 - A lane that owes words joins a step at its `cap_open`, 5 core edges after the `step_clk` edge that registers `step_stop` in every join of the bench (the specification allows the 5th or 6th). The bench offers a joining lane's words 16 core cycles after that edge, so no test offers them at the 8th, the earliest that the specification allows.
 - While a step waits behind a flush, its lanes are open, so `LANE_DONE` reads 1 for them and `STATUS` bit 26 reads 0 until the walker starts the step. The reference model predicts `LANE_DONE` 0 for a lane that joined and bit 26 at 1 in that window, and no test reads either there. The model also counts a timeout from the rise of `step_stop`, where the walker counts a step behind a flush from the 3rd edge before the swap, so the bench checks less than it could there.
 - The specification does not say whether `FRAME_LAST` may be written in the rest of a handshake that a core reset cut short, which the walker answers as for `RUN` at 0. The bench writes it after that handshake has ended.
-- The A0 top's worst data pin reads 104.3 ps against 110 ps (`load_slew18006/A`, run 24), in the `scan_en` tree's crowded corner beside the configuration port, where sizing a driver lengthened its routed net. B1's ECO buffers the nets over its target there instead of sizing their drivers, and its largest move was 0.49 um.
-- B1's flat hold at FF is +2.8 ps with 10 ps of uncertainty (run 24).
+- The A0 pack's setup at SS is +2.7 ps, on `rec1_data[0]` into a register of lane 1's record skid, and A0's flat setup +2.1 ps inside the pack, from lane 3's `beat_valid` to the high FIFO half's write data (run 26). The pack's worst data pin reads 95.8 ps (`trace_addr[24]`), where the band above the beat FIFO is its most crowded: the global router's overflow on the placed pack is 6,822 tracks, and detailed routing left no violation.
+- B1's flat hold at FF is +5.1 ps with 10 ps of uncertainty, and B1's top's +4.9 ps in the sign-off's slack check (run 26).
+- The top's tree step moves a chain of tree buffers that runs round a partition to its last buffer when its path is over 1.3 times the straight distance (`CTS_CHAIN_DETOUR`). The factor comes from one layout (run 26, two chains at 1.46 and 2.60); a chain that detours less still runs round.
+- The top's ECO reads the setup of an output port against its reference register's early clock arrival, as the router's timer does, and holds 5 ps there: `trace_addr[22]` read 4.8 ps in its rounds where the sign-off read +57.0 ps on the A0 top, and its port buffer was sized up for it (run 26).
 - The workload holds a half with each slice's first base off a window to 1,032 cycles, while the specification gives up to 1,037 cycles for first-base offsets such as 15, 1, 1, 1. The offsets that its seed draws do not reach the bound; the check is left as it is.
 - The top's ECO judges its rounds on OpenROAD's extraction of its DEF against 77 ps, because the sign-off read up to 1.09 times that extraction's slew on the pins over 70 ps. That ratio was measured on one layout, that of run 14. The A0 top's routed rounds use the same extraction, and the sign-off read 84.0 ps at `load_slew18127/A`, a pin that those rounds had read at 76 ps or less (run 24).
 - The hand-off SPEF files are extracted by OpenROAD from the final DEF, and on the B1 top the sign-off read up to 1.18 times their slew (median 1.007; measured on the hand-off of `eaf4317` against the release run's parasitics, run 15), since it sets its own via resistances. The sign-off's SPEF files of each level are in `build/signoff/` after `make signoff` (see `doc/integration.rst`).
