@@ -127,6 +127,14 @@ The fourth A0 top's whole run on the files of ``193b267`` failed one check:
 
 The slice's layout files are those of run 25, whose whole runs passed, but the slice was rebuilt in the new build folder of this run, and no whole run of the slice had judged that GDS when the top's ran. Its other checks passed: setup +46.3 ps at SS (``u_slice0/fill_crc_err[0]`` to ``u_pack/fill0_crc_err[0]``), hold +7.8 ps at FF, worst data transition 95.1 ps, static drop 1.81% (VDD) and 1.70% (VSS) at the pack, and the port registers' mean ``core_clk`` arrival 479.9 ps at SS. The figures that it wrote to ``signoff.csv`` were taken back, since its power counts only the top's own cells without the slices' runs. B1's top passed the sign-off's ``slack`` and ``electrical`` checks alone: setup +45.9 ps at SS, hold +4.9 ps at FF, worst data transition 83.4 ps (``load_slew22121/A``).
 
+The slice's whole run in the build of this run then passed, and wrote to ``signoff.csv`` the figures of run 25 unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS rbs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its mutants caught 28 of 30 and 18 of 20. The survivors are those of run 25 (a lane's capture-list valid reset, the corner-turn's running flag, a lane's row request cleared only at ``cap_end``) and, in this draw, the reset term of the record skid's ``in_ready`` (``rtl/rbs_skid.sv``, line 25), for which no test was written.
+
 Own checks
 ----------
 
@@ -135,4 +143,4 @@ On the layouts of this run: ``layout-check`` and ``layout-check-b1`` pass at eve
 Not done
 --------
 
-The A0 top's whole run after a whole run of the slice in the same build, and the whole runs of B1's slice and top, were not made. C0 was not built from the files of this run, and the release run of release 1.1 was not made.
+The A0 top's whole run after the slice's, and the whole runs of B1's slice and top, were not made. C0 was not built from the files of this run, and the release run of release 1.1 was not made.
