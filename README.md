@@ -105,7 +105,7 @@ A0 and B1 are open at the top, C0 is open (its layouts are of the RTL before bot
 - A0's top of run 26 (`193b267`) failed one check of its whole run, `levels`: `rbs_slice: no run of its own has judged this GDS`. The slice's layout files are those of run 25, whose whole runs passed, but the slice was rebuilt in a new build folder in run 26 and the sign-off judges the GDS of that build; the other 28 checks passed (setup +46.3 ps at SS, hold +7.8 ps at FF, 95.1 ps of data transition). The top's power in that run counts only its own cells, since the sign-off adds each partition's power from the partition's own run. The slice's whole run in that build then passed (SIGNOFF PASS, the figures of run 25 unchanged in `runs/signoff.csv`); the top's whole run after it has not been made.
 - B1's top, made from that A0 top by ECO (58 buffers added, 0.28%, no move over 0.32 um; `eco-check`, `layout-check-b1` and flat timing of B1 pass), passed the sign-off's `slack` and `electrical` checks (setup +45.9 ps, hold +4.9 ps, 83.4 ps), but has had no whole run, and B1's slice has had none in the build of run 26.
 - C0's signed-off layouts (runs 18 to 23, up to `fad2ffe`) are of the RTL before the mend of the lane enables and the timeout log (run 24) and before lanes joined a step at `cap_open` (run 25). C0 was not built from the files of runs 25 or 26, and it did not build from those of run 24: its partitions route (the pack at -1.6 ps of setup at SS in the router's timing), but its top misses setup by 169.5 ps at SS after the clock tree, and its routed step stops in `flow/rbs_top_c0/post_route.tcl` at line 186 on a net whose wire the step has destroyed. The scripts of C0's top and pack stay in the tree and run on `fad2ffe`; `make signoff-c0` runs C0 and fails for now. C0's pack keeps the released beat FIFO floorplan, with the low half unmirrored.
-- The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
+- The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22), and 53.6% where CI places it from the RTL of run 25 (run 26). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
 - Release 1.1 is not declared. Its release run (one `make signoff` from a clean checkout: A0 and B1 rebuilt, made by ECO and signed off in release runs, with every own check) is still to be made. The figures of run 25's slices and run 26's packs and tops are recorded in `runs/signoff.csv`.
 
 Not a miss, but close to its limit: the C0 slice's worst data transition is 81.3 ps at a `scan_en` leaf, 3.7 ps under 85 ps (run 18, `5d6a5b7`).
