@@ -140,7 +140,9 @@ Own checks
 
 On the layouts of this run: ``layout-check`` and ``layout-check-b1`` pass at every level (clock transition at SS: slice 46.5 ps, pack 55.3 ps, top 54.9 ps; register skew at SS 19.2, 29.6 and 34.0 ps; hold buffers 2.29%, 3.51% and 4.38% of the cell area; no SLVT), ``eco-check``, ``scan-shift`` and ``pin-order-check`` pass at every level (no pin moved), the pack's floorplan check passes at 51.3% placed, ``flat-timing`` passes (setup +2.1 ps at SS inside the pack, hold +10.1 ps at FF, the slices' mean latencies within 1.8 ps) and so does ``flat-timing-b1`` (setup +12.4 ps, hold +5.1 ps at FF), and ``make handoff-a0 handoff-b1`` and ``handoff-sdc-check`` for A0 and B1 pass.
 
+C0's pack took its SRAM placement from the pack's script, so the first CI run of this run failed on C0's floorplan targets (``u_fifo_low`` ``MX`` against ``R0``, 53.3% placed). C0 now keeps the released placement in its own copy (``flow/rbs_pack_c0/macro_place.tcl``), and its floorplan check misses only its listed utilization, at 53.6% on the RTL of run 25. CI (``.ci/run``) then passed on a clean clone of ``e2c8725`` in 28 minutes 17 seconds, beside the A0 top's second whole run.
+
 Not done
 --------
 
-The A0 top's whole run after the slice's, and the whole runs of B1's slice and top, were not made. C0 was not built from the files of this run, and the release run of release 1.1 was not made.
+The A0 top's second whole run, after the slice's, was started and had not ended when these files were written; the whole runs of B1's slice and top were not made. C0 was not built from the files of this run, and the release run of release 1.1 was not made.
