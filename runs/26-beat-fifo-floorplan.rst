@@ -145,4 +145,4 @@ C0's pack took its SRAM placement from the pack's script, so the first CI run of
 Not done
 --------
 
-The A0 top's second whole run, after the slice's, was started and had not ended when these files were written; the whole runs of B1's slice and top were not made. C0 was not built from the files of this run, and the release run of release 1.1 was not made.
+The A0 top's second whole run, after the slice's, was started and stopped in DRC before it ended, so it gave no verdict; the whole runs of B1's slice and top were not made. C0 was not built from the files of this run, and the release run of release 1.1 was not made.

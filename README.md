@@ -6,7 +6,7 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 The picture is the routed A0 top of run 26 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed A0 partitions of run 26 too. `doc/images/top_c0_routed.png` shows the nineteenth C0 top of run 23, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`; both are of the RTL before the mend.
 
-**Status: after release 1.0 the RTL's lane enable and timeout log rules were mended (run 24), and then the rule by which a lane that owes words joins a step (run 25): a lane now joins when the walker opens the step (`cap_open`), even one that waits behind a flush, and a core reset leaves every lane owing words. On that RTL, A0's and B1's slices gave SIGNOFF PASS in their whole runs of run 25 (`3ac0f74`), and A0's and B1's packs in run 26 (`1f484e1`), where the pack's low beat FIFO half is mirrored about the x axis so that its trace registers stand by their pins. A0's top of run 26 (`193b267`) passed every check of its whole run but `levels`: the slice layout that it places was rebuilt in run 26 and had not yet been judged by a whole run of its own in that build. The slice's whole run there then passed with the figures of run 25, and the top's second whole run has not been made. B1's top, made from it by ECO, passed the sign-off's `slack` and `electrical` checks but has had no whole run. A0 and B1 are therefore open at the top. Speed grade C0's signed-off layouts (runs 18 to 23) are of the RTL before both mends, at `fad2ffe`, so C0 is open too. Release 1.1 is not declared.** Release 1.0 (`f514f6a`) was signed off by one `make signoff` from a clean checkout of `7fc34c3` (run 15). `release/1.1.sha256` lists the files that now build A0 and B1, and `make ci` holds them unchanged.
+**Status: after release 1.0 the RTL's lane enable and timeout log rules were mended (run 24), and then the rule by which a lane that owes words joins a step (run 25): a lane now joins when the walker opens the step (`cap_open`), even one that waits behind a flush, and a core reset leaves every lane owing words. On that RTL, A0's and B1's slices gave SIGNOFF PASS in their whole runs of run 25 (`3ac0f74`), and A0's and B1's packs in run 26 (`1f484e1`), where the pack's low beat FIFO half is mirrored about the x axis so that its trace registers stand by their pins. A0's top of run 26 (`193b267`) passed every check of its whole run but `levels`: the slice layout that it places was rebuilt in run 26 and had not yet been judged by a whole run of its own in that build. The slice's whole run there then passed with the figures of run 25, and the top's second whole run after it was started but stopped in DRC before it ended, so it gave no verdict. B1's top, made from it by ECO, passed the sign-off's `slack` and `electrical` checks but has had no whole run. A0 and B1 are therefore open at the top. Speed grade C0's signed-off layouts (runs 18 to 23) are of the RTL before both mends, at `fad2ffe`, so C0 is open too. Release 1.1 is not declared.** Release 1.0 (`f514f6a`) was signed off by one `make signoff` from a clean checkout of `7fc34c3` (run 15). `release/1.1.sha256` lists the files that now build A0 and B1, and `make ci` holds them unchanged.
 
 Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 23). Its layouts were signed off on the RTL before the mend: the C0 slice in its whole run (run 18, `5d6a5b7`, and again in runs 20 and 22), the C0 pack of `c10ce1d` (run 22, attempt 23) with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and the nineteenth C0 top of `2aee92f` (run 23) with setup +7.4 ps, hold +0.6 ps and its worst data transition at 78.7 ps, each with SIGNOFF PASS in its whole run and its own checks passing but for the pack's placed utilization (53.1% against 52%). Built from the files of run 24, the C0 partitions route, but the top misses setup by 169.5 ps at the slow corner after its clock tree, and its routed step (`flow/rbs_top_c0/post_route.tcl`, line 186) stops on a net whose wire it has destroyed. `make signoff-c0` builds and signs off C0; it fails for that reason.
 
@@ -102,7 +102,7 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 
 A0 and B1 are open at the top, C0 is open (its layouts are of the RTL before both mends, and one of its own checks is missed), and release 1.1 is not declared. `signoff/pending` gives each open item below with its figure (`a0-top-levels`, `b1-top-whole-run`, `c0-mended-rtl`, `c0-pack-floorplan-check`, `release-1.1-run`):
 
-- A0's top of run 26 (`193b267`) failed one check of its whole run, `levels`: `rbs_slice: no run of its own has judged this GDS`. The slice's layout files are those of run 25, whose whole runs passed, but the slice was rebuilt in a new build folder in run 26 and the sign-off judges the GDS of that build; the other 28 checks passed (setup +46.3 ps at SS, hold +7.8 ps at FF, 95.1 ps of data transition). The top's power in that run counts only its own cells, since the sign-off adds each partition's power from the partition's own run. The slice's whole run in that build then passed (SIGNOFF PASS, the figures of run 25 unchanged in `runs/signoff.csv`); the top's whole run after it has not been made.
+- A0's top of run 26 (`193b267`) failed one check of its whole run, `levels`: `rbs_slice: no run of its own has judged this GDS`. The slice's layout files are those of run 25, whose whole runs passed, but the slice was rebuilt in a new build folder in run 26 and the sign-off judges the GDS of that build; the other 28 checks passed (setup +46.3 ps at SS, hold +7.8 ps at FF, 95.1 ps of data transition). The top's power in that run counts only its own cells, since the sign-off adds each partition's power from the partition's own run. The slice's whole run in that build then passed (SIGNOFF PASS, the figures of run 25 unchanged in `runs/signoff.csv`); the top's second whole run after it was started but stopped in DRC before it ended, so it gave no verdict.
 - B1's top, made from that A0 top by ECO (58 buffers added, 0.28%, no move over 0.32 um; `eco-check`, `layout-check-b1` and flat timing of B1 pass), passed the sign-off's `slack` and `electrical` checks (setup +45.9 ps, hold +4.9 ps, 83.4 ps), but has had no whole run, and B1's slice has had none in the build of run 26.
 - C0's signed-off layouts (runs 18 to 23, up to `fad2ffe`) are of the RTL before the mend of the lane enables and the timeout log (run 24) and before lanes joined a step at `cap_open` (run 25). C0 was not built from the files of runs 25 or 26, and it did not build from those of run 24: its partitions route (the pack at -1.6 ps of setup at SS in the router's timing), but its top misses setup by 169.5 ps at SS after the clock tree, and its routed step stops in `flow/rbs_top_c0/post_route.tcl` at line 186 on a net whose wire the step has destroyed. The scripts of C0's top and pack stay in the tree and run on `fad2ffe`; `make signoff-c0` runs C0 and fails for now. C0's pack keeps the released beat FIFO floorplan, with the low half unmirrored.
 - The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22), and 53.6% where CI places it from the RTL of run 25 (run 26). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
