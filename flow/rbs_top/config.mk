@@ -102,10 +102,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rbs_top/pre_global_route.tcl
 ROUTED_REPAIR_VARS := POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/rbs_top/post_route.tcl \
   ROUTED_COMMON_TCL=$(patsubst POST_DETAIL_ROUTE_TCL=%,%,$(ROUTED_REPAIR_VARS))
 # The clock nets with a load over ROUTED_CLOCK_SLEW at SS route again after detailed
-# routing, and their drivers take the next size if still over (run 26).
+# routing, and their drivers take the next size if still over (run 26). The pins are
+# judged on OpenROAD's extraction of the DEF with the platform's via resistances,
+# which read the clock pins of the A0 top as the sign-off's extraction did (run 27).
 export ROUTED_CLOCK_SLEW = 55
 export ROUTED_CLOCK_TCL = $(FLOW_DIR)/../tools/post_route_clock.tcl
-ROUTE_SCRIPTS = $(FLOW_DIR)/rbs_top/post_route.tcl $(FLOW_DIR)/rbs_top_c0/signoff_slew.tcl $(ROUTED_CLOCK_TCL)
+export CLOCK_SLEW_SCRIPT = $(FLOW_DIR)/scripts/clock_slew_report.tcl
+ROUTE_SCRIPTS = $(FLOW_DIR)/rbs_top/post_route.tcl $(FLOW_DIR)/rbs_top_c0/signoff_slew.tcl $(ROUTED_CLOCK_TCL) \
+  $(CLOCK_SLEW_SCRIPT)
 export TOP_SLEW_SCRIPT = $(FLOW_DIR)/rbs_top_c0/signoff_slew.tcl
 export SIGNOFF_SLEW_TARGET = 100
 export HOP_SPACING = M7 *3
