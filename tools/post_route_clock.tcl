@@ -1,37 +1,58 @@
 # Clock nets that detailed routing took the long way, routed again (A0 top)
 #
 # Sourced ahead of the routed repair where a level sets ROUTED_CLOCK_SLEW, with the
-# same steps as the C0 levels' routed repair (post_route_c0.tcl). On the A0 top of
-# run 26, clknet_4_2_0_top_register_clock ran from its driver in the channel north
-# of slice 1 down over slice 1 on M7, west along the channel south of it and up the
-# west channel to its load at (5.5, 330.8) um: 184.5 um of wire for 96 um of span,
-# and 89.8 ps at SS at that load against the 60 ps clock limit. The clock nets with
-# a load over the bound route again once the rest is routed, and the drivers of
-# those still over it take the next size of the clock buffers.
+# steps of the C0 levels' routed repair (post_route_c0.tcl). On the A0 top of run 26,
+# clknet_4_2_0_top_register_clock ran from its driver in the channel north of slice 1
+# down over slice 1 on M7, west along the channel south of it and up the west channel
+# to its load at (5.5, 330.8) um: 184.5 um of wire for 96 um of span, and 89.8 ps at SS
+# at that load against the 60 ps clock limit. The clock nets with a load over the
+# bound route again once the rest is routed, and the drivers of those still over it
+# take the next size of the clock buffers, one size a round.
+# Each clock pin is judged at SS on OpenROAD's extraction of the written DEF with the
+# platform's via resistances (flow/scripts/clock_slew_report.tcl), which read the
+# clock pins as the sign-off's extraction does. The router's own extraction read the
+# long clock nets of the A0 top up to 1.28 times lower: 48.2 ps at
+# clkbuf_2_0__f_top_gate_clock/A and 54.9 ps at clock_branch_delay_15/A, where the
+# sign-off read 61.5 and 60.7 ps (run 27).
 
 set block [ord::get_db_block]
 
-# route again the clock nets with a load over the clock slew bound
+# the clock nets with a load over the clock slew bound, on the extraction of the DEF
+set ::clock_slew_dir [file join $::env(RESULTS_DIR) 5_2_route_clock_slew]
+file mkdir $::clock_slew_dir
+set ::clock_slew_pass 0
 proc clock_loads_over {block limit} {
-  set over {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+  set def [file join $::clock_slew_dir clock.def]
+  set report [file join $::env(REPORTS_DIR) 5_2_route_clock_slew_[incr ::clock_slew_pass].rpt]
+  write_def $def
+  set ::env(TOP_EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set ::env(CLOCK_SLEW_LIBS) $::env(WC_LIB_FILES)
+  set ::env(CLOCK_SLEW_DEF) $def
+  set ::env(CLOCK_SLEW_REPORT) $report
+  set log [file join $::clock_slew_dir pass$::clock_slew_pass.log]
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit $::env(CLOCK_SLEW_SCRIPT) >& $log} message]} {
+    error "clock: the clock slew report failed ($message), see $log"
+  }
+  file delete $def
+  set over [dict create]
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {$line eq ""} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$iterm getName]]]
-      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
-        lappend over $net
-        break
-      }
+    if {![regexp {^(\S+) (\S+) ([0-9.]+)$} $line -> name pin slew]} {
+      error "clock: unread line in $report: $line"
     }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "clock: $report names $name, which is not a net of the layout"
+    }
+    puts "clock: $pin on $name at $slew ps, over $limit ps"
+    dict set over $name $net
   }
-  return $over
+  close $stream
+  return [dict values $over]
 }
-extract_parasitics -for_timing -ext_model_file $::env(ROUTED_RC_RULES)
 set rerouted [clock_loads_over $block $::env(ROUTED_CLOCK_SLEW)]
 puts "clock: [llength $rerouted] clock nets routed again: [lmap net $rerouted {$net getName}]"
 if {[llength $rerouted] > 0} {
@@ -76,34 +97,48 @@ proc route_resized {block resized} {
   detailed_route -verbose 0
   return [dict size $changed]
 }
-extract_parasitics -for_timing -ext_model_file $::env(ROUTED_RC_RULES)
+# Sizing is judged again after each round, since a net routed again after the first
+# size can still be over: on the A0 top of run 27, clock_split_out read 60.1 ps at
+# clock_branch_delay_15/A behind a BUFx12f, and the sign-off 60.7 ps there behind the
+# BUFx16f of the next size.
 set sizes {BUFx12f BUFx16f BUFx24}
-set resized {}
-foreach net [clock_loads_over $block $::env(ROUTED_CLOCK_SLEW)] {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
+set over [clock_loads_over $block $::env(ROUTED_CLOCK_SLEW)]
+for {set round 1} {$round < [llength $sizes] && [llength $over] > 0} {incr round} {
+  set resized {}
+  foreach net $over {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix]} {
+        puts "clock: [$net getName] is over the bound, but its driver [$inst getName] is a $master"
+        continue
+      }
+      set next [lsearch -exact $sizes $size]
+      if {$next < 0} {
+        puts "clock: [$net getName] is over the bound, but its driver [$inst getName] is a $master, not a clock buffer size"
+        continue
+      }
+      if {$next + 1 >= [llength $sizes]} {
+        puts "clock: [$net getName] is over the bound, and its driver [$inst getName] is the largest size"
+        continue
+      }
+      set new [lindex $sizes [expr {$next + 1}]]$suffix
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [$inst getName] $new
+      $inst setDoNotTouch $touch
+      lappend resized $inst
+      puts "clock: [$inst getName] on [$net getName] from $master to $new"
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix]} {
-      puts "clock: [$net getName] is over the bound, but its driver [$inst getName] is a $master"
-      continue
-    }
-    set next [lsearch -exact $sizes $size]
-    if {$next < 0 || $next + 1 >= [llength $sizes]} {
-      puts "clock: [$net getName] is over the bound, and its driver [$inst getName] is the largest size"
-      continue
-    }
-    set new [lindex $sizes [expr {$next + 1}]]$suffix
-    set touch [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    replace_cell [$inst getName] $new
-    $inst setDoNotTouch $touch
-    lappend resized $inst
-    puts "clock: [$inst getName] on [$net getName] from $master to $new"
   }
+  if {[llength $resized] == 0} {
+    break
+  }
+  puts "clock: round $round, [llength $resized] clock drivers sized up, [route_resized $block $resized] nets routed again"
+  set over [clock_loads_over $block $::env(ROUTED_CLOCK_SLEW)]
 }
-if {[llength $resized] > 0} {
-  puts "clock: [llength $resized] clock drivers sized up, [route_resized $block $resized] nets routed again"
-}
+# the routed repair follows
+puts "clock: [llength $over] clock nets still over $::env(ROUTED_CLOCK_SLEW) ps at SS"
