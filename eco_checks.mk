@@ -49,13 +49,16 @@ eco-check-fails:
 # The sign-off judges B1's data transitions and hold slack against its own limits,
 # so the cells that B1 would still touch are only reported, and a hold endpoint
 # counts there when its slack is below 0 ps.
+# The wires are the flow's own extraction of the B1 layout unless B1_LAYOUT_SPEF names
+# others, such as the SPEF files of B1's sign-off run, where make signoff takes them.
+B1_LAYOUT_SPEF ?= $(B1_OUT)/final_%.spef
 B1_VIEW_LIBS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)_b1/views/$(partition)_SS.lib)
 
 .PHONY: layout-check-b1
 layout-check-b1:
 	@echo "layout-check: revision B1 of $(LEVEL) in $(B1_OUT)"
 	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) layout-check LOGS=$(B1_OUT)/logs LAYOUT_CHECK_DIR=$(B1_OUT)/checks \
-	  LAYOUT_ODB=$(B1_OUT)/final.odb LAYOUT_SPEF=$(B1_OUT)/final_%.spef \
+	  LAYOUT_ODB=$(B1_OUT)/final.odb LAYOUT_SPEF=$(B1_LAYOUT_SPEF) \
 	  LAYOUT_FUNC_SDCS='$(FUNC_SDC) $(B1_HOLD_SDC)' LAYOUT_SHIFT_SDCS='$(SHIFT_SDC) $(B1_HOLD_SDC)' \
 	  B1_HOLD_SLACK_PS=0 LAYOUT_JUDGE_OPTIONS='--report-only b1_cells' \
 	  $(if $(filter $(LEVEL),$(PARTITIONS)),,PARTITION_LIBS='$(B1_VIEW_LIBS)' ADDITIONAL_LIBS='$(B1_VIEW_LIBS)')

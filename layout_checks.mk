@@ -2,7 +2,10 @@
 
 LAYOUT_CHECK_DIR = $(OUT)/checks
 LAYOUT_ODB = $(RESULTS)/6_final.odb
-# A % in the SPEF path stands for the corner.
+# A % in the SPEF path stands for the corner. The flow's own extraction is the
+# default; make signoff gives each level the SPEF files of its sign-off run, on
+# which the sign-off judged it, since the flow's extraction read the long clock nets
+# of the A0 top up to 1.28 times lower (run 27).
 LAYOUT_SPEF = $(RESULTS)/6_final.spef
 LAYOUT_FUNC_SDCS = $(FUNC_SDC)
 LAYOUT_SHIFT_SDCS = $(SHIFT_SDC)
@@ -43,6 +46,7 @@ layout-check:
 	@test -n "$(CLOCK_SLEW_LIMIT)" || { echo "layout-check: $(LAYOUT_TARGETS) has no [clock_tree] max_slew_ps" >&2; false; }
 	@rm -rf $(LAYOUT_CHECK_DIR)
 	@mkdir -p $(LAYOUT_CHECK_DIR) $(LOGS)
+	@echo "layout-check: $(LEVEL) on the wires of $(LAYOUT_SPEF)"
 	$(foreach corner,$(LAYOUT_CHECK_CORNERS),$(foreach mode,func shift,$(call layout_measure,$(corner),$(mode))))
 	@cat $(foreach corner,$(LAYOUT_CHECK_CORNERS),$(foreach mode,func shift,$(LAYOUT_CHECK_DIR)/$(corner)_$(mode).tsv)) \
 	  > $(LAYOUT_CHECK_DIR)/layout.tsv

@@ -5,7 +5,8 @@
 # layout, the partitions first and the top on the parasitics of its own A0 run, and
 # signed off the same way. The project's own checks of both revisions follow. After
 # A0's build, a failure of one step does not stop the others, and any failure fails
-# the target. Each configuration is run with --release: every check, nothing open, and
+# the target. The layout checks measure each level on the SPEF files of its sign-off
+# run, the wires on which the sign-off judged it. Each configuration is run with --release: every check, nothing open, and
 # the figures compared with runs/signoff.csv. A level's first figures are recorded in
 # a run of its own (signoff run ... --record) and committed, since a release run
 # cannot record.
@@ -45,7 +46,9 @@ signoff:
 	done; \
 	for level in $(LEVELS); do \
 	  for check in $(OWN_CHECKS_PER_LEVEL) $(B1_CHECKS_PER_LEVEL); do \
-	    $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level $$check || status=1; \
+	    $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level $$check \
+	      LAYOUT_SPEF=$(SIGNOFF_OUT)/$$level/parasitics/%.spef \
+	      B1_LAYOUT_SPEF=$(SIGNOFF_OUT)/$${level}_b1/parasitics/%.spef || status=1; \
 	  done; \
 	done; \
 	for check in $(OWN_CHECKS) $(B1_CHECKS); do \
@@ -70,7 +73,8 @@ signoff-c0:
 	done; \
 	for level in $(LEVELS); do \
 	  for check in $(OWN_CHECKS_PER_LEVEL); do \
-	    $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level GRADE=$(C0_GRADE) $$check || status=1; \
+	    $(CLEAN_ENV) $(MAKE) --no-print-directory LEVEL=$$level GRADE=$(C0_GRADE) $$check \
+	      LAYOUT_SPEF=$(SIGNOFF_OUT)/$${level}_$(C0_GRADE)/parasitics/%.spef || status=1; \
 	  done; \
 	done; \
 	for check in $(OWN_CHECKS); do \
