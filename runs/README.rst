@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the slice of A0 and B1 in run 25, the pack and the top of A0 and B1 in run 26, the C0 slice in run 18, the C0 pack in run 22 and the C0 top in run 23. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the slice of A0 and B1 in run 25, the pack of A0 and B1 in run 26, the top of A0 and B1 in run 27, the C0 slice in run 18, the C0 pack in run 22 and the C0 top in run 23. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +447,21 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - +4.9 ps at FF
      - none left by detailed routing
      - not read; the ECO moves no cell over 0.32 um
+   * - `27 <27-top-clock-slew.rst>`_
+     - ``40ec739``
+     - ``rbs_top`` of A0, clock pins judged on OpenROAD's extraction with the platform's via resistances
+     - GDS, release run, SIGNOFF PASS
+     - +46.5 / +741.0 ps
+     - 0
+     - +7.8 ps at FF
+     - none left by detailed routing
+     - 3,364.0 um2; worst clock pin 58.0 ps at SS on the sign-off's wires
+   * - `27 <27-top-clock-slew.rst>`_
+     - ``40ec739``
+     - ``rbs_top`` of B1, by ECO on it
+     - GDS, partial run of twelve checks, PASS; whole run not ended
+     - +43.0 ps
+     - 0
+     - +4.8 ps at FF
+     - none left by detailed routing
+     - 3,369.5 um2; the ECO moves no cell over 0.32 um
