@@ -3,7 +3,7 @@ Lislethread-RBS integration guide
 
 ``rbs_top`` is a hard block of 210 x 462.7 um on ASAP7. It holds four slices (``u_slice0`` to ``u_slice3``) and the pack (``u_pack``) as strips from north to south, with the pass-through stages in the north and south channels. You place it as one macro and clock it at 1,066 MHz. Its signal wires use M1 to M7, and its supply grid ends in straps on M9. The behaviour at the ports is in ``doc/interface.rst`` and ``doc/specification.rst``. This guide gives what you need to place, connect and time the block.
 
-Figures name the run that gave them (``runs/``). The A0 and B1 figures come from the layouts of the RTL with the current lane enable rules: the slices of run 25, the packs of run 26, which laid the pack out again with its low beat FIFO half mirrored, and the tops of run 27, whose routed clock step judges the clock pins as the sign-off's extraction reads them; B1 is made from each A0 layout by ECO. In the release run of run 27 every level of A0 and B1's slice and pack gave SIGNOFF PASS; B1's top passed the sign-off's partial run of twelve checks, and its whole run there had not ended when this was written (see the README's open items). Figures marked run 26 for the top are of the top of run 26, which differs from run 27's in three clock drivers.
+Figures name the run that gave them (``runs/``). The A0 and B1 figures come from the layouts of the RTL with the current lane enable rules: the slices of run 25, the packs of run 26, which laid the pack out again with its low beat FIFO half mirrored, and the tops of run 27, whose routed clock step judges the clock pins as the sign-off's extraction reads them; B1 is made from each A0 layout by ECO. In the release run of run 27 every level of A0 and B1 gave SIGNOFF PASS, and the project's flat timing missed setup by 2.2 ps (A0) and 0.1 ps (B1) on the outputs ``trace_addr[20]`` and ``trace_addr[22]`` (see the README's open items). Figures marked run 26 for the top are of the top of run 26, which differs from run 27's in three clock drivers.
 
 Hand-off files
 --------------

@@ -111,7 +111,7 @@ The partial runs with ``--record`` (size, placement, routing, slack, sdc, constr
 Release run
 -----------
 
-One ``make signoff`` from a clean clone of ``40ec739``, in a fresh build folder with an empty home, rebuilt every level and ran the release runs (``--release``) in turn. When this record was written it had given:
+One ``make signoff`` from a clean clone of ``40ec739``, in a fresh build folder with an empty home, rebuilt every level and ran the release runs (``--release``) in turn. It took 235 minutes, with CI beside it for 26 of them, and ended with ``signoff: some runs or checks failed``:
 
 .. code-block:: text
 
@@ -120,12 +120,22 @@ One ``make signoff`` from a clean clone of ``40ec739``, in a fresh build folder 
    SIGNOFF PASS rbs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS rbs_slice_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS rbs_pack_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rbs_top_b1: 31 passed; not applicable: antenna, rebuilt, faults
 
-The A0 top's release run read setup +46.5 ps at SS, hold +7.8 ps at FF, 95.1 ps of data transition and 208.26 mW; its mutants caught 30 of 30 and 20 of 20. The slices' mutants caught 28 of 30 and 18 of 20, as in run 26. The whole run of B1's top and the own checks after it had not ended.
+The A0 top's release run read setup +46.5 ps at SS, hold +7.8 ps at FF, 95.1 ps of data transition and 208.26 mW; its mutants caught 30 of 30 and 20 of 20. The slices' mutants caught 28 of 30 and 18 of 20, as in run 26. B1's top read setup +43.0 ps, hold +4.8 ps, 82.3 ps and 208.26 mW, mutants 30 of 30 and 20 of 20. Every own check passed (``layout-check`` and ``layout-check-b1`` on the sign-off's SPEF files, ``eco-check``, ``scan-shift``, ``pin-order-check``, ``reset-x``) but flat timing:
+
+.. code-block:: text
+
+   SS func setup: WNS -2.2 ps, TNS -2.2 ps, 1 failing endpoints: FAIL
+   SS func worst setup path: -2.2 ps from u_pack/u_beat_fifo.trace_addr[20]$_DFFE_PP_/QN to trace_addr[20]
+   (B1) SS func setup: WNS -0.1 ps, TNS -0.1 ps, 1 failing endpoints: FAIL
+   (B1) SS func worst setup path: -0.1 ps from u_pack/u_beat_fifo.trace_addr[22]$_DFFE_PP_/QN to trace_addr[22]
+
+Flat timing reads an output against its reference register's early clock arrival with reconvergence pessimism removed, where the sign-off's ``slack`` check read those ports at +56.0 ps and more. The top of run 26 read +2.1 ps at worst there; the cause of the loss was not traced in this run.
 
 CI (``.ci/run``) passed on a clean clone of ``40ec739`` in 25 minutes 43 seconds, beside the release run.
 
 Not done
 --------
 
-The release run's whole run of B1's top and its own checks had not ended when this record was written, so release 1.1 is not declared. C0's layouts were neither rebuilt nor measured on the sign-off's extraction in this run; its clock transition figures in the README are the flow's own extraction's.
+Flat timing's miss on ``trace_addr[20]`` and ``trace_addr[22]`` was not mended, so release 1.1 is not declared. C0's layouts were neither rebuilt nor measured on the sign-off's extraction in this run; its clock transition figures in the README are the flow's own extraction's.

@@ -450,7 +450,7 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
    * - `27 <27-top-clock-slew.rst>`_
      - ``40ec739``
      - ``rbs_top`` of A0, clock pins judged on OpenROAD's extraction with the platform's via resistances
-     - GDS, release run, SIGNOFF PASS
+     - GDS, release run, SIGNOFF PASS; flat timing -2.2 ps at ``trace_addr[20]``
      - +46.5 / +741.0 ps
      - 0
      - +7.8 ps at FF
@@ -459,7 +459,7 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
    * - `27 <27-top-clock-slew.rst>`_
      - ``40ec739``
      - ``rbs_top`` of B1, by ECO on it
-     - GDS, partial run of twelve checks, PASS; whole run not ended
+     - GDS, release run, SIGNOFF PASS; flat timing -0.1 ps at ``trace_addr[22]``
      - +43.0 ps
      - 0
      - +4.8 ps at FF

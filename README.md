@@ -6,19 +6,19 @@ Lislethread-RBS is the clock-stop readback scanner of an emulator module control
 
 The picture is the routed A0 top of run 27 (slices 0 and 1, the pack, slices 2 and 3 from north to south, with the pass-through stages in the north and south channels and the configuration port below slice 0), drawn by `make routed-image LEVEL=rbs_top`. `doc/images/slice_routed.png` and `doc/images/pack_routed.png` show the routed A0 partitions of run 26 too. `doc/images/top_c0_routed.png` shows the nineteenth C0 top of run 23, with the configuration port's region below slice 0, and `doc/images/pack_c0_routed.png` the C0 pack of run 22 (attempt 23), drawn by `make routed-image LEVEL=<level> GRADE=c0`; both are of the RTL before the mend.
 
-**Status: A0 and B1 are built from the RTL in which a lane that owes words joins a step at `cap_open` (run 25), and the top's routed clock step judges the clock pins on OpenROAD's extraction with the platform's via resistances, which reads them as the sign-off does (run 27). In the release run of run 27, one `make signoff` from a clean clone of `40ec739` with an empty home, every level of A0 and the slice and the pack of B1 gave SIGNOFF PASS in their release runs; that run's whole run of B1's top and the own checks that follow it had not ended when this README was written, so release 1.1 is not declared. B1's top passed the sign-off's partial run of twelve checks (run 27). Speed grade C0's signed-off layouts (runs 18 to 23) are of the RTL before both mends, at `fad2ffe`, so C0 is open.** Release 1.0 (`f514f6a`) was signed off by one `make signoff` from a clean checkout of `7fc34c3` (run 15). `release/1.1.sha256` lists the files that now build A0 and B1, and `make ci` holds them unchanged.
+**Status: A0 and B1 are built from the RTL in which a lane that owes words joins a step at `cap_open` (run 25), and the top's routed clock step judges the clock pins on OpenROAD's extraction with the platform's via resistances, which reads them as the sign-off does (run 27). In the release run of run 27, one `make signoff` from a clean clone of `40ec739` with an empty home (235 minutes, beside CI), every level of A0 and B1 gave SIGNOFF PASS in its release run, and every own check passed but flat timing: A0's misses setup by 2.2 ps at SS on the output `trace_addr[20]` and B1's by 0.1 ps on `trace_addr[22]`, so `make signoff` failed and release 1.1 is not declared. Speed grade C0's signed-off layouts (runs 18 to 23) are of the RTL before both mends, at `fad2ffe`, so C0 is open.** Release 1.0 (`f514f6a`) was signed off by one `make signoff` from a clean checkout of `7fc34c3` (run 15). `release/1.1.sha256` lists the files that now build A0 and B1, and `make ci` holds them unchanged.
 
 Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files as a drop-in for B1 (runs 16 to 23). Its layouts were signed off on the RTL before the mend: the C0 slice in its whole run (run 18, `5d6a5b7`, and again in runs 20 and 22), the C0 pack of `c10ce1d` (run 22, attempt 23) with setup +3.1 ps, hold +1.7 ps and its worst data transition at 79.9 ps, and the nineteenth C0 top of `2aee92f` (run 23) with setup +7.4 ps, hold +0.6 ps and its worst data transition at 78.7 ps, each with SIGNOFF PASS in its whole run and its own checks passing but for the pack's placed utilization (53.1% against 52%). Built from the files of run 24, the C0 partitions route, but the top misses setup by 169.5 ps at the slow corner after its clock tree, and its routed step (`flow/rbs_top_c0/post_route.tcl`, line 186) stops on a net whose wire it has destroyed. `make signoff-c0` builds and signs off C0; it fails for that reason.
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The A0 and B1 columns give the layouts of the RTL of run 25: the slices and packs recorded in their whole sign-off runs (`signoff run ... --record`) of runs 25 and 26 and given again by the release run of run 27, and the tops of run 27, laid out from the files of `40ec739`, recorded in partial runs with `--record`, A0's passing its whole run in the release run of run 27, B1 made from A0 by ECO at each level. The clock-net transition figures of the tops are `layout-check` on the SPEF files of the tops' sign-off runs of run 27; the other layout-check, flat-timing, hold-buffer, ECO and SLVT figures come from the project's checks on the layouts of run 26 (the partitions are the same layouts in run 27; the tops of run 27 differ from run 26's in three clock drivers), and the placed utilization from the floorplan check. The C0 column gives the layouts of the RTL before the mends: the C0 slice signed off at `5d6a5b7` (run 18, attempt 8), the C0 pack of `c10ce1d` (run 22, attempt 23) and the nineteenth C0 top of `2aee92f` on those partitions (run 23), each in its whole sign-off run. Earlier runs are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The A0 and B1 columns give the layouts of the RTL of run 25: the slices and packs recorded in their whole sign-off runs (`signoff run ... --record`) of runs 25 and 26 and given again by the release run of run 27, and the tops of run 27, laid out from the files of `40ec739`, recorded in partial runs with `--record` and passing their whole runs in the release run of run 27, B1 made from A0 by ECO at each level. The clock-net transition figures of the tops are `layout-check` on the SPEF files of the tops' sign-off runs of run 27; the other layout-check, flat-timing, hold-buffer, ECO and SLVT figures come from the project's checks on the layouts of run 26 (the partitions are the same layouts in run 27; the tops of run 27 differ from run 26's in three clock drivers), and the placed utilization from the floorplan check. The C0 column gives the layouts of the RTL before the mends: the C0 slice signed off at `5d6a5b7` (run 18, attempt 8), the C0 pack of `c10ce1d` (run 22, attempt 23) and the nineteenth C0 top of `2aee92f` on those partitions (run 23), each in its whole sign-off run. Earlier runs are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
 | Target | Limit | A0 | B1 | C0 | Runs |
 |---|---|---|---|---|---|
-| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +20.9 ps (run 25); pack +2.7 ps (run 26); top +46.5 ps (run 27); flat +2.1 ps (run 26) | slice +20.9 ps (run 25); pack +7.7 ps (run 26), top +43.0 ps (partial run, run 27); flat +12.4 ps (run 26) | slice +20.6 ps; pack +3.1 ps; top +7.4 ps; flat +2.0 ps | 26, 25, 18, 22, 23 |
-| Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +16.4 ps (run 25); pack +12.0 ps (run 26), top +7.8 ps (run 27); flat +10.1 ps (run 26) | slice +11.4 ps (run 25); pack +6.9 ps (run 26), top +4.8 ps (partial run, run 27); flat +5.1 ps (run 26) | slice +10.0 ps; pack +1.7 ps; top +0.6 ps; flat +4.7 ps | 26, 25, 18, 22, 23 |
-| Data transition | A0 110 ps, B1 and C0 85 ps | slice 80.6 ps (run 25); pack 95.8 ps (run 26), top 95.1 ps (run 27) | slice 78.5 ps (run 25); pack 72.6 ps (run 26), top 82.3 ps (partial run, run 27) | slice 81.3 ps; pack 79.9 ps; top 78.7 ps | 26, 25, 18, 22, 23 |
+| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +20.9 ps (run 25); pack +2.7 ps (run 26); top +46.5 ps (run 27); flat -2.2 ps at `trace_addr[20]`, a miss (run 27) | slice +20.9 ps (run 25); pack +7.7 ps (run 26), top +43.0 ps (run 27); flat -0.1 ps at `trace_addr[22]`, a miss (run 27) | slice +20.6 ps; pack +3.1 ps; top +7.4 ps; flat +2.0 ps | 26, 25, 18, 22, 23 |
+| Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +16.4 ps (run 25); pack +12.0 ps (run 26), top +7.8 ps (run 27); flat +10.1 ps (run 26) | slice +11.4 ps (run 25); pack +6.9 ps (run 26), top +4.8 ps (run 27); flat +5.1 ps (run 26) | slice +10.0 ps; pack +1.7 ps; top +0.6 ps; flat +4.7 ps | 26, 25, 18, 22, 23 |
+| Data transition | A0 110 ps, B1 and C0 85 ps | slice 80.6 ps (run 25); pack 95.8 ps (run 26), top 95.1 ps (run 27) | slice 78.5 ps (run 25); pack 72.6 ps (run 26), top 82.3 ps (run 27) | slice 81.3 ps; pack 79.9 ps; top 78.7 ps | 26, 25, 18, 22, 23 |
 | Clock-net transition | 60 ps at every tree pin, every corner | worst at SS on the sign-off's wires: slice 45.5 ps, pack 54.0 ps, top 58.0 ps (`clkbuf_2_0__f_top_gate_clock/A`); skew at SS: slice 18.6 ps, pack 29.3 ps, top 39.0 ps | top 58.0 ps, skew 39.0 ps on B1's sign-off wires; partitions as A0 | on the flow's own extraction, which reads long clock nets low: slice 49.3 ps; pack 54.4 ps, skew 34.3 ps at SS; top 52.8 ps, skew 35.4 ps at SS (41 ps) | 27, 18, 22, 23 |
 | Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74% (run 25), pack 0.27% (VDD) and 0.31% (VSS), top 1.81% (VDD) and 1.70% (VSS), worst at the pack, 2.08% and 2.01% with the pack's own | the same grid | slice 0.91%, pack 0.37%; top 1.17% (VDD) and 1.04% (VSS); worst rail 2.07% in all | 26, 25, 18, 22, 23 |
 | Hold buffers | under 10% of cell area | slice 2.29%, pack 3.51%, top 4.38% | slice 2.29%, pack 3.51%, top 4.37% | slice 2.71%, pack 3.87%, top 4.88% | 26, 18, 22, 23 |
@@ -31,7 +31,7 @@ Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty
 | Top cells of its own | 10,000 planned (20,000 locked) | 6,719 at synthesis, 20,798 in the final layout | 20,856 | 6,825 at synthesis, the five partitions included; 23,101 in the final layout | 26, 22, 23 |
 | Die | 210 x 462.7 um, fixed at RTL freeze | 210 x 462.7 um | the same | the same | 24, 18 |
 | Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | the same | the same floorplan | 04, 19 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top in the release run (run 27) | slice and pack: **SIGNOFF PASS** in the release run (run 27); top: partial run of twelve checks passes, whole run not ended (run 27) | **SIGNOFF PASS** at slice, pack and top, on the RTL before the mend | 26, 25, 18, 20, 22, 23 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top in the release run (run 27) | **SIGNOFF PASS** at slice, pack and top in the release run (run 27) | **SIGNOFF PASS** at slice, pack and top, on the RTL before the mend | 26, 25, 18, 20, 22, 23 |
 
 In run 26 the A0 top's worst static drop was 1.81% (VDD) and 1.70% (VSS), at the pack's supply pins, and with the pack's own 0.27% and 0.31% it comes to 2.08% and 2.01%; the per-rail table below is of run 24. Static drop per rail in A0 (run 24), the top's share at each partition's supply pins with that partition's own drop added. B1 leaves the grid as it is:
 
@@ -100,10 +100,10 @@ Each check has a `-fails` target that runs it on a bad input and passes only whe
 
 ## Open items
 
-B1's top has no finished whole run, release 1.1 is not declared, and C0 is open (its layouts are of the RTL before both mends, and one of its own checks is missed). `signoff/pending` gives each open item below with its figure (`b1-top-whole-run`, `release-1.1-run`, `c0-mended-rtl`, `c0-pack-floorplan-check`):
+Flat timing misses setup on two outputs, release 1.1 is not declared, and C0 is open (its layouts are of the RTL before both mends, and one of its own checks is missed). `signoff/pending` gives each open item below with its figure (`flat-timing-trace-addr`, `release-1.1-run`, `c0-mended-rtl`, `c0-pack-floorplan-check`):
 
-- B1's top of run 27, made by ECO on the A0 top (50 cells added, 1 resized, 0.25%, no move over 0.32 um), passed the sign-off's partial run of size, placement, routing, slack, sdc, constrained, exceptions, bench, parasitics, corners, electrical and clocks (setup +43.0 ps at SS, hold +4.8 ps at FF, 82.3 ps), and `layout-check-b1` on its sign-off wires (58.0 ps of clock transition at SS). Its whole run in the release run of run 27 had not ended when this README was written.
-- Release 1.1 is not declared until that release run has ended with every level and own check passed. Up to B1's top, it gave SIGNOFF PASS for A0's slice, pack and top and for B1's slice and pack.
+- `make flat-timing` on the layouts of run 27 misses setup at SS by 2.2 ps on `trace_addr[20]`, from `u_pack/u_beat_fifo.trace_addr[20]`, and `make flat-timing-b1` by 0.1 ps on `trace_addr[22]`. Flat timing times an output against its reference register's early clock arrival with reconvergence pessimism removed; the sign-off's `slack` check reads those ports at +56.0 ps and more on the same layouts. On the top of run 26 the worst flat setup was +2.1 ps, inside the pack; the tops of run 27 differ from it in the sizes of `clock_split`, `clkbuf_1_0_0_top_gate_clock` and `clock_port_step_clk_2`. The cause was not traced in this run.
+- Release 1.1 is not declared, since its release run of run 27 failed on those two checks. Every level of A0 and B1 gave SIGNOFF PASS there, and every other own check passed.
 - C0's signed-off layouts (runs 18 to 23, up to `fad2ffe`) are of the RTL before the mend of the lane enables and the timeout log (run 24) and before lanes joined a step at `cap_open` (run 25). C0 was not built from the files of runs 25 or 26, and it did not build from those of run 24: its partitions route (the pack at -1.6 ps of setup at SS in the router's timing), but its top misses setup by 169.5 ps at SS after the clock tree, and its routed step stops in `flow/rbs_top_c0/post_route.tcl` at line 186 on a net whose wire the step has destroyed. The scripts of C0's top and pack stay in the tree and run on `fad2ffe`; `make signoff-c0` runs C0 and fails for now. C0's pack keeps the released beat FIFO floorplan, with the low half unmirrored.
 - The C0 pack's placed utilization, 53.1% against 52% (runs 18, 20, 21 and 22), and 53.6% where CI places it from the RTL of run 25 (run 26). None of its 23 attempts met timing within 52%. Within 52% its best routed layout (attempt 7) missed setup by 16.7 ps on the register bus inputs; the signed-off pack (attempt 23) keeps the released floorplan with the placer's repair at 85 ps, which the beat FIFO's write path needs there. Attempt 18, whose global placement made no repair, placed 49.8%, but left that repair to the clock tree step, which came to 7,667.5 um2 against attempt 23's 7,692.6 um2, and routed it left 15 data pins over 85 ps. Two C0 copies of the beat FIFO that wrote each beat a cycle later placed at 52.8 to 52.9% and did not route (run 20).
 
