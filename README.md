@@ -16,22 +16,22 @@ Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty
 
 | Target | Limit | A0 | B1 | C0 | Runs |
 |---|---|---|---|---|---|
-| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +20.9 ps (run 25); pack +2.7 ps (run 26); top +46.5 ps (run 27); flat -2.2 ps at `trace_addr[20]`, a miss (run 27) | slice +20.9 ps (run 25); pack +7.7 ps (run 26), top +43.0 ps (run 27); flat -0.1 ps at `trace_addr[22]`, a miss (run 27) | slice +20.6 ps; pack +3.1 ps; top +7.4 ps; flat +2.0 ps | 26, 25, 18, 22, 23 |
+| Clock | 938 ps (1,066 MHz); C0 833 ps (1,200 MHz) | setup: slice +20.9 ps (run 25); pack +2.7 ps (run 26); top +46.5 ps (run 27); flat -2.2 ps at `trace_addr[20]`, a miss (run 27) | slice +20.9 ps (run 25); pack +7.7 ps (run 26), top +43.0 ps (run 27); flat -0.1 ps at `trace_addr[22]`, a miss (run 27) | slice +20.6 ps; pack +3.1 ps; top +7.4 ps; flat +2.0 ps | 27, 26, 25, 18, 22, 23 |
 | Hold | A0 5 ps, B1 and C0 10 ps of uncertainty | slice +16.4 ps (run 25); pack +12.0 ps (run 26), top +7.8 ps (run 27); flat +10.1 ps (run 26) | slice +11.4 ps (run 25); pack +6.9 ps (run 26), top +4.8 ps (run 27); flat +5.1 ps (run 26) | slice +10.0 ps; pack +1.7 ps; top +0.6 ps; flat +4.7 ps | 26, 25, 18, 22, 23 |
 | Data transition | A0 110 ps, B1 and C0 85 ps | slice 80.6 ps (run 25); pack 95.8 ps (run 26), top 95.1 ps (run 27) | slice 78.5 ps (run 25); pack 72.6 ps (run 26), top 82.3 ps (run 27) | slice 81.3 ps; pack 79.9 ps; top 78.7 ps | 26, 25, 18, 22, 23 |
 | Clock-net transition | 60 ps at every tree pin, every corner | worst at SS on the sign-off's wires: slice 45.5 ps, pack 54.0 ps, top 58.0 ps (`clkbuf_2_0__f_top_gate_clock/A`); skew at SS: slice 18.6 ps, pack 29.3 ps, top 39.0 ps | top 58.0 ps, skew 39.0 ps on B1's sign-off wires; partitions as A0 | on the flow's own extraction, which reads long clock nets low: slice 49.3 ps; pack 54.4 ps, skew 34.3 ps at SS; top 52.8 ps, skew 35.4 ps at SS (41 ps) | 27, 18, 22, 23 |
 | Static IR drop | 2% top, 1% each partition, 3% in all | slice 0.74% (run 25), pack 0.27% (VDD) and 0.31% (VSS), top 1.81% (VDD) and 1.70% (VSS), worst at the pack, 2.08% and 2.01% with the pack's own | the same grid | slice 0.91%, pack 0.37%; top 1.17% (VDD) and 1.04% (VSS); worst rail 2.07% in all | 26, 25, 18, 22, 23 |
-| Hold buffers | under 10% of cell area | slice 2.29%, pack 3.51%, top 4.38% | slice 2.29%, pack 3.51%, top 4.37% | slice 2.71%, pack 3.87%, top 4.88% | 26, 18, 22, 23 |
+| Hold buffers | under 10% of cell area | slice 2.29%, pack 3.51% (run 26), top 4.37% (run 27) | slice 2.29%, pack 3.51% (run 26), top 4.37% (run 27) | slice 2.71%, pack 3.87%, top 4.88% | 27, 26, 18, 22, 23 |
 | SLVT share | at most 32% of cells | 0% at every level | 0% | slice 4.0%, pack 9.64%, top 16.39% | 26, 18, 22, 23 |
-| Cells changed by the ECO | at most 3% of A0's, none moved over 5 um |  | slice 0.03% (no move), pack 0.06% (3.08 um), top 0.28% (0.32 um) |  | 26 |
+| Cells changed by the ECO | at most 3% of A0's, none moved over 5 um |  | slice 0.03% (no move), pack 0.06% (3.08 um) (run 26), top 0.25%, 50 added and 1 resized (0.32 um) (run 27) |  | 27, 26 |
 | Drain of a half | at most 1,024 cycles | `drain_cycles 1023` | same RTL | `drain_cycles 1023` at 833 ps | 24, 18, 21 |
 | Utilization, placed | slice 48%, pack 52% | 47.8%, 51.3% (final layout 46.2%, 53.9%) | placement unchanged | slice 47.7%; pack 53.1%, over 52% (within 52% no routed pack met timing) | 26, 18, 22 |
 | Slice cells | 21,000 planned (42,000 locked) | 17,206 at synthesis, 25,847 in the final layout | 25,849 | 17,346 at synthesis, 26,191 in the final layout | 25, 26, 18 |
 | Pack cells | 19,000 planned (38,000 locked) | 35,006 at synthesis, 52,164 in the final layout | 52,170 | 34,924 at synthesis, 59,797 in the final layout | 26, 18, 22 |
-| Top cells of its own | 10,000 planned (20,000 locked) | 6,719 at synthesis, 20,798 in the final layout | 20,856 | 6,825 at synthesis, the five partitions included; 23,101 in the final layout | 26, 22, 23 |
+| Top cells of its own | 10,000 planned (20,000 locked) | 6,719 at synthesis, 20,798 in the final layout (run 27) | 20,848 (run 27) | 6,825 at synthesis, the five partitions included; 23,101 in the final layout | 27, 22, 23 |
 | Die | 210 x 462.7 um, fixed at RTL freeze | 210 x 462.7 um | the same | the same | 24, 18 |
 | Plain top channels | at most 12 um | 11.85 to 11.99 um between and around the strips, 8 um at the sides | the same | the same floorplan | 04, 19 |
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top in the release run (run 27) | **SIGNOFF PASS** at slice, pack and top in the release run (run 27) | **SIGNOFF PASS** at slice, pack and top, on the RTL before the mend | 26, 25, 18, 20, 22, 23 |
+| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** at slice, pack and top in the release run (run 27) | **SIGNOFF PASS** at slice, pack and top in the release run (run 27) | **SIGNOFF PASS** at slice, pack and top, on the RTL before the mend | 27, 18, 20, 22, 23 |
 
 In run 26 the A0 top's worst static drop was 1.81% (VDD) and 1.70% (VSS), at the pack's supply pins, and with the pack's own 0.27% and 0.31% it comes to 2.08% and 2.01%; the per-rail table below is of run 24. Static drop per rail in A0 (run 24), the top's share at each partition's supply pins with that partition's own drop added. B1 leaves the grid as it is:
 
@@ -59,7 +59,7 @@ It runs three parts side by side, each with its own log in `build/`. The release
 
     make signoff
 
-rebuilds every level of A0 to GDS, the partitions first and their views for the top, and runs a release sign-off (`signoff run --release`) of each level in turn. It then makes B1 by ECO, the partitions first and the top on the parasitics of its A0 run, gives each B1 level a release sign-off, and runs the project's own checks of both revisions. It fails if any of them fails. `make signoff-c0` does the same for C0 (its levels' flows, release sign-offs and own checks); C0's placed utilization is judged by the floorplan check at placement (`make ci`). On a fresh clone of `7fc34c3` with an empty home the A0 and B1 part passed as one command in 141 minutes (run 15). In run 24 the slice's and the pack's flows took 3 and 6 minutes, the top's about 8 from synthesis, the ECOs under 10 minutes each, and the whole runs on 12 threads 10 to 22 minutes for a partition and 43 minutes for the A0 top, whose DRC check took 33 of them, with other jobs beside them. A release run compares the figures with `runs/signoff.csv` and cannot record, so a level's first figures are recorded by a run of its own with `--record`.
+rebuilds every level of A0 to GDS, the partitions first and their views for the top, and runs a release sign-off (`signoff run --release`) of each level in turn. It then makes B1 by ECO, the partitions first and the top on the parasitics of its A0 run, gives each B1 level a release sign-off, and runs the project's own checks of both revisions. It fails if any of them fails. `make signoff-c0` does the same for C0 (its levels' flows, release sign-offs and own checks); C0's placed utilization is judged by the floorplan check at placement (`make ci`). On a clean clone of `40ec739` with an empty home the A0 and B1 part ran as one command in 235 minutes, with CI beside it for 26 of them, and failed only on flat timing (run 27); on a fresh clone of `7fc34c3` it passed in 141 minutes (run 15). In run 24 the slice's and the pack's flows took 3 and 6 minutes, the top's about 8 from synthesis, the ECOs under 10 minutes each, and the whole runs on 12 threads 10 to 22 minutes for a partition and 43 minutes for the A0 top, whose DRC check took 33 of them, with other jobs beside them. A release run compares the figures with `runs/signoff.csv` and cannot record, so a level's first figures are recorded by a run of its own with `--record`.
 
 | Target | What it checks |
 |---|---|
