@@ -5,7 +5,8 @@
 # Each group of registers gets a chain of delay buffers that grows one buffer at a
 # time until it meets the latest group, and then the partition branches until a
 # slice's registers, its pin arrival plus its own insertion delay, meet the mean
-# of the top's registers, all at the slow corner.
+# of the top's registers, all at the slow corner. A branch may be given a lead, by
+# which it is left earlier than the others.
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -155,7 +156,7 @@ dict for {group mean} $means {
 # balance the partitions and the top's registers
 # Each partition branch is measured at one partition pin, plus that partition's own
 # insertion delay. The top's registers, the weighted mean of their groups, and each
-# branch are delayed to the latest of them.
+# branch are delayed to the latest of them, less the branch's lead if it has one.
 proc top_register_mean {} {
   upvar groups groups samples samples corner corner clock_name clock_name
   set sum 0.0
@@ -199,17 +200,22 @@ while {$count < $::env(TRUNK_DELAY_MAX) && $top < $latest - 10} {
 puts [format "clock: top registers delayed by %d buffers to %.1f ps" $count $top]
 
 dict for {branch entry} $::env(TRUNK_BALANCE) {
-  lassign $entry probe insertion
+  lassign $entry probe insertion lead
+  if {$lead eq ""} {
+    set lead 0
+  }
+  set goal [expr {$latest - $lead}]
   set target [[$block findInst clock_branch_$branch] findITerm A]
   set arrival [branch_arrival $probe $insertion]
   set count 0
-  while {$count < $::env(TRUNK_DELAY_MAX) && $arrival < $latest - 10} {
+  while {$count < $::env(TRUNK_DELAY_MAX) && $arrival < $goal - 10} {
     add_delay "clock_branch_delay_[incr ::clock_delays]" [list $target]
     incr count
     set arrival [branch_arrival $probe $insertion]
   }
-  puts [format "clock: %s branch delayed by %d buffers to %.1f ps against %.1f ps" $branch $count $arrival $latest]
-  if {$arrival < $latest - 40} {
+  puts [format "clock: %s branch delayed by %d buffers to %.1f ps against %.1f ps (a lead of %s ps)" $branch $count \
+    $arrival $goal $lead]
+  if {$arrival < $goal - 40} {
     error "clock: the $branch branch stays more than 40 ps early"
   }
 }

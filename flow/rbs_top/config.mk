@@ -81,7 +81,13 @@ export CTS_GATE_REACH = 4
 # The top's registers and each partition branch are delayed to the latest of them.
 # A branch is measured at one partition pin, plus the partition's mean insertion
 # delay at SS from its own layout check: 180 ps in a slice, 236 ps in the pack.
-export TRUNK_BALANCE = north {u_slice0/core_clk 180} south {u_slice3/core_clk 180} pack {u_pack/core_clk 236}
+# The pack's branch leads by 25 ps. The pack budgets its trace outputs from a register
+# of its own (380 ps), but the top budgets the trace ports from the register nearest
+# the whole design's mean arrival, which may stand on another branch. Against such a
+# register, flat timing counts the on-chip variation of both branches below the split:
+# on run 27's top that was 25 ps more than against a register in the pack. The paths
+# into the pack had 46.5 ps or more of setup at SS in that top's sign-off.
+export TRUNK_BALANCE = north {u_slice0/core_clk 180} south {u_slice3/core_clk 180} pack {u_pack/core_clk 236 25}
 # The clock gates of the first pass-through stage keep their own arrival.
 export TRUNK_EARLY_GROUPS = u_host_pipe.u_stage1.*
 export TRUNK_DELAY_CELL = BUFx4f_ASAP7_75t_L
