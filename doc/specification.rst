@@ -196,7 +196,7 @@ Every top net whose driver and farthest load lie two or more channels apart (the
 
 The core clock enters at the centre of the north edge. Its trunk turns east in the north channel and runs down the east channel, the only place beside the strips where buffers can stand, with a buffer at each channel, to the pack's centre, where it splits. A branch buffer for slices 0 and 1 stands in the east channel halfway between their clock pins, and one for slices 2 and 3 halfway between theirs, so the four legs are equally long. Each leg turns west along its slice's channel, with a buffer at the turn and a leaf buffer beside the pin. The pack's branch has the same number of buffers. The partitions' clock pins lie near the centre line, the slices' on their south edges (the mirrored slices 2 and 3 on their north edges) and the pack's on its north edge. ``step_clk`` has a buffer in each channel down to the pack's pin.
 
-The top's own registers hang below the split on a root of their own, and the clock gates of the pass-through stages and of the configuration port's output skid on another. The tree builder builds a tree below each and below every gate, but does not balance those trees against each other, so a script measures each group's mean arrival at SS after the tree and puts delay buffers ahead of every group but the latest. The two gates of the first pass-through stage are the exception: they keep their own arrival, before the mean from which the budget of the 514 pass-through inputs counts, because each ps after the mean is a ps of hold delay on every input. A delay buffer stands beside the pin that it delays, so the trunk buffer drives the long wire. It then compares the top's registers with each partition branch, measured at a partition pin plus that partition's own mean insertion delay (about 180 ps in a slice and 236 ps in the pack), and delays all of them to the latest. Port budgets count from the mean of the top's registers, so the lanes and trace writes see the partitions' registers where the top's registers are.
+The top's own registers hang below the split on a root of their own, and the clock gates of the pass-through stages and of the configuration port's output skid on another. The tree builder builds a tree below each and below every gate, but does not balance those trees against each other, so a script measures each group's mean arrival at SS after the tree and puts delay buffers ahead of every group but the latest. The two gates of the first pass-through stage are the exception: they keep their own arrival, before the mean from which the budget of the 514 pass-through inputs counts, because each ps after the mean is a ps of hold delay on every input. A delay buffer stands beside the pin that it delays, so the trunk buffer drives the long wire. It then compares the top's registers with each partition branch, measured at a partition pin plus that partition's own mean insertion delay (about 180 ps in a slice and 236 ps in the pack), and delays all of them to the latest but the pack's branch, which may stay up to 25 ps earlier and in practice takes no delay buffer. Port budgets count from the register nearest the mean arrival, so the lanes see the slices' registers where the top's registers are. The trace writes leave from the pack, whose own budget for them (380 ps) counts from a register of its own; at the top the reference register may stand on another branch, and the on-chip variation of both branches below the split then counts against the pack's trace registers, which the lead pays for. Every path into the pack has more slack than the lead.
 
 Every top scan chain runs from its ``scan_in`` pin through the same chain of slice 3, slice 2, the pack, slice 1 and slice 0, and then through a share of the top's own flops to ``scan_out``. The pack's chain 15 holds its six ``step_clk`` flops, so a lockup latch on ``step_clk`` (transparent while the clock is low) follows it.
 
