@@ -84,33 +84,33 @@ rbs_slice_c0,synth_cells,17346
 rbs_slice_c0,timed_endpoints,21504
 rbs_slice_c0,wire_length_um,183647
 rbs_top,bench_drain_cycles,1023
-rbs_top,cell_area_um2,3363.96
+rbs_top,cell_area_um2,3479.15
 rbs_top,core_area_um2,96379.8
 rbs_top,die_area_um2,97167
 rbs_top,excepted_endpoints,32
 rbs_top,exceptions,16
-rbs_top,hold_slack_ns,0.007819
+rbs_top,hold_slack_ns,0.008901
 rbs_top,max_delays_ns,0.938
 rbs_top,period_ns,0.938
-rbs_top,power_mw,207.945
-rbs_top,setup_slack_ns,0.046477
+rbs_top,power_mw,208.284
+rbs_top,setup_slack_ns,0.035981
 rbs_top,synth_cells,6719
 rbs_top,timed_endpoints,16442
-rbs_top,wire_length_um,451706
+rbs_top,wire_length_um,458542
 rbs_top_b1,bench_drain_cycles,1023
-rbs_top_b1,cell_area_um2,3369.45
+rbs_top_b1,cell_area_um2,3490.92
 rbs_top_b1,core_area_um2,96379.8
 rbs_top_b1,die_area_um2,97167
 rbs_top_b1,excepted_endpoints,32
 rbs_top_b1,exceptions,16
-rbs_top_b1,hold_slack_ns,0.004809
+rbs_top_b1,hold_slack_ns,0.003868
 rbs_top_b1,max_delays_ns,0.938
 rbs_top_b1,period_ns,0.938
-rbs_top_b1,power_mw,207.953
-rbs_top_b1,setup_slack_ns,0.042951
+rbs_top_b1,power_mw,208.289
+rbs_top_b1,setup_slack_ns,0.039138
 rbs_top_b1,synth_cells,6719
 rbs_top_b1,timed_endpoints,16442
-rbs_top_b1,wire_length_um,452150
+rbs_top_b1,wire_length_um,459535
 rbs_top_c0,bench_drain_cycles,1023
 rbs_top_c0,cell_area_um2,3768.87
 rbs_top_c0,core_area_um2,96379.8
