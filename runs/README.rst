@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the slice of A0 and B1 in run 25, the pack of A0 and B1 in run 26, the top of A0 and B1 in run 27, the C0 slice in run 18, the C0 pack in run 22 and the C0 top in run 23. A record of each run is in the file named in the first column.
+Each row is one run of the build that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and 28 ps of setup uncertainty, with ideal clocks up to run 06, from the sign-off command's own extraction in runs 07, 08 and 11, and from the flow's extraction where a row says so. Overflow is the global router's count of gcell edges over their adjusted capacity on the placed design. ``signoff.csv`` holds the recorded figures: the slice of A0 and B1 in run 25, the pack of A0 and B1 in run 26, the top of A0 and B1 in run 28 (its power counting each partition with the partition's own release run of run 27), the C0 slice in run 18, the C0 pack in run 22 and the C0 top in run 23. A record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -465,3 +465,21 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
      - +4.8 ps at FF
      - none left by detailed routing
      - 3,369.5 um2; the ECO moves no cell over 0.32 um
+   * - `28 <28-pack-clock-lead.rst>`_
+     - ``1fbc04b``
+     - ``rbs_top`` of A0, the pack's clock branch leading by up to 25 ps
+     - GDS, partial sign-off run with ``--record``; flat timing +2.1 ps (inside the pack), ``trace_addr[20]`` +4.3 ps
+     - +36.0 / +741.1 ps
+     - 0
+     - +8.9 ps at FF
+     - none left by detailed routing
+     - 3,479.2 um2; worst clock pin 59.2 ps at SS on the sign-off's wires
+   * - `28 <28-pack-clock-lead.rst>`_
+     - ``1fbc04b``
+     - ``rbs_top`` of B1, by ECO on it
+     - GDS, partial sign-off run with ``--record``; flat timing +6.4 ps at ``trace_addr[15]``
+     - +39.1 / +741.1 ps
+     - 0
+     - +3.9 ps at FF
+     - none left by detailed routing
+     - 3,490.9 um2; the ECO moves no cell over 0.49 um
