@@ -3,7 +3,7 @@ Lislethread-RBS integration guide
 
 ``rbs_top`` is a hard block of 210 x 462.7 um on ASAP7. It holds four slices (``u_slice0`` to ``u_slice3``) and the pack (``u_pack``) as strips from north to south, with the pass-through stages in the north and south channels. You place it as one macro and clock it at 1,066 MHz. Its signal wires use M1 to M7, and its supply grid ends in straps on M9. The behaviour at the ports is in ``doc/interface.rst`` and ``doc/specification.rst``. This guide gives what you need to place, connect and time the block.
 
-Figures name the run that gave them (``runs/``). The A0 and B1 figures come from the layouts of the RTL with the current lane enable rules: the slices of run 25, the packs of run 26, which laid the pack out again with its low beat FIFO half mirrored, and the tops of run 27, whose routed clock step judges the clock pins as the sign-off's extraction reads them; B1 is made from each A0 layout by ECO. In the release run of run 27 every level of A0 and B1 gave SIGNOFF PASS, and the project's flat timing missed setup by 2.2 ps (A0) and 0.1 ps (B1) on the outputs ``trace_addr[20]`` and ``trace_addr[22]`` (see the README's open items). Figures marked run 26 for the top are of the top of run 26, which differs from run 27's in three clock drivers.
+Figures name the run that gave them (``runs/``). The A0 and B1 figures come from the layouts of the RTL with the current lane enable rules: the slices of run 25, the packs of run 26, which laid the pack out again with its low beat FIFO half mirrored, and the tops of run 28, whose routed clock step judges the clock pins as the sign-off's extraction reads them (run 27) and whose clock balance lets the pack's branch lead the others (run 28); B1 is made from each A0 layout by ECO. The scan chains' polarity is from run 26, whose top has the same chains.
 
 Hand-off files
 --------------
@@ -105,30 +105,30 @@ Clocks
      - Source
    * - ``core_clk``
      - the top's port registers, mean
-     - 479.9 ps
-     - 365.7 ps
-     - 301.9 ps
-     - sign-off, run 26
+     - 488.9 ps
+     - 374.8 ps
+     - 310.5 ps
+     - sign-off, run 28
    * - ``core_clk``
      - each level's mean, flat
-     - 469.6 to 475.2 ps
+     - 458.7 ps (the pack) to 476.7 ps
      - not timed
-     - 293.2 to 302.0 ps
-     - flat timing, run 26
+     - 294.6 to 299.9 ps
+     - flat timing, run 28
    * - ``step_clk``
      - the top's own (the lockup latch)
-     - 116.3 ps
-     - 91.1 ps
-     - 77.2 ps
-     - layout check, run 26
+     - 117.7 ps
+     - 92.9 ps
+     - 79.1 ps
+     - layout check, run 28
    * - ``step_clk``
      - the pack's six registers, flat
-     - 156.5 ps
+     - 156.1 ps
      - not timed
-     - 99.8 ps
-     - flat timing, run 26
+     - 99.6 ps
+     - flat timing, run 28
 
-The skew of the top's own registers is 34.0 ps and the spread of the four slices' mean latency is 1.8 ps at SS (run 26).
+The skew of the top's own registers is 43.9 ps and the spread of the four slices' mean latency is 1.4 ps at SS (run 28). The pack's registers are clocked about 13 ps before the slices' at SS, since the top's clock balance lets the pack's branch lead: the trace ports count from the register nearest the mean arrival, which may stand in a slice, and the pack's trace outputs then carry the on-chip variation of both branches.
 
 Every port budget counts from the mean clock arrival at the top's own registers of its clock (the sign-off rows above), not from the clock pin. The timing views carry that latency in their arcs, so a timer that reads them sees it. If you time with your own budgets instead, the registers that face the block must be clocked at that arrival, or you must count the difference into your paths.
 
@@ -216,7 +216,7 @@ The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain ``k`
 
 Every scan flop shifts the inverse of the flop before it, so a chain keeps or inverts the data according to its length and the inverters on it. The first bit reaches ``scan_out[k]`` after as many edges as the chain holds flops.
 
-.. list-table:: Scan chains (``make scan-shift LEVEL=rbs_top``, run 26)
+.. list-table:: Scan chains (``make scan-shift LEVEL=rbs_top``, run 26; the same lengths in run 28)
    :header-rows: 1
 
    * - Chains
@@ -294,7 +294,7 @@ Revision B1 raises the hold uncertainty from 5 ps to 10 ps and lowers the data t
 
 The B1 constraints are those of A0 with ``constraints/b1_hold.sdc`` read after them in each mode. The B1 files come from ``build/<level>_b1/``, and ``make handoff-b1`` fails until they are all there. ``make LEVEL=<level> pin-order-check`` also holds the B1 layout to the pin order files once it exists.
 
-B1's ECO repairs slew to 75 ps and hold at FF with 10 ps of uncertainty: it adds 2 cells and resizes 6 in the slice and moves none (run 25), adds 6 and resizes 23 in the pack and moves none by more than 3.08 um, and adds 58 buffers (0.28%) in the top, resizes none there, routes two hops across the partitions again with triple spacing on M7, and moves no cell by more than 0.32 um (run 26). At the top, the sign-off's timing and slew checks read setup +45.9 ps at SS and hold +4.9 ps at FF with 10 ps of uncertainty, and the worst data transition 83.4 ps (run 26).
+B1's ECO repairs slew to 75 ps and hold at FF with 10 ps of uncertainty: it adds 2 cells and resizes 6 in the slice and moves none (run 25), adds 6 and resizes 23 in the pack and moves none by more than 3.08 um (run 26), and adds 86 cells (0.38%) in the top, resizes none there, routes two hops across the partitions again with triple spacing on M7, and moves no cell by more than 0.49 um (run 28). At the top, the sign-off's timing and slew checks read setup +39.1 ps at SS and hold +3.9 ps at FF with 10 ps of uncertainty, and the worst data transition 79.9 ps (run 28).
 
 Speed grade C0
 --------------
