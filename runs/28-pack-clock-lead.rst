@@ -99,3 +99,24 @@ In the A0 top's sign-off the worst setup into the pack is +70.2 ps (``trace_read
 The routed clock step sized up four drivers in its first round (``clkbuf_1_0_0_top_gate_clock``, ``clkbuf_4_2_0_top_register_clock``, ``clock_leg_3`` and ``clock_split``, to ``BUFx16f``) and three in its second (all but ``clock_leg_3`` to ``BUFx24``), and left ``clknet_1_0_0_top_gate_clock`` at 59.2 ps in its own reading, over its 55 ps bound, with its driver already a ``BUFx24``.
 
 The routed repair of this top inserted 1,343 hold buffers for 8 endpoints under its margin (run 27's inserted 13 for 12). Traced through the netlist, 405 hold buffers now lead to data pins of the second pass-through stage's ``out_data`` registers, where run 27's top had none, and 57 to ``bus_rdata`` registers, where it had 8. The top has 22,571 cells and 3,127 hold buffers (227.0 um2) where run 27's had 20,798 and 1,803 (147.2 um2). Why the repair padded paths that were not under its margin was not traced.
+
+Release run
+-----------
+
+One ``make signoff`` from a clean clone of ``c7794ba``, in a fresh build folder with an empty home, rebuilt every level and ran the release runs (``--release``) in turn. It took 226 minutes, with CI beside it for 24 of them, and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS rbs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rbs_pack: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rbs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rbs_slice_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rbs_pack_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rbs_top_b1: 31 passed; not applicable: antenna, rebuilt, faults
+   flat timing: 60 checks passed, 0 failed
+   flat timing: 90 checks passed, 0 failed
+   signoff: every level of A0 and B1 and every own check passed
+
+The tops' release runs gave the recorded figures again: A0 setup +36.0 ps, hold +8.9 ps, 93.1 ps of data transition, 208.28 mW, static drop 1.81% (VDD) and 1.70% (VSS) at the pack (2.08% and 2.01% with the pack's own 0.27% and 0.31%), mutants 30 of 30 and 20 of 20; B1 setup +39.1 ps, hold +3.9 ps, 208.29 mW, mutants 30 of 30 and 20 of 20. The slices' mutants caught 28 of 30 and 18 of 20, as in runs 26 and 27. Every own check passed: ``layout-check`` and ``layout-check-b1`` on the sign-off's SPEF files (worst clock pin at SS: slice 45.5 ps, pack 54.0 ps, top 59.2 ps), ``eco-check``, ``scan-shift`` (16 chains at each A0 level), ``pin-order-check``, ``reset-x``, and flat timing with the figures above. Release 1.1 is declared on this run.
+
+CI (``.ci/run``) passed on a clean clone of ``c7794ba`` in 24 minutes 21 seconds, beside the release run.

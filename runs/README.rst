@@ -468,7 +468,7 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
    * - `28 <28-pack-clock-lead.rst>`_
      - ``1fbc04b``
      - ``rbs_top`` of A0, the pack's clock branch leading by up to 25 ps
-     - GDS, partial sign-off run with ``--record``; flat timing +2.1 ps (inside the pack), ``trace_addr[20]`` +4.3 ps
+     - GDS, release run, SIGNOFF PASS; flat timing +2.1 ps (inside the pack), ``trace_addr[20]`` +4.3 ps
      - +36.0 / +741.1 ps
      - 0
      - +8.9 ps at FF
@@ -477,7 +477,7 @@ Each row is one run of the build that decided something. Timing is at SS (0.63 V
    * - `28 <28-pack-clock-lead.rst>`_
      - ``1fbc04b``
      - ``rbs_top`` of B1, by ECO on it
-     - GDS, partial sign-off run with ``--record``; flat timing +6.4 ps at ``trace_addr[15]``
+     - GDS, release run, SIGNOFF PASS; flat timing +6.4 ps at ``trace_addr[15]``
      - +39.1 / +741.1 ps
      - 0
      - +3.9 ps at FF
