@@ -12,7 +12,7 @@ Speed grade C0 is the same block at 833 ps (1,200 MHz), built from its own files
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The A0 and B1 columns give the layouts that the release run of run 28 signs off, B1 made from A0 by ECO at each level: the slices and packs recorded in their whole sign-off runs (`signoff run ... --record`) of runs 25 and 26, and the tops laid out from the files of `1fbc04b` and recorded in partial runs with `--record` (run 28); the release run gave the same figures again. The clock-net transition figures are `layout-check` on the SPEF files of each level's sign-off run, the flat-timing, hold-buffer, ECO and SLVT figures come from the project's checks (the partitions' on the layouts of runs 25 and 26, which are those of run 28), and the placed utilization from the floorplan check. The C0 column gives the layouts of the RTL before the mends: the C0 slice signed off at `5d6a5b7` (run 18, attempt 8), the C0 pack of `c10ce1d` (run 22, attempt 23) and the nineteenth C0 top of `2aee92f` on those partitions (run 23), each in its whole sign-off run. Earlier runs are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
+Timing is at SS (setup) and FF (hold) with 5% OCV and 28 ps of setup uncertainty, on the sign-off command's own extraction unless the row says otherwise. A0 holds with 5 ps of hold uncertainty, B1 and C0 with 10 ps. The A0 and B1 columns give the layouts that the release run of run 28 signs off, B1 made from A0 by ECO at each level: the slices recorded in their whole sign-off runs (`signoff run ... --record`) of run 25 (`3ac0f74`), the packs in those of run 26 (`1f484e1`), and the tops laid out from the files of `1fbc04b` and recorded in partial runs with `--record` (run 28, `c7794ba`); the release run of `c7794ba` gave the same figures again at every level. The clock-net transition figures are `layout-check` on the SPEF files of each level's sign-off run, the flat-timing, hold-buffer, ECO and SLVT figures come from the project's checks (the partitions' on the layouts of runs 25 and 26, which are those of run 28), and the placed utilization from the floorplan check. The C0 column gives the layouts of the RTL before the mends: the C0 slice signed off at `5d6a5b7` (run 18, attempt 8), the C0 pack of `c10ce1d` (run 22, attempt 23) and the nineteenth C0 top of `2aee92f` on those partitions (run 23), each in its whole sign-off run. Earlier runs are listed with their commits in `runs/README.rst`, and each record in `runs/` gives the report lines behind its figures.
 
 | Target | Limit | A0 | B1 | C0 | Runs |
 |---|---|---|---|---|---|
